@@ -1,0 +1,32 @@
+{
+  "top": "ulcomb_part",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/sram_256x64.v",
+    "rtl/part/psum_add.v",
+    "rtl/part/mac_lane.v",
+    "rtl/part/adder_tree.v",
+    "rtl/part/bank_ctrl.v",
+    "rtl/part/smp_capture.v",
+    "rtl/part/part_sched.v",
+    "rtl/part/ulcomb_part.v"
+  ],
+  "inc": ["rtl/common"],
+  "clocks": [{"port": "clk", "period_ns": 0.67817, "target_ns": 0.67817}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ulcomb_part_tb",
+    "files": ["tb/ulcomb_part_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ulcomb_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/ulcomb_part_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

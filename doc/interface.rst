@@ -1,0 +1,524 @@
+Interface of the uplink combiner
+================================
+
+The combiner takes 64 antenna streams of frequency-domain samples from the
+FFT block, multiplies each subcarrier vector by an 8 x 64 complex weight
+matrix, and sends the 8 layer samples to the fronthaul framer. The weights
+arrive as compressed beamforming-weight sections on an AXI4-Stream port, and
+software configures the block over APB. This document gives what is seen at
+the ports and in the registers of both levels, ``ulcomb_top`` and
+``ulcomb_part``, fully enough to verify from.
+
+Numbers are for ``LANES`` = 8 unless a formula in ``LANES`` is given. A
+vector takes ``V`` = 128 / ``LANES`` cycles of the core clock (16 at 8 lanes,
+32 at 4).
+
+Number formats
+--------------
+
+All values are two's complement. A complex value packs I in the low half and
+Q in the high half of its field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Packing
+   * - antenna sample
+     - 16-bit I, 16-bit Q
+     - ``{Q[15:0], I[15:0]}`` in a 32-bit slice
+   * - weight
+     - 12-bit I, 12-bit Q
+     - ``{Q[11:0], I[11:0]}`` in 24 bits
+   * - partial sum
+     - 32-bit I, 32-bit Q
+     - ``{Q[31:0], I[31:0]}`` in 64 bits
+   * - layer sample
+     - 16-bit I, 16-bit Q
+     - ``{Q[15:0], I[15:0]}`` in 32 bits
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1474.56 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - Bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+   * - ``fft_data``
+     - in
+     - 128
+     - Antenna samples, four 32-bit slices
+   * - ``fft_valid``
+     - in
+     - 1
+     - Qualifies ``fft_first``
+   * - ``fft_first``
+     - in
+     - 1
+     - First beat of a vector
+   * - ``fft_symbol``
+     - in
+     - 1
+     - With ``fft_first``: the vector is the first of an OFDM symbol
+   * - ``lyr_data``
+     - out
+     - 32
+     - Layer sample
+   * - ``lyr_valid``
+     - out
+     - 1
+     - ``lyr_data`` holds a layer sample
+   * - ``lyr_layer``
+     - out
+     - 3
+     - Layer index of the sample
+   * - ``lyr_first``
+     - out
+     - 1
+     - First layer sample of an OFDM symbol
+   * - ``bfw_tdata``
+     - in
+     - 64
+     - Section bytes, byte ``i`` in bits ``8i+7:8i``
+   * - ``bfw_tkeep``
+     - in
+     - 8
+     - Byte qualifiers
+   * - ``bfw_tlast``
+     - in
+     - 1
+     - Last beat of a section
+   * - ``bfw_tvalid``
+     - in
+     - 1
+     - Beat valid
+   * - ``bfw_tready``
+     - out
+     - 1
+     - Beat accepted when high with ``bfw_tvalid``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - Transfer completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Transfer error
+
+Antenna sample bus
+------------------
+
+A vector is 16 beats on consecutive cycles. Beat ``c`` (0 to 15) carries
+antenna ``16s + c`` in slice ``s`` (``fft_data[32s+31:32s]``). A vector starts
+in a cycle with ``fft_valid`` and ``fft_first`` high. The next 15 cycles are
+its beats 1 to 15, whatever ``fft_valid`` and ``fft_first`` show in them.
+``fft_symbol`` is read only with the first beat.
+
+The FFT bus has no backpressure. A vector must start at least ``V`` cycles
+after the start of the previous accepted vector. A vector that starts earlier
+is dropped whole, counted in ``EARLY``, and sets ``STATUS.EARLY_SEEN``. The
+vector in progress is not disturbed by it.
+
+The combiner counts subcarriers from the last vector marked with
+``fft_symbol``. Subcarrier ``n`` lies in PRB ``n / 12`` and in PRB group
+``min(PRB / GROUP.PRBS, 63)``. The group selects the weights.
+
+After a core reset, and until the first configuration transfer has reached the
+core, every vector is dropped without being counted. After that the combiner
+drops vectors, without counting them, until one arrives with ``fft_symbol``
+high, so the subcarrier count is never out of step with the symbol.
+
+Layer stream
+------------
+
+For each accepted vector the combiner sends 8 layer samples in layer order,
+one every ``V`` / 8 cycles, with ``lyr_valid`` high and ``lyr_layer`` giving
+the layer. The stream has no backpressure. ``lyr_first`` is high with layer 0
+of a vector that was marked with ``fft_symbol``. While ``lyr_valid`` is low,
+``lyr_data``, ``lyr_layer`` and ``lyr_first`` are 0.
+
+The layer sample of layer ``l`` is computed as follows, with ``s[a]`` the
+sample of antenna ``a`` and ``w[a][l]`` its weight for the vector's group.
+
+1. Each partition ``p`` forms its own sum over its antennas
+   ``a = 16p .. 16p+15`` of the complex product ``s[a] * w[a][l]``, exactly,
+   and drops one bit (``floor(sum / 2)``, separately for I and Q).
+2. The partial sum starts at 0 at partition 0. Each partition adds its own sum
+   to the partial sum in 32 bits, wrapping on overflow.
+3. The formatter shifts the final partial sum right by ``SCALE.SHIFT`` bits
+   with rounding half up (add ``2^(SHIFT-1)`` when ``SHIFT`` > 0, then shift
+   arithmetically, in 33 bits), and saturates the result to -32768..32767.
+
+The latency from the first beat of a vector at ``fft_data`` to its layer 0
+sample at ``lyr_data`` is fixed; its value is given in the timing table below.
+
+Beamforming-weight sections
+---------------------------
+
+A section is one AXI4-Stream packet. Byte ``i`` of a beat is
+``bfw_tdata[8i+7:8i]``. Every beat but the last has ``bfw_tkeep`` = 0xFF, and
+the last beat, marked with ``bfw_tlast``, has ``bfw_tkeep`` = ``2^n - 1`` for
+``n`` = 1 to 8. Fields are read from the byte stream most significant bit
+first. A section holds at most 16,384 bytes.
+
+.. list-table:: Section header (8 bytes)
+   :header-rows: 1
+
+   * - Byte
+     - Field
+     - Meaning
+   * - 0, 1
+     - ``length``
+     - Section length in bytes, header included, big-endian
+   * - 2
+     - ``layer``
+     - Bits 2:0, the layer; bits 7:3 are 0
+   * - 3
+     - ``start_antenna``
+     - First antenna, 0 to 63
+   * - 4
+     - ``antennas_m1``
+     - Number of antennas minus 1
+   * - 5
+     - ``start_group``
+     - First PRB group, 0 to 63
+   * - 6
+     - ``groups_m1``
+     - Number of groups minus 1
+   * - 7
+     - reserved
+     - Ignored
+
+The payload follows the header. For each group in order it holds, for block
+floating point, a 4-bit exponent and then, for each antenna in order, the I
+and the Q mantissa of ``m`` bits each. For modulation compression there is no
+exponent and each I and Q is an ``m``-bit code. The payload is padded with
+zero bits to a whole byte, and ``length`` is 8 plus the payload bytes.
+
+The method and width ``m`` come from the ``COMP`` register as it stood when
+the section's first beat was accepted. ``STATUS`` and ``APPLIED`` show the
+setting in force, so software knows when a new setting takes effect for the
+sections that follow. Block floating point takes ``m`` = 1 to 16 and
+modulation compression ``m`` = 1 to 11.
+
+Weights are formed as follows.
+
+* Block floating point: the ``m``-bit mantissa ``x`` and exponent ``e`` give
+  ``v = x * 2^e``. When ``v`` does not fit 16 bits (-32768..32767), ``v``
+  saturates to that range and the section is counted as malformed, though its
+  weights are still written. The weight is ``floor((v + 8) / 16)`` (bits 15 to
+  4 of ``v``, rounded half up), saturated to -2048..2047.
+* Modulation compression: the ``m``-bit code ``c`` gives the weight
+  ``(2c + 1) * 2^(11 - m)``.
+
+A section is malformed, counted in ``MALFORMED``, and skipped without writing a
+weight when:
+
+* its ``length`` differs from the number of bytes received up to ``bfw_tlast``;
+* its ``length`` differs from the length that its header fields imply;
+* ``start_antenna + antennas_m1`` or ``start_group + groups_m1`` exceeds 63;
+* a reserved layer bit is set, or ``m`` is out of range for the method;
+* a beat has a ``bfw_tkeep`` that the rules above do not allow;
+* it is longer than 16,384 bytes. Such a section is discarded through its
+  ``bfw_tlast`` while ``bfw_tready`` stays high.
+
+A malformed section never affects the sections that follow it.
+
+Sections are parsed in arrival order at one bit per core clock cycle. A full
+weight set of 32,768 weights at ``m`` bits takes about ``2m x 32,768`` cycles
+(0.40 ms at 9 bits, 0.53 ms at 12 bits).
+
+``bfw_tready`` is low while the core is in reset, until the first
+configuration transfer has reached the core after a reset, while the section
+buffer is full, and while the buffer's table of section ends is full.
+
+After each core reset the combiner discards every accepted beat up to and
+including the first one with ``bfw_tlast``, because it cannot tell a new
+section from the tail of one cut by the reset. ``STATUS.SYNC_WAIT`` is high
+while it does so. The source must send a one-beat packet with ``bfw_tlast``
+after each core reset, ahead of its first section.
+
+Weight memory and updates
+-------------------------
+
+There is one weight set. Each antenna has a bank of 256 words of 64 bits. Word
+``4g + k`` of a bank holds the weights of layers ``2k`` (bits 23:0) and
+``2k+1`` (bits 47:24) for group ``g``. Bits 63:48 are written as 0. Weight
+memory is not reset and holds unknown values until written.
+
+A weight is written by reading its word, merging the new half and writing the
+word back, so each vector sees a word either whole before or whole after a
+write. Writes are applied in the order of the sections and of the weights
+within a section. Two writes to one word, back to back, leave both weights in
+the word. Vectors combined while a load is in progress can mix old and new
+weights, and only those between loads are consistent with one weight set.
+``STATUS.LOAD_BUSY`` is high from the first accepted beat of a section until
+its last weight is in its bank.
+
+APB registers
+-------------
+
+Transfers complete without wait states. ``apb_pready`` is low while
+``presetn`` is asserted, so no transfer completes in reset. An access to an
+address outside the map, or a write to a read-only register, completes with
+``apb_pslverr`` high and changes nothing; such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:16 0x554C, 15:8 revision 0x01, 7:0 ``LANES``
+     - 0x554C0108
+   * - 0x004
+     - ``COMP``
+     - RW
+     - 8 ``METHOD`` (0 block floating point, 1 modulation), 4:0 ``WIDTH``
+     - 0x009
+   * - 0x008
+     - ``GROUP``
+     - RW
+     - 3:0 ``PRBS``, PRBs per group (0 means 16)
+     - 0x5
+   * - 0x00C
+     - ``SCALE``
+     - RW
+     - 4:0 ``SHIFT``, right shift of the final sums
+     - 0x0A
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0 ``LOAD_BUSY``, 1 ``SYNC_WAIT``, 2 ``CFG_WAIT``, 3 ``CFG_MATCH``,
+       8 ``EARLY_SEEN``, 9 ``MALFORMED_SEEN``
+     - 0x0
+   * - 0x014
+     - ``MALFORMED``
+     - RO
+     - 15:0 malformed sections, saturating
+     - 0x0
+   * - 0x018
+     - ``EARLY``
+     - RO
+     - 15:0 vectors dropped for starting early, saturating
+     - 0x0
+   * - 0x01C
+     - ``APPLIED``
+     - RO
+     - 28:24 ``SHIFT``, 19:16 ``PRBS``, 8 ``METHOD``, 4:0 ``WIDTH``, as in
+       force in the core
+     - 0x0
+
+Bits not listed read as 0 and are ignored on writes. ``CFG_WAIT`` is high
+after a core reset until the first configuration transfer has reached the core.
+``CFG_MATCH`` is high when the core holds the values that ``COMP``, ``GROUP``
+and ``SCALE`` show. Status, counts and ``APPLIED`` are copies that the core
+returns by handshake, at most 16 ``pclk`` cycles old. The sticky bits and
+counts are cleared only by a core reset.
+
+Configuration is carried to the core by a handshake that runs all the time:
+the APB side sends all three registers again each time the previous transfer
+is acknowledged. The core applies ``COMP`` at the first beat of each new
+section, and ``GROUP`` and ``SCALE`` at each vector marked with
+``fft_symbol``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Core logic returns to its reset state. Buffered sections, vectors and
+       sums in flight are lost; weights already in the banks stay.
+       ``bfw_tready`` and ``lyr_valid`` are low. The APB side is not
+       affected and keeps answering. Afterwards the core waits for a
+       configuration transfer, then for a ``bfw_tlast`` and a vector with
+       ``fft_symbol``, as described above.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values and the configuration
+       handshake restarts. The core keeps running, receives the reset values
+       within one round trip, and applies them at the next section or symbol
+       start. Status counts, which live in the core, are kept.
+   * - both
+     - Both of the above.
+
+Both resets are asynchronous at the pins and synchronized into their domains.
+Assertion takes effect within 3 cycles of the domain's clock, and release is
+seen by the logic 3 cycles after the pin rises.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, registered at the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - Scan
+   * - ``smp_in_data``, ``smp_out_data``
+     - in, out
+     - 128 each
+     - Sample bus, four slices
+   * - ``smp_in_valid``, ``smp_out_valid``
+     - in, out
+     - 1 each
+     - Beat valid
+   * - ``smp_in_first``, ``smp_out_first``
+     - in, out
+     - 1 each
+     - First beat of a vector
+   * - ``smp_in_group``, ``smp_out_group``
+     - in, out
+     - 6 each
+     - PRB group of the vector, read with the first beat
+   * - ``psum_in_data``, ``psum_out_data``
+     - in, out
+     - 64 each
+     - Partial sums
+   * - ``psum_out_valid``
+     - out
+     - 1
+     - ``psum_out_data`` carries a layer's partial sum
+   * - ``psum_out_layer``
+     - out
+     - 3
+     - Layer of that sum
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - 1 each
+     - Weight write handshake; ``wr_ready`` is registered
+   * - ``wr_antenna``, ``wr_layer``, ``wr_group``
+     - in
+     - 4, 3, 6
+     - Local antenna, layer and group of the weight
+   * - ``wr_weight``
+     - in
+     - 24
+     - The weight
+
+A partition serves the antennas in slice 0 of its sample bus. It forwards the
+bus and the partial sums east in exactly 3 cycles, with the slices rotated by
+one so that the next partition finds its antennas in slice 0:
+
+* ``smp_out_valid(t)`` and ``smp_out_first(t)`` equal ``smp_in_valid`` and
+  ``smp_in_first`` of cycle ``t-3``;
+* when ``smp_out_valid(t)`` is high,
+  ``smp_out_data(t) = {smp_in_data(t-3)[31:0], smp_in_data(t-3)[127:32]}``
+  and ``smp_out_group(t) = smp_in_group(t-3)``; otherwise both keep their
+  last values, because the middle stage is clock gated;
+* when ``psum_out_valid(t)`` is high,
+  ``psum_out_data(t) = psum_in_data(t-3) + own(t)``, in 32-bit halves that
+  wrap, where ``own(t)`` is the partition's own halved sum for layer
+  ``psum_out_layer(t)``; otherwise ``psum_out_data`` keeps its last value
+  and ``psum_out_layer`` is 0.
+
+A vector on the partition's input starts with ``smp_in_valid`` and
+``smp_in_first`` high, and its 15 further beats follow on consecutive cycles.
+The top never starts vectors less than ``V`` cycles apart. For a vector whose
+first beat is at ``smp_in`` in cycle ``T``, ``psum_out_valid`` is high with
+layer ``l`` in cycle ``T + L_PART + (V/8) l``. Because every partition adds
+the same 3 cycles to samples and sums, the partial sum of layer ``l`` from the
+partition to the west arrives exactly when it is needed.
+
+A weight transfers in a cycle with ``wr_valid`` and ``wr_ready`` high.
+``wr_ready`` is low in reset and while a weight is in flight in the
+partition. A weight accepted in cycle ``a`` is seen by every read of its word
+from cycle ``a + W_LATE`` on and by none before cycle ``a + W_EARLY``.
+
+While ``rst_n`` is low, ``smp_out_valid``, ``smp_out_first``,
+``psum_out_valid`` and ``wr_ready`` are 0 from the second cycle on, and
+vectors in progress are abandoned. Data outputs are unknown until the first
+valid data has passed through after reset. The partition registers ``rst_n``
+once before it fans out, so release is seen one cycle later than the pin.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Cycles
+     - Meaning
+   * - ``L_PART``
+     - (set by the RTL)
+     - Partition: first beat at ``smp_in`` to layer 0 at ``psum_out``
+   * - ``W_EARLY``, ``W_LATE``
+     - (set by the RTL)
+     - Partition: weight accepted to weight visible
+   * - ``L_TOP``
+     - (set by the RTL)
+     - Top: first beat at ``fft_data`` to layer 0 at ``lyr_data``
