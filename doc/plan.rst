@@ -1,0 +1,413 @@
+Plan of the uplink combiner
+===========================
+
+The uplink combiner sits in the uplink path of a 64T64R radio unit, between
+the FFT block and the fronthaul framer. For every subcarrier it takes the
+vector of 64 antenna samples, multiplies it by an 8 x 64 complex weight
+matrix, and sends the resulting 8 layer samples on. The weights come from the
+fronthaul parser as compressed beamforming-weight sections, and software sets
+the compression, grouping and output scaling over APB.
+
+We build it in ASAP7 at 1474.56 MHz as one top level, ``ulcomb_top``, and four
+copies of one hardened partition, ``ulcomb_part``, placed west to east as
+``u_part0`` to ``u_part3``. Each partition serves 16 antennas. Samples enter
+at the west end and are forwarded from partition to partition, and the
+partial sums of the 8 layers ride along the same path, so the last partition
+hands the full 64-antenna sums to the output formatter at the east end. The
+top holds the sample framer, the weight path (section buffer, parser and
+decompressor), the output formatter and the APB registers, in a strip along
+the north edge.
+
+What is seen at the ports and in the registers is defined in the
+*Interface of the uplink combiner*. This plan explains how the design meets
+it and where the sizes and budgets come from.
+
+Rates and schedule
+------------------
+
+The core clock ``clk`` runs at 1474.56 MHz (48 times the 30.72 MHz sample
+clock), a period of 678.168 ps. A vector is 64 complex samples of 16-bit I
+and Q, which is 2048 bits. The sample bus is 128 bits wide, so a vector takes
+16 cycles, and the unit combines 1474.56 / 16 = 92.16 M vectors/s. A 100 MHz
+carrier at 30 kHz spacing has 273 PRBs of 12 subcarriers and 28,000 symbols
+a second, which is 91.73 M vectors/s. That leaves a margin of 0.5%, small
+enough that the bus must run at full rate with no idle cycles between
+vectors.
+
+A vector needs 64 x 8 = 512 complex multiplies. In 16 cycles that is 32 a
+cycle, or 8 multiply lanes (16-bit sample by 12-bit weight) in each of the
+four partitions. The parameter ``LANES`` sets the lanes per partition. We
+plan 8, and the specification accepts 4.
+
+==================================  ============  ============
+Figure                              ``LANES`` 8   ``LANES`` 4
+==================================  ============  ============
+Cycles per vector (``V``)           16            32
+Vectors per second                  92.16 M       46.08 M
+Carrier it serves (30 kHz)          100 MHz       50 MHz
+Vectors per second it needs         91.73 M       44.69 M
+Antennas per lane                   2             4
+Cycles between reads of a bank      4             8
+==================================  ============  ============
+
+Each partition keeps two sample buffers of 16 x 32 bits and fills one with
+the next vector while it computes on the other. In cycle ``t`` of the
+compute window (0 to ``V`` - 1), lane ``i`` works on antenna ``2i + (t mod
+2)`` and layer ``t / 2`` (at 4 lanes, antenna ``4i + (t mod 4)`` and layer
+``t / 4``). At 8 lanes, lane 0 therefore does antenna 0 layer 0, antenna 1
+layer 0, antenna 0 layer 1, antenna 1 layer 1, and so on. The adder tree sums
+the 8 lane products of a cycle, and two successive cycles are added, so a
+16-antenna sum for one layer is ready every second cycle (every ``V`` / 8
+cycles in general).
+
+A bank word holds the weights of two layers, so each bank is read once in
+every four cycles at 8 lanes, four words a vector. The other three cycles of
+four are free for weight writes, and the array never stalls for them.
+
+Data flow
+---------
+
+Sample bus
+~~~~~~~~~~
+
+Beat ``c`` of a vector carries antenna ``16s + c`` in 32-bit slice ``s``. A
+partition always takes slice 0 and forwards the bus rotated by one slice, so
+the next partition finds its own antennas in slice 0. The four copies are
+therefore identical and need no position strap. The sideband (``valid``,
+``first`` and the 6-bit PRB group) travels with the samples. The exact rule
+is in the *Interface of the uplink combiner*, section Partition ports.
+
+The FFT bus has no backpressure. A partition cannot take a new vector while
+both sample buffers are busy, which at 4 lanes happens when vectors arrive
+back to back. The third vector would then overwrite the first while layers
+4 to 7 still read it. ``smp_framer`` therefore drops a vector that starts less than
+``V`` cycles after the previous accepted one, counts it, and sets a sticky
+status bit, so every partition sees the same stream.
+
+Partial-sum chain
+~~~~~~~~~~~~~~~~~
+
+Forwarded samples and partial sums cross a partition in exactly 3 cycles,
+within the specification's limit of 4:
+the west port register, a middle register where the partial-sum add takes
+place, and the east port register. No combinational path runs from a
+partition's inputs to its outputs. Samples and sums are delayed alike, so the
+local sum for a layer meets the matching incoming sum at the same offset from
+the sample window in every copy, and a chain of four costs 12 cycles.
+
+The partial sum is 32-bit I and 32-bit Q. A 16-antenna sum can reach exactly
+2^31. Take every sample at (-32768, -32768) and every weight at (-2048,
+-2048). The Q part of each product is (-32768)(-2048) + (-32768)(-2048) =
+2^27, and 16 antennas give 2^31 = 2,147,483,648, one more than the largest
+32-bit value. The partition therefore drops one bit of its own sum
+(``floor(sum / 2)``), which then lies between -1,073,709,056 and
++1,073,741,824 and cannot overflow. The chained sum of four partitions can
+still exceed 32 bits, and in the frozen design it wraps.
+
+``u_part0`` receives a partial sum of zero from tie cells in the top's strip.
+The forwarded sample outputs of ``u_part3`` are left open.
+
+Weights
+-------
+
+Each partition has one bank per antenna, a 256 x 64 SRAM behind the wrapper
+``sram_256x64``. A word holds the weights of layers 2k and 2k+1 for one PRB
+group (48 of its 64 bits used), so 256 words cover 8 layers by 64 groups.
+The word layout is in the *Interface of the uplink combiner*, section Weight
+memory and updates. The read register of each bank sits in the channel beside
+the bank's pins, so the 218 ps access and a short wire are all that lies
+between the memory and a register.
+
+A weight arrives alone, so a write is a read-modify-write of its word. The
+write scheduler of each bank holds one pending weight, reads the word in a
+free cycle, merges the new half and writes the word back in a later free
+cycle. ``wr_ready`` is registered, and the top holds a write while it is low.
+A word is replaced whole, so a vector sees it either old or new.
+
+There is one weight set, updated in place while vectors flow. Vectors
+combined during a load can mix old and new weights, and only those between
+loads are consistent with one set. ``STATUS.LOAD_BUSY`` shows a load in
+progress. The parser takes one bit a cycle (1.47 Gbit/s), and a full set of
+32,768 weights with ``m``-bit mantissas takes about 2m x 32,768 cycles. We
+make no claim of a load per slot.
+
+=====================  ============  ===========
+Mantissa width ``m``   Cycles        Load time
+=====================  ============  ===========
+9                      589,824       0.40 ms
+11                     720,896       0.49 ms
+12                     786,432       0.53 ms
+16                     1,048,576     0.71 ms
+=====================  ============  ===========
+
+Sections
+~~~~~~~~
+
+``sect_buf`` joins eight 256 x 64 SRAMs into one FIFO of 256 rows of 512
+bits, 16,384 bytes, written and read a full row at a time. Every section
+starts on a new row. ``bfw_tlast`` flushes a partial row, and a small
+register FIFO of section ends keeps the row and the last valid byte. The
+parser checks the header's length against the stored end. On a mismatch it
+skips to the stored end and counts a malformed section, so a truncated
+section or a misplaced ``bfw_tlast`` never shifts the sections that follow.
+
+A second reading of the plan added the following rules, which the
+*Interface of the uplink combiner*, section Beamforming-weight sections,
+states in full.
+
+* A section holds at most 16,384 bytes, the size of the buffer. A longer one
+  is discarded through its ``bfw_tlast`` with ``bfw_tready`` high and counted
+  as malformed. Without this rule the writer would wait for an end that the
+  full buffer can never store, and the port would hang.
+* After each core reset the writer drops beats up to and including the first
+  ``bfw_tlast``, because it cannot tell a new section from the tail of one
+  that the reset cut. ``STATUS.SYNC_WAIT`` is high meanwhile. The source sends
+  a one-beat packet with ``bfw_tlast`` after each core reset, so that the
+  first real section is not the one thrown away.
+* The compression method and width are captured at a section's first beat
+  and kept with the section in the buffer. A change of ``COMP`` then applies
+  only to sections that arrive after it, never to sections still waiting.
+* A block floating point weight is saturated after rounding as well as
+  before. Without the second limit, ``m`` = 14, exponent 2 and mantissa
+  +8191 give 32,764, whose bits 15 to 4 round up to 0x800, which is -2048 in
+  12 bits. The full-scale positive weight would become the most negative
+  one.
+
+Top level units
+---------------
+
+===============  ===========================================================
+Unit             Function
+===============  ===========================================================
+``apb_regs``     APB slave in the ``pclk`` domain with configuration,
+                 status, and an ID register that reports ``LANES``
+``cfg_sync``     Carries the configuration to ``clk`` and the status back
+                 with free-running toggle handshakes
+``sect_buf``     Eight ``sram_256x64`` as a FIFO of sections, with the table
+                 of section ends
+``bfw_parser``   Walks a section one bit a cycle and extracts its header and
+                 weight fields
+``bfw_decomp``   Turns block floating point or modulation-compressed fields
+                 into 12-bit I and Q
+``wr_dist``      Registered write buses from mid-width of the strip to the
+                 four partitions' north ports
+``smp_framer``   Registers the FFT bus, drops early vectors, counts
+                 subcarriers and attaches the PRB group
+``out_fmt``      Shifts, rounds and saturates the final sums to 16-bit I and
+                 Q, and marks the first layer sample of each symbol
+``rst_sync``     Reset synchronizers for ``clk`` and ``pclk``, bypassed by
+                 ``test_mode``
+===============  ===========================================================
+
+The partition contains ``smp_capture`` (slice 0 into the sample buffers), 16
+``bank_ctrl`` (read register and write scheduler, one per bank),
+``LANES`` ``mac_lane``, ``adder_tree``, ``psum_add``, the port registers, and
+``part_sched``, the cycle counter that drives reads and lanes from the sample
+sideband. ``psum_add`` is kept as its own module because the late change
+replaces exactly this adder.
+
+Clocks, resets and modes
+------------------------
+
+===========  =============================  ===============================
+Clock        Period                         Drives
+===========  =============================  ===============================
+``clk``      678.168 ps in ``func``,        all datapath logic and SRAMs at
+             10 ns in ``shift``             both levels
+``pclk``     10 ns in both modes            APB registers, top only,
+                                            asynchronous to ``clk``
+===========  =============================  ===============================
+
+Setup and hold are closed at the slow corner (SS, 0.63 V, 100 C) and the
+fast corner, with 20 ps of setup and 8 ps of hold uncertainty. The clock enters the top at mid-width on the north edge,
+and an H-tree in the strip gives the four partition clock pins the same
+delay.
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both at
+1. In ``shift`` one tester clock drives ``clk`` and ``pclk`` at 100 MHz, so
+the constraints time the two as one related pair there. This matters because
+every top chain crosses from ``pclk`` flops to ``clk`` flops somewhere, and
+with the clocks taken as asynchronous that junction would go untimed. A
+lockup latch sits at the junction to keep its hold safe against the skew
+between the two trees.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized into
+their own domains by ``rst_sync``. Every other register has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The partition's
+``rst_n`` is the synchronized core reset, registered again at the top. SRAM
+contents are not reset, and while a domain is in reset its ports accept
+nothing.
+
+Either domain can be reset alone. The configuration crosses by a handshake
+that runs all the time. The ``pclk`` side sends all of it again each time the
+previous transfer is acknowledged, and ``apb_pready`` never waits on ``clk``.
+After either reset the core therefore holds what APB shows within one round
+trip, whatever writes came before. The core applies a new ``COMP`` at a
+section's first beat and ``GROUP`` and ``SCALE`` at a symbol start. After a
+core reset it takes no section beat and combines no vector until the first
+configuration transfer has arrived (``STATUS.CFG_WAIT``), and it then drops
+vectors until one comes with ``fft_symbol``, so the subcarrier count starts
+at a symbol boundary with the right group size. The effect of each reset
+alone is listed in the *Interface of the uplink combiner*, section Resets.
+
+Port budgets
+------------
+
+Every top input and output is registered next to its pin, and every port
+register sits within 30 ps of the mean clock arrival. Budgets count from that
+mean arrival, with minimum delays of 0. The top's budgets are the
+specification's.
+
+======================  =====  =============  ==========
+Ports                   Level  Direction      Budget
+======================  =====  =============  ==========
+``fft_*``               top    in             270 ps
+``lyr_*``               top    out            340 ps
+``bfw_*``               top    in and out     305 ps
+``apb_*``               top    in and out     5 ns (``pclk``)
+``smp_in_*``            part   in             450 ps
+``psum_in_*``           part   in             450 ps
+``smp_out_*``           part   out            450 ps
+``psum_out_*``          part   out            450 ps
+``wr_*``                part   in and out     400 ps
+======================  =====  =============  ==========
+
+The partition budgets come from the crossing of the channel between two
+copies. From the launching port register to the capturing one across a 10 um
+channel we expect about 210 ps at the slow corner, with the 5% derate
+included. Roughly 140 ps of it falls on the launching side (about 110 ps of
+scan flop clock to output, then the output buffer) and 70 to 75 ps on the
+capturing side (input buffer and setup). A budget of 450 ps leaves each side 678 - 450 - 20 = 208 ps
+after setup uncertainty, so the launching side keeps about 68 ps and the
+capturing side about 133 ps. The two budgets together use 416 ps of the
+658 ps that the cycle leaves after uncertainty, and the rest covers the wire
+in the channel and the skew between copies.
+
+The write port gets 400 ps, which leaves 258 ps inside the partition,
+because its bus comes from ``wr_dist`` at mid-width of the strip and runs
+much further than the channel wire before it reaches the north pins.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is fixed from the first synthesis. The 74,000 cells at about
+0.14 um2 each take 10,400 um2, and the 16 banks of 16.72 x 42 um take
+11,236 um2. At 62% utilization that needs about 34,800 um2, which at the
+specification's 1.7:1 gives about 244 x 143 um. Routing uses M2 to M6.
+
+The banks stand in two rows of eight along the north and south edges, with
+their 42 um sides upright. Their pins are on one 42 um edge, so we group them
+in pairs that face each other (one MY, one R0) across a pin channel about
+18 um wide. The channel holds both banks' read registers and write
+schedulers. Four pairs take 4 x (2 x 16.72 + 18) = 206 um of the 244 um
+width, and the two rows take 84 um of the height, which leaves a middle band
+of about 59 um. Lane ``i`` sits in that band between its two banks, one in
+each row.
+
+The bundle of 192 data bits and 8 to 12 sideband bits runs straight along the
+middle band from the west pins to the east pins on M4 and M6, with the port
+registers at the two ends. About 204 pins on each side edge fit in the band
+with room to spare. The bank reads compete with this bus for the middle of
+the partition, which is why the read registers stand in the pin channels
+rather than beside the lanes. ``psum_add`` and its spare cells sit at
+mid-width, where placement density is held to 50% for the late change. The
+write port pins are on the north edge.
+
+Top
+~~~
+
+The four partitions sit in one row in R0 along the south side, 10 um apart
+(the specification allows up to 12 um), with 15 um margins at the west and
+east ends. The width is 4 x 244 + 3 x 10 + 2 x 15 = 1,036 um, about 1,040 um.
+Rows under 14 um wide get no tap cells, so the channels and margins are hard
+placement blockages that carry only wires, and the tie cells for
+``u_part0``'s partial-sum input are placed in the strip.
+
+The strip along the north edge is about 56 um high, the 42 um height of its
+SRAMs plus rows, and it holds the top's estimated 25,000 cells and its 8 SRAMs. The
+parser, the decompressor and the two halves of ``sect_buf`` stand around
+mid-width below the ``bfw_`` and ``apb_`` pins, ``smp_framer`` at the west
+end beside the ``fft_`` pins, and ``out_fmt`` at the east end beside the
+``lyr_`` pins. With the 143 um partition row and 16 um of margins the die is
+about 1,040 x 215 um. The top routes on M2 to M7, with M7 over the
+partitions.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail covers the path from the bumps to a
+cell inside a partition, and the drops of the two levels add. We give 1.0%
+to the partition and 2.0% to the top. The top's grid carries the current of
+all four partitions and the strip from the bumps to the partition pins, so it
+gets the larger share, while a partition only spreads its own current over
+244 x 143 um.
+
+Each SRAM is counted as 3 mW at the core clock, and the IR analysis never
+counts one at less. The memory's Liberty charges about 2.7 pJ a cycle
+whether it is accessed or not, which is 4.0 mW at 1474.56 MHz, so every SRAM
+clock is gated to its access cycles. With gating, the 16 banks of a partition
+draw about 48 mW, or 1.4 W/mm2 over its core. Ungated they would reach
+1.9 W/mm2 before any logic draws current. The eight ``sect_buf`` SRAMs are
+spread along the strip in two groups of four rather than one block. The
+logic's power is not known before the first workload run, so the split is
+checked at the first routed pass and the grid is sized to it.
+
+The partition grid has M1 and M2 rails, M5 straps joined to the banks' M4
+supply pins, and M6 straps that are the partition's supply pins. The top
+joins those with M7 straps and carries power on M8 and M9. It is fed from
+bumps at a 50 um pitch for each rail on 16 um pads, and the sources of the
+drop analysis are the M9 strap points under each pad.
+
+Design for test
+---------------
+
+The design has full scan with clock gating. Flops are swapped to scan flops
+after the floorplan and stitched by location after the first global
+placement. Each level has 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. Top chain ``k`` runs through the top's own segment and
+then through chain ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and
+``u_part3`` in that order.
+
+Clock gates use the ICG cell behind the wrapper ``clock_gate``, with its test
+enable on ``scan_en``. They gate each SRAM clock, the sample buffers, the
+middle stage and the read and merge registers. Port registers are never
+gated, because a gated branch would sit one clock gate deeper than its free
+neighbours and could not stay within 30 ps of the mean arrival.
+``test_mode`` bypasses the reset synchronizers so that the tester controls
+resets directly.
+
+The late change
+---------------
+
+After sign-off the partial-sum add becomes a saturating add, still in one
+cycle. It is made as an ECO on the partition database, the same in all four
+copies, with outline, pins and latency unchanged and at least 95% of the
+frozen standard cells left where they were. The frozen RTL and scripts stay
+as they are, and the RTL and test changes are a patch applied to a copy.
+
+Saturation happens at every stage of the chain, so the result depends on the
+order of the partial sums. Take own sums of +1,073,741,824 in ``u_part0`` to
+``u_part2`` and -1,073,709,056 in ``u_part3``. The chain saturates at
+``u_part1`` to +2,147,483,647 and ends at +1,073,774,591. The true sum is
++2,147,516,416, which one saturating add would clip to +2,147,483,647, and
+the frozen design wraps to -2,147,450,880. The specification and the model of
+the change define saturation at every stage.
+
+Estimates
+---------
+
+The memory has a typical view only (0.7 V, 25 C), so every figure that rests
+on it is an estimate: the 218 ps access time, the bank read path and the
+read register's placement that follows from it, the 2.7 pJ a cycle and the
+4.0 mW ungated figure, the 48 mW and 1.4 W/mm2 of the banks, and the IR
+split that is sized from them. Timing and drop figures that include the
+memories are marked as estimates wherever they are reported.
+
+Status
+------
+
+The RTL is not yet frozen. RTL freeze will be declared later, together with
+the outline of each level.
