@@ -1,0 +1,205 @@
+Design review
+=============
+
+Before design work, reviewers who had no part in the plan were given only the
+requirements and the plan, and worked concrete cases through it step by step
+to break it. Every fault below came with a failing case that they could show,
+and the plan was then fixed.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The core is held in reset while APB writes ``COMP``. The toggle of that
+       write is never acknowledged. After release the core compares equal
+       toggles and captures nothing, so it parses at the default width while
+       APB reads back the new one. The outcome depends on the parity of
+       earlier writes, and an APB reset alone splits the same way.
+     - serious
+     - The configuration handshake runs all the time and resends every
+       register after each acknowledge. ``apb_pready`` never waits on
+       ``clk``. The core applies settings only at a section or symbol start,
+       and the specification states what each reset alone does.
+     - top testbench, run resets
+   * - R2
+     - The section buffer keeps no boundary. A 20-beat section leaves 4 beats
+       in a half-filled 8-beat row until the next section arrives. With
+       padded rows instead, a truncated section, a misplaced ``bfw_tlast`` or
+       the tail of a packet cut by a core reset is read as header and weight
+       bits, and every later section is out of frame.
+     - serious
+     - ``bfw_tlast`` flushes a partial row, so each section starts on a row.
+       A table of section ends is kept beside the buffer. The parser checks
+       the header length against it, skips to the stored end and counts a
+       malformed section on a mismatch. After a core reset the writer drops
+       beats up to the first ``bfw_tlast``.
+     - top testbench, runs sections_malformed and resets
+   * - R3
+     - At 4 lanes a vector takes 32 cycles. Vectors arriving every 16 cycles
+       make the third one refill buffer A from cycle 32 while the first still
+       reads it for layers 4 to 7.
+     - serious at 4 lanes
+     - Vectors must start at least ``V`` cycles apart. ``smp_framer`` drops
+       an early vector and counts it in a sticky status bit.
+     - top testbench, run spacing
+   * - R4
+     - Alignment of block floating point to 12 bits is undefined. Width 9,
+       exponent 4 and mantissa +255 give 4080, which wraps to -16 in 12 bits,
+       and a 16-bit mantissa never fits.
+     - serious
+     - The weight is bits 15 to 4, rounded, of the 16-bit value. A value that
+       does not fit 16 bits saturates and marks the section malformed. The
+       model follows the same rule.
+     - top testbench, run widths
+   * - R5
+     - Every top chain passes from ``pclk`` flops into ``clk`` flops. With the
+       clocks asynchronous in ``shift`` that junction is cut, its hold is
+       never checked, and the skew between the two trees can exceed its 50 ps.
+     - serious
+     - In ``shift`` one tester clock drives both, the constraints time them as
+       a related pair, and a lockup latch sits at the junction.
+     - sign-off timing, shift mode, and the scan shift simulation
+   * - R6
+     - The weight set is rewritten in place while vectors flow. A full load
+       takes 0.40 ms at 9-bit mantissas and 0.53 ms at 12 bits. Halfway
+       through, vectors mix new and old weights, and a word written in one
+       cycle reaches the four partitions' parts of a vector 3 cycles apart.
+     - serious
+     - The claim of a load per slot is dropped. The specification states
+       word atomicity, that outputs are consistent only between loads, and
+       the load rate by mantissa width. ``STATUS.LOAD_BUSY`` shows a load in
+       progress.
+     - top testbench, run load_in_traffic, against a model that applies each
+       write in its own cycle
+   * - R7
+     - The memory's Liberty charges 1.345 pJ on every clock edge whether or
+       not it is enabled, 4.0 mW ungated. Sixteen banks then give 1.9 W/mm2
+       over a partition, and the eight section-buffer SRAMs side by side
+       reach 3.8 W/mm2 locally, which takes most of the top's 2.0% drop
+       before any logic draws current.
+     - serious
+     - Every SRAM clock is gated to its access cycles. Each SRAM is still
+       counted at no less than 3 mW, and the section-buffer SRAMs stand in two
+       groups of four.
+     - IR drop at both levels, with the power of top testbench, run workload
+   * - R8
+     - The layer stream carries no symbol boundary. After a core reset alone
+       at subcarrier 1,000, the downstream framer counts the next symbol's
+       vectors as the rest of the old one and never catches up.
+     - minor
+     - ``lyr_first`` marks the first layer sample of each symbol, from
+       ``fft_symbol`` delayed by the fixed latency.
+     - top testbench, run core_reset_mid_symbol
+   * - R9
+     - With a saturating chain the result depends on the order of the partial
+       sums. Own sums of +1,073,741,824 in the first three partitions and
+       -1,073,709,056 in the last saturate at the second stage and end at
+       +1,073,774,591. One saturating add of the true sum gives
+       +2,147,483,647, and the wrapping frozen design gives -2,147,450,880.
+     - minor
+     - The specification and model of the late change define saturation at
+       every stage.
+     - top testbench, run wrap, on the frozen and on the changed design, and
+       the partition testbench
+   * - R10
+     - Gating the forwarded bus would put some port registers one clock gate
+       deeper than their free-running neighbours. Gated branches have been
+       seen 84 ps apart on ASAP7, against a 30 ps window at the ports.
+     - minor
+     - Port registers are never gated.
+     - sign-off clock check
+   * - R11
+     - Channels and margins of 10 to 12 um give rows under 14 um, which get
+       no tap cells, and tie insertion puts ``u_part0``'s partial-sum ties
+       there.
+     - minor
+     - Margins are 15 um, channels and margins are blocked for cells, and
+       the ties are placed in the strip.
+     - project floorplan check
+
+Second reading
+--------------
+
+A second reading of the fixed plan found five further cases. Each held for
+the plan as first written, and each fix is now in the plan and the
+*Interface of the uplink combiner*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A section longer than the 16,384-byte buffer fills all 256 rows before
+       its ``bfw_tlast``. No end can be stored, the parser waits for one,
+       ``bfw_tready`` stays low, and the weight port hangs.
+     - serious
+     - A section holds at most 16,384 bytes. A longer one is discarded
+       through its ``bfw_tlast`` with ``bfw_tready`` high and counted as
+       malformed.
+     - top testbench, run oversize
+   * - S2
+     - A core reset while the weight port is idle cuts no section, yet the
+       writer still drops beats up to the first ``bfw_tlast``. The first
+       complete section after the reset is accepted and thrown away, and its
+       weights are never written.
+     - serious
+     - The source sends a one-beat packet with ``bfw_tlast`` after each core
+       reset, ahead of its first section. ``STATUS.SYNC_WAIT`` is high while
+       the writer drops.
+     - top testbench, run first_section
+   * - S3
+     - After a core reset alone at subcarrier 1,000 (PRB 83, group 16 at 5
+       PRBs a group), the core combines the next vectors with the default
+       settings until a configuration transfer arrives, and its subcarrier
+       count restarts at 0 in mid-symbol, so they use the weights of group 0.
+     - serious
+     - After a core reset the core waits for the first configuration
+       transfer (``STATUS.CFG_WAIT``) and then drops vectors until one comes
+       with ``fft_symbol``.
+     - top testbench, run core_reset_mid_symbol
+   * - S4
+     - Two sections wait in the buffer when software changes ``COMP.WIDTH``
+       from 9 to 12. The core applies the new width at the next section
+       start, so both older sections are parsed at 12 bits and their weights
+       are wrong.
+     - serious
+     - The compression setting is captured at a section's first beat and
+       kept with the section.
+     - top testbench, run comp_change
+   * - S5
+     - Rounding turns a full-scale positive weight into the most negative
+       one. Width 14, exponent 2 and mantissa +8191 give 32,764, whose bits
+       15 to 4 round up to 0x800, which is -2048 in 12 bits.
+     - serious
+     - Block floating point weights are saturated to -2048..2047 after
+       rounding as well as before.
+     - top testbench, run widths
+
+Corrections without a failure
+-----------------------------
+
+Two figures of the first plan were wrong without breaking it. The crossing of
+a 10 um channel at the slow corner takes about 210 ps rather than 150 ps, and
+each side still keeps margin inside the 208 ps that its 450 ps budget leaves.
+A 16-antenna sum can reach exactly 2^31, so the partition drops one bit of
+its own sum before adding it to the chain.
+
+Coverage status
+---------------
+
+The covering runs are listed as planned until the testbench report shows them
+passing. The status table in the README carries the results.
