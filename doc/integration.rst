@@ -119,9 +119,9 @@ the port registers, with minimum delays of 0.
 The Makefile target that builds the hand-off set is not in the repository
 yet. The top's LEF and Liberty, the routed netlists and the SPEF of each
 corner therefore have no fixed path so far, and none of the views above has
-been built. The SDC files source a Tcl procedure of the sign-off installation to place
-the budgets at the mean clock arrival, so a copy for use outside this
-repository still has to be made self-contained.
+been built. The SDC files source a Tcl procedure of the sign-off
+installation to place the budgets at the mean clock arrival, so a copy for
+use outside this repository still has to be made self-contained.
 
 Power
 -----

@@ -404,7 +404,7 @@ on it is an estimate: the 218 ps access time, the bank read path and the
 read register's placement that follows from it, the 2.7 pJ a cycle and the
 4.0 mW ungated figure, the 48 mW and 1.4 W/mm2 of the banks, and the IR
 split that is sized from them. Timing and drop figures that include the
-memories are marked as estimates wherever they are reported.
+memories must be marked as estimates wherever they are reported.
 
 Status
 ------
