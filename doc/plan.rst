@@ -80,17 +80,17 @@ is in the *Interface of the uplink combiner*, section Partition ports.
 The FFT bus has no backpressure. A partition cannot take a new vector while
 both sample buffers are busy, which at 4 lanes happens when vectors arrive
 back to back. The third vector would then overwrite the first while layers
-4 to 7 still read it. ``smp_framer`` therefore drops a vector that starts less than
-``V`` cycles after the previous accepted one, counts it, and sets a sticky
-status bit, so every partition sees the same stream.
+4 to 7 still read it. ``smp_framer`` therefore drops a vector that starts
+less than ``V`` cycles after the previous accepted one, counts it, and sets a
+sticky status bit, so every partition sees the same stream.
 
 Partial-sum chain
 ~~~~~~~~~~~~~~~~~
 
 Forwarded samples and partial sums cross a partition in exactly 3 cycles,
-within the specification's limit of 4:
-the west port register, a middle register where the partial-sum add takes
-place, and the east port register. No combinational path runs from a
+within the specification's limit of 4. They pass the west port register, a
+middle register where the partial-sum add takes place, and the east port
+register. No combinational path runs from a
 partition's inputs to its outputs. Samples and sums are delayed alike, so the
 local sum for a layer meets the matching incoming sum at the same offset from
 the sample window in every copy, and a chain of four costs 12 cycles.
@@ -100,7 +100,7 @@ The partial sum is 32-bit I and 32-bit Q. A 16-antenna sum can reach exactly
 -2048). The Q part of each product is (-32768)(-2048) + (-32768)(-2048) =
 2^27, and 16 antennas give 2^31 = 2,147,483,648, one more than the largest
 32-bit value. The partition therefore drops one bit of its own sum
-(``floor(sum / 2)``), which then lies between -1,073,709,056 and
+(``floor(sum / 2)``), which then lies between -1,073,725,440 and
 +1,073,741,824 and cannot overflow. The chained sum of four partitions can
 still exceed 32 bits, and in the frozen design it wraps.
 
@@ -219,12 +219,12 @@ Clock        Period                         Drives
 ===========  =============================  ===============================
 
 Setup and hold are closed at the slow corner (SS, 0.63 V, 100 C) and the
-fast corner, with 20 ps of setup and 8 ps of hold uncertainty. The clock enters the top at mid-width on the north edge,
-and an H-tree in the strip gives the four partition clock pins the same
-delay.
+fast corner, with 20 ps of setup and 8 ps of hold uncertainty. The clock
+enters the top at mid-width on the north edge, and an H-tree in the strip
+gives the four partition clock pins the same delay.
 
-``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both at
-1. In ``shift`` one tester clock drives ``clk`` and ``pclk`` at 100 MHz, so
+``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both
+at 1. In ``shift`` one tester clock drives ``clk`` and ``pclk`` at 100 MHz, so
 the constraints time the two as one related pair there. This matters because
 every top chain crosses from ``pclk`` flops to ``clk`` flops somewhere, and
 with the clocks taken as asynchronous that junction would go untimed. A
@@ -277,11 +277,11 @@ copies. From the launching port register to the capturing one across a 10 um
 channel we expect about 210 ps at the slow corner, with the 5% derate
 included. Roughly 140 ps of it falls on the launching side (about 110 ps of
 scan flop clock to output, then the output buffer) and 70 to 75 ps on the
-capturing side (input buffer and setup). A budget of 450 ps leaves each side 678 - 450 - 20 = 208 ps
-after setup uncertainty, so the launching side keeps about 68 ps and the
-capturing side about 133 ps. The two budgets together use 416 ps of the
-658 ps that the cycle leaves after uncertainty, and the rest covers the wire
-in the channel and the skew between copies.
+capturing side (input buffer and setup). A budget of 450 ps leaves each side
+678 - 450 - 20 = 208 ps after setup uncertainty, so the launching side keeps
+about 68 ps and the capturing side about 133 ps. The two sides' allowances
+together use 416 ps of the 658 ps that the cycle leaves after uncertainty, and
+the rest covers the wire in the channel and the skew between copies.
 
 The write port gets 400 ps, which leaves 258 ps inside the partition,
 because its bus comes from ``wr_dist`` at mid-width of the strip and runs
@@ -296,7 +296,8 @@ Partition
 The partition is fixed from the first synthesis. The 74,000 cells at about
 0.14 um2 each take 10,400 um2, and the 16 banks of 16.72 x 42 um take
 11,236 um2. At 62% utilization that needs about 34,800 um2, which at the
-specification's 1.7:1 gives about 244 x 143 um. Routing uses M2 to M6.
+specification's 1.7:1 gives about 244 x 143 um. It is routed on M1 to M6,
+with signal wires on M2 and above.
 
 The banks stand in two rows of eight along the north and south edges, with
 their 42 um sides upright. Their pins are on one 42 um edge, so we group them
@@ -327,13 +328,12 @@ placement blockages that carry only wires, and the tie cells for
 ``u_part0``'s partial-sum input are placed in the strip.
 
 The strip along the north edge is about 56 um high, the 42 um height of its
-SRAMs plus rows, and it holds the top's estimated 25,000 cells and its 8 SRAMs. The
-parser, the decompressor and the two halves of ``sect_buf`` stand around
-mid-width below the ``bfw_`` and ``apb_`` pins, ``smp_framer`` at the west
-end beside the ``fft_`` pins, and ``out_fmt`` at the east end beside the
+SRAMs plus rows, and it holds the top's estimated 25,000 cells and its 8
+SRAMs. The parser, the decompressor and the two halves of ``sect_buf`` stand
+around mid-width below the ``bfw_`` and ``apb_`` pins, ``smp_framer`` at the
+west end beside the ``fft_`` pins, and ``out_fmt`` at the east end beside the
 ``lyr_`` pins. With the 143 um partition row and 16 um of margins the die is
-about 1,040 x 215 um. The top routes on M2 to M7, with M7 over the
-partitions.
+about 1,040 x 215 um. The top routes on M2 to M7, with M7 over the partitions.
 
 Power
 -----
