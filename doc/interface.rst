@@ -263,8 +263,8 @@ Weights are formed as follows.
 * Modulation compression: the ``m``-bit code ``c`` gives the weight
   ``(2c + 1) * 2^(11 - m)``.
 
-A section is malformed, counted in ``MALFORMED``, and skipped without writing a
-weight when:
+A section is also malformed, counted in ``MALFORMED``, and skipped without
+writing a weight, when:
 
 * its ``length`` differs from the number of bytes received up to ``bfw_tlast``;
 * its ``length`` differs from the length that its header fields imply;
@@ -278,7 +278,9 @@ A malformed section never affects the sections that follow it.
 
 Sections are parsed in arrival order at one bit per core clock cycle. A full
 weight set of 32,768 weights at ``m`` bits takes about ``2m x 32,768`` cycles
-(0.40 ms at 9 bits, 0.53 ms at 12 bits).
+(0.40 ms at 9 bits, 0.53 ms at 12 bits). That holds while each partition can
+take a weight at least every ``2m`` cycles; for small ``m`` the write port's
+rate (one weight in flight per partition) bounds the load instead.
 
 ``bfw_tready`` is low while the core is in reset, until the first
 configuration transfer has reached the core after a reset, while the section
@@ -366,7 +368,9 @@ address outside the map, or a write to a read-only register, completes with
        force in the core
      - 0x0
 
-Bits not listed read as 0 and are ignored on writes. ``CFG_WAIT`` is high
+Bits not listed read as 0 and are ignored on writes. The reset values hold
+from ``presetn``; the core's status and ``APPLIED`` replace them within 16
+``pclk`` cycles once the handshake runs. ``CFG_WAIT`` is high
 after a core reset until the first configuration transfer has reached the core.
 ``CFG_MATCH`` is high when the core holds the values that ``COMP``, ``GROUP``
 and ``SCALE`` show. Status, counts and ``APPLIED`` are copies that the core
