@@ -17,10 +17,23 @@
   "bench": {
     "top": "ulcomb_part_tb",
     "files": ["tb/ulcomb_part_tb.sv"],
-    "inc": [],
+    "inc": ["rtl/common"],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=fullscale +seed=2",
+      "+test=live_writes +seed=3",
+      "+test=same_word +seed=4",
+      "+test=wr_hold +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset +seed=11",
+      "+test=random +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ulcomb_model.py",
