@@ -1,0 +1,136 @@
+# ulcomb_top floorplan: partition row, north strip, keep-outs, memories, pins, taps, grid, scan flops
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+load_netlist [flow_env STAGE_NETLIST] ulcomb_top SS
+read_sdc [flow_env TOP_SDC]
+set_platform_rc
+dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+proc masters_of {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} { lappend found $inst }
+    }
+    return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Main sizes
+# The die is the partition row plus 15 um margins, 10 um channels and the
+# strip above it. The core is inset by four rows so that the pins keep clear
+# of the rails.
+set site_width 0.054
+set row_height 0.270
+set inset [expr {4 * $row_height}]
+set margin 15.0
+set channel 10.0
+set strip_height 56.0
+
+set partitions [masters_of ulcomb_part]
+if {[llength $partitions] != 4} { error "floorplan: expected 4 partitions, found [llength $partitions]" }
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+
+set die_width [expr {2 * $margin + 4 * $part_width + 3 * $channel}]
+set die_width [expr {ceil($die_width / (4 * $site_width)) * 4 * $site_width}]
+set core_height [expr {ceil(($part_height + $strip_height) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $inset}]
+set core_right [expr {$die_width - $inset}]
+set core_top [expr {$die_height - $inset}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $inset $inset $core_right $core_top]
+source [flow_env PLATFORM_DIR]/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um" $die_width $die_height $part_width $part_height]
+
+# Partition row
+# West to east in instance order, R0, flush with the south edge of the core.
+set strip_bottom 0.0
+set x $margin
+foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $x $inset] -orientation R0
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set strip_bottom [expr {max($strip_bottom, [$box yMax] / double($dbu))}]
+    set x [expr {[$box xMax] / double($dbu) + $channel}]
+}
+
+# Keep-outs in the margins and channels
+# These rows are under 14 um wide and get no taps, so no cell may go there.
+set edges [list $inset]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend edges $core_right
+foreach {left right} $edges {
+    if {$right - $left > 0.001} {
+        create_blockage -region [list $left $inset $right $strip_bottom]
+    }
+}
+
+# Section buffer memories
+# Two groups of four at mid-width, flush with the north edge of the core.
+# Within a group the pairs face each other (MY, R0) across a pin channel wide
+# enough to keep its rows tapped.
+set memories [masters_of fakeram_256x64]
+if {[llength $memories] != 8} { error "floorplan: expected 8 memories, found [llength $memories]" }
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
+set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
+set pin_channel 16.0
+set middle_gap 80.0
+set middle [expr {$die_width / 2}]
+set group_width [expr {4 * $memory_width + 2 * $pin_channel}]
+set memory_y [expr {$core_top - $memory_height}]
+set group_left [list [expr {$middle - $middle_gap / 2 - $group_width}] [expr {$middle + $middle_gap / 2}]]
+foreach group {0 1} {
+    set x [lindex $group_left $group]
+    foreach pair {0 1} {
+        set index [expr {4 * $group + 2 * $pair}]
+        place_macro -macro_name [[lindex $memories $index] getName] -location [list $x $memory_y] -orientation MY
+        set x [expr {$x + $memory_width + $pin_channel}]
+        place_macro -macro_name [[lindex $memories [expr {$index + 1}]] getName] -location [list $x $memory_y] -orientation R0
+        set x [expr {$x + $memory_width}]
+    }
+}
+foreach inst $memories { $inst setPlacementStatus FIRM }
+
+# Pins
+# Samples enter on the west edge beside the framer, layers leave on the east
+# edge beside the formatter, and the rest sits on the north edge at mid-width
+# above the parser. Scan outputs sit above u_part3, which drives them.
+set part3 [[lindex $partitions 3] getBBox]
+set north_left [expr {$middle - 120}]
+set north_right [expr {$middle + 120}]
+set_io_pin_constraint -pin_names [get_ports fft_*] -region left:$strip_bottom-$core_top
+set_io_pin_constraint -pin_names [get_ports lyr_*] -region right:$strip_bottom-$core_top
+set_io_pin_constraint -pin_names [get_ports {clk pclk}] -region top:[expr {$middle - 3}]-[expr {$middle + 3}]
+set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode scan_in*}] \
+    -region top:$north_left-$north_right
+set_io_pin_constraint -pin_names [get_ports scan_out*] \
+    -region top:[expr {[$part3 xMin] / double($dbu)}]-[expr {[$part3 xMax] / double($dbu)}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# Taps
+# Row pieces narrower than 14 um are dropped, which clears the margins and
+# channels of rows altogether.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -row_min_width 14
+
+# Power grid
+source flow/ulcomb_top/pdn.tcl
+
+# Scan flops, SI left open until the chains are stitched
+swap_scan_flops scan_en
+global_connect
+
+report_design_area
+save_stage [flow_env STAGE_DIR] ulcomb_top

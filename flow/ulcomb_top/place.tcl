@@ -1,0 +1,37 @@
+# ulcomb_top placement at the slow corner: scan stitching, repair, legal placement
+
+source flow/common/setup.tcl
+
+load_stage [flow_env FLOORPLAN_ODB] SS
+read_sdc [flow_env TOP_SDC]
+set_platform_rc
+dont_use_cells
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# First pass, then chains by location
+# The strip is mostly empty, so a density of 0.6 keeps the logic close to
+# its pins and macros.
+global_placement -density 0.6
+source flow/ulcomb_top/scan_stitch.tcl
+
+# Timing-driven pass with the chains in
+global_placement -timing_driven -incremental -density 0.6
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Reports
+set dir [flow_env STAGE_DIR]
+estimate_parasitics -placement
+report_stage_timing $dir/reports place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/reports/place.electrical.rpt
+report_design_area
+report_cell_usage > $dir/reports/place.cells.rpt
+
+save_stage $dir ulcomb_top

@@ -1,0 +1,80 @@
+# Top flow: synthesis, equivalence, floorplan, placement, picture, early sign-off
+
+TOP := ulcomb_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_JSON := designs/$(TOP).json
+# The partition is a black box here: only its module declaration is read.
+TOP_RTL = $(filter-out rtl/part/%,$(call design_files,$(TOP_JSON))) rtl/part/ulcomb_part.v
+TOP_INC = $(call design_includes,$(TOP_JSON))
+TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+PART_ABSTRACT := $(BUILD)/ulcomb_part/abstract
+PART_LEF := $(PART_ABSTRACT)/ulcomb_part.lef
+PART_LIB_SS := $(PART_ABSTRACT)/ulcomb_part_SS.lib
+
+TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP).odb
+TOP_PLACED := $(TOP_DIR)/place/$(TOP).odb
+
+# Views and settings that every layout step of the top reads
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" LIBS_SS="$(LIBS_SS) $(PART_LIB_SS)" DONT_USE="$(DONT_USE)" \
+    TOP_SDC=$(TOP_SDC_FUNC)
+TOP_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl $(TOP_SDC_FUNC)
+
+## top-synth        synthesize the top, partitions as black boxes, at the slow corner
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_DIR)/synth/inputs.sha: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_JSON) $(TOP_SDC_FUNC) $(PART_LIB_SS) tools/synth.tcl,$(VT_LIST) $(DONT_USE))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
+	$(call run_top_synthesis,$(TOP_RTL),$(or $(TOP_INC),none),$(TOP_SDC_FUNC),$(PART_LIB_SS),$(@D))
+
+## top-equiv        prove the top's netlist equal to its RTL
+.PHONY: top-equiv
+top-equiv: $(TOP_DIR)/equiv/pass
+
+$(TOP_DIR)/equiv/pass: $(TOP_NETLIST) tools/top_equiv.sh
+	$(call run_top_equiv,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(TOP_INC),$(@D))
+
+## top-floorplan    die, partition row, keep-outs, memories, pins, taps, grid, scan flops
+.PHONY: top-floorplan
+top-floorplan: $(TOP_FLOORPLAN)
+
+$(TOP_DIR)/floorplan/inputs.sha: FORCE | $(TOP_NETLIST)
+	$(call content_stamp,$(TOP_NETLIST) $(PART_LEF) $(TOP_LAYOUT_COMMON) \
+	    flow/ulcomb_top/floorplan.tcl flow/ulcomb_top/pdn.tcl,$(VT_LIST) $(DONT_USE))
+
+$(TOP_FLOORPLAN): $(TOP_DIR)/floorplan/inputs.sha
+	$(call run_top_layout,flow/ulcomb_top/floorplan.tcl,$(@D)/floorplan.log,\
+	    $(TOP_LAYOUT_ENV) STAGE_NETLIST=$(TOP_NETLIST) STAGE_DIR=$(@D))
+
+## top-place        placement at the slow corner with scan chains stitched
+.PHONY: top-place
+top-place: $(TOP_PLACED)
+
+$(TOP_DIR)/place/inputs.sha: FORCE | $(TOP_FLOORPLAN)
+	$(call content_stamp,$(TOP_DIR)/floorplan/$(TOP).def $(TOP_LAYOUT_COMMON) \
+	    flow/ulcomb_top/place.tcl flow/ulcomb_top/scan_stitch.tcl,$(VT_LIST) $(DONT_USE))
+
+$(TOP_PLACED): $(TOP_DIR)/place/inputs.sha
+	$(call run_top_layout,flow/ulcomb_top/place.tcl,$(@D)/place.log,\
+	    $(TOP_LAYOUT_ENV) FLOORPLAN_ODB=$(TOP_FLOORPLAN) STAGE_DIR=$(@D))
+
+## top-picture      picture of the placed top
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/place/$(TOP).png
+
+$(TOP_DIR)/place/$(TOP).png: $(TOP_PLACED) flow/ulcomb_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
+	PICTURE_DEF=$(TOP_DIR)/place/$(TOP).def PICTURE_PNG=$@ \
+	openroad -exit -no_init flow/ulcomb_top/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/place/picture.log; exit 1; }
+
+## top-early        early sign-off of the placed top (constraints and taps)
+.PHONY: top-early
+top-early: $(TOP_PLACED)
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place/$(TOP).def --out $(BUILD)/signoff-early/$(TOP) -j $(TOP_THREADS)
