@@ -6,6 +6,13 @@ load_stage [flow_env FLOORPLAN_ODB] SS
 read_sdc [flow_env TOP_SDC]
 set_platform_rc
 dont_use_cells
+
+# SLVT only where setup needs it
+# Placement and repair take RVT and LVT first, and SLVT is freed only for a
+# second setup repair if the first leaves a miss, so that the SLVT share stays
+# under its quarter of the cells.
+set slvt [get_lib_cells *_SL]
+set_dont_use $slvt
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # First pass, then chains by location
@@ -23,6 +30,11 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+    unset_dont_use $slvt
+    dont_use_cells
+    repair_timing -setup
+}
 detailed_placement
 check_placement
 
