@@ -78,3 +78,47 @@ $(TOP_DIR)/place/$(TOP).png: $(TOP_PLACED) flow/ulcomb_top/picture.tcl
 .PHONY: top-early
 top-early: $(TOP_PLACED)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place/$(TOP).def --out $(BUILD)/signoff-early/$(TOP) -j $(TOP_THREADS)
+
+# Floorplan and scan check of one placed level: level, DEF, flow folder, macro LEFs, log.
+# It prints its findings and passes its exit status on.
+define run_floorplan_check
+	@mkdir -p $(dir $(5))
+	@CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_FLOW=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(4)" \
+	openroad -exit -no_init checks/floorplan_check.tcl > $(5) 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|INFO)|floorplan check" $(5) || tail -20 $(5); exit $$status
+endef
+
+CHECK_DIR := $(BUILD)/checks
+PART_PLACED_DEF := $(BUILD)/ulcomb_part/place/ulcomb_part.def
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.tcl)
+
+## check-floorplan  floorplan and scan targets of both placed levels
+.PHONY: check-floorplan check-floorplan-top check-floorplan-part
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-top: $(TOP_PLACED)
+	$(call run_floorplan_check,$(TOP),$(TOP_DIR)/place/$(TOP).def,flow/ulcomb_top,$(MACRO_LEFS) $(PART_LEF),$(CHECK_DIR)/$(TOP).log)
+
+check-floorplan-part: $(PART_PLACED_DEF)
+	$(call run_floorplan_check,ulcomb_part,$(PART_PLACED_DEF),flow/ulcomb_part,$(MACRO_LEFS),$(CHECK_DIR)/ulcomb_part.log)
+
+## check-floorplan-cases  the check on the placed top and on each bad case, which must fail as marked
+.PHONY: check-floorplan-cases
+check-floorplan-cases: check-floorplan-top
+	@mkdir -p $(CHECK_DIR)/cases
+	@for edit in $(FLOORPLAN_CASES); do \
+	    case=$$(basename $$edit .tcl); \
+	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    [ -n "$$expect" ] || { echo "case $$case: no expect line"; exit 1; }; \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
+	    CASE_DEF=$(TOP_DIR)/place/$(TOP).def CASE_EDIT=$$edit CASE_OUT=$(CHECK_DIR)/cases/$$case.def \
+	    openroad -exit -no_init checks/make_case.tcl > $(CHECK_DIR)/cases/$$case.make.log 2>&1 \
+	        || { echo "case $$case: edit failed"; tail -5 $(CHECK_DIR)/cases/$$case.make.log; exit 1; }; \
+	    CHECK_LEVEL=$(TOP) CHECK_DEF=$(CHECK_DIR)/cases/$$case.def CHECK_FLOW=flow/ulcomb_top \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
+	    openroad -exit -no_init checks/floorplan_check.tcl > $(CHECK_DIR)/cases/$$case.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "case $$case: the check passed a bad input"; exit 1; fi; \
+	    grep -q "^FAIL $$expect:" $(CHECK_DIR)/cases/$$case.log \
+	        || { echo "case $$case: failed, but not on $$expect"; grep "^FAIL" $(CHECK_DIR)/cases/$$case.log; exit 1; }; \
+	    echo "case $$case: fails as expected: $$(grep -m1 "^FAIL $$expect:" $(CHECK_DIR)/cases/$$case.log)"; \
+	done
