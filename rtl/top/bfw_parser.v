@@ -50,8 +50,10 @@ module bfw_parser (
 
     reg [2:0] state;
 
-    wire       method = section_comp[5];
-    wire [4:0] width = section_comp[4:0];
+    // COMP and the stored end are taken with the header, off the table's mux
+    reg        method;
+    reg [4:0]  width;
+    reg [13:0] last_byte;
 
     // header fields, taken from the section's first word
     reg [15:0] length_less;
@@ -72,7 +74,8 @@ module bfw_parser (
 
     wire [8:0] antenna_top = {1'b0, header_start_antenna} + {1'b0, header_antennas};
     wire [8:0] group_top = {1'b0, header_start_group} + {1'b0, header_groups};
-    wire       width_bad = (width == 5'd0) | (width > (method ? 5'd11 : 5'd16));
+    wire       width_bad = (section_comp[4:0] == 5'd0) |
+                           (section_comp[4:0] > (section_comp[5] ? 5'd11 : 5'd16));
     wire       fields_bad = (header_layer[7:3] != 5'd0) | (antenna_top > 9'd63) |
                             (group_top > 9'd63) | width_bad | section_keep_bad;
 
@@ -88,7 +91,7 @@ module bfw_parser (
     wire [17:0] product_next = {product[16:0], 1'b0} + (multiplier[6] ? {6'd0, addend} : 18'd0);
     wire [14:0] implied_less = product[17:3] + {14'd0, product[2:0] != 3'd0} + 15'd7;
     wire        length_bad = (length_less != {1'b0, implied_less}) |
-                             (length_less != {2'd0, section_last_byte});
+                             (length_less != {2'd0, last_byte});
 
     // payload walk
     reg [63:0] bits;
@@ -154,6 +157,9 @@ module bfw_parser (
                 malformed <= section_discard;
             end
             HEADER: begin
+                method <= section_comp[5];
+                width <= section_comp[4:0];
+                last_byte <= section_last_byte;
                 length_less <= {header_length_high, header_length_low} - 16'd1;
                 layer <= header_layer[2:0];
                 start_antenna <= header_start_antenna[5:0];

@@ -53,9 +53,9 @@ module sect_buf (
         entry_last[entry_write] <= bfw_tlast;
     end
 
-    wire [63:0] head_data = entry_data[entry_read];
-    wire [7:0]  head_keep = entry_keep[entry_read];
-    wire        head_last = entry_last[entry_read];
+    wire [63:0] head_data = entry_read[1] ? entry_data[2] : entry_read[0] ? entry_data[1] : entry_data[0];
+    wire [7:0]  head_keep = entry_read[1] ? entry_keep[2] : entry_read[0] ? entry_keep[1] : entry_keep[0];
+    wire        head_last = entry_read[1] ? entry_last[2] : entry_read[0] ? entry_last[1] : entry_last[0];
 
     // writer state
     reg        sync_drop;
@@ -175,6 +175,7 @@ module sect_buf (
     wire [7:0] head_end_row = table_end_row[table_read[1:0]];
     wire [5:0] head_last_byte = table_last_byte[table_read[1:0]];
     wire [7:0] section_span = head_end_row - free_row[7:0];
+    wire       free_wrap = (head_end_row < free_row[7:0]) | (head_end_row == 8'hFF);
 
     assign section_ready = table_used != 3'd0;
     assign section_discard = table_discard[table_read[1:0]];
@@ -193,7 +194,7 @@ module sect_buf (
             if (section_done)
                 table_read <= table_read + 3'd1;
             if (section_done & ~section_discard)
-                free_row <= free_row + {1'b0, section_span} + 9'd1;
+                free_row <= {free_row[8] ^ free_wrap, head_end_row + 8'd1};
         end
     end
 
