@@ -1,0 +1,44 @@
+# Partition layout settings
+
+set part_top ulcomb_part
+
+# outline, fixed from the first synthesis
+set die_width 244.08
+set die_height 143.10
+
+# banks: two rows of eight, in facing pairs across a pin channel
+set bank_master fakeram_256x64
+set bank_index_regexp {^g_bank\[(\d+)\]}
+set bank_channel 18.0
+set bank_halo 1.0
+set read_register_pattern {g_bank\[%d\]\.u_bank\.word\[(\d+)\]}
+
+# lanes and the partial-sum add
+set lane_pattern {g_lane[%d].u_lane.*}
+set psum_add_pattern {u_psum_add.*}
+set psum_density 50
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# edge pins: the bundle on M4 and M6 in the middle band, the rest on M5 at the north edge
+set bundle_layers {M4 M6}
+set north_layer M5
+set pin_depth 0.48
+
+# placement
+set place_density 0.60
+set scan_chains 16
+
+# power grid: M1 and M2 rails, M5 straps over the banks' M4 pins, M6 straps as supply pins
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
