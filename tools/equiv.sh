@@ -1,0 +1,55 @@
+#!/bin/bash
+# Prove a netlist equal to its RTL: equiv.sh TOP OUT_DIR NETLIST STAGES_DIR "LIBS" "RTL" "INCLUDES" "BLACKBOXES"
+# The checker refuses paths through symbolic links and inputs in its own folder, so the
+# job runs in the real build folder with copies of its inputs one folder below.
+set -euo pipefail
+top=$1 out=$2 netlist=$3 stages=$4 libs=$5 rtl=$6 includes=$7 boxes=$8
+
+mkdir -p "$out"
+out=$(realpath "$out")
+rm -rf "$out/in" "$out/report.json" "$out/pass"
+mkdir -p "$out/in"
+
+lib_args=() ; for lib in $libs ; do lib_args+=(--lib "$lib") ; done
+inc_args=() ; for dir in $includes ; do [ "$dir" = none ] || inc_args+=(-I "$dir") ; done
+box_args=() ; for box in $boxes ; do [ "$box" = none ] || box_args+=(--blackbox "$box") ; done
+
+# reference from the RTL
+gatesyn ref --top "$top" "${lib_args[@]}" "${inc_args[@]}" "${box_args[@]}" \
+    -o "$out/in/ref.v" --findings "$out/in/findings.txt" $rtl > "$out/ref.log" 2>&1
+
+cp "$netlist" "$out/in/net.v"
+cp -r "$stages" "$out/in/stages"
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo -n "liberty_files: ["
+    sep=""
+    for lib in $libs ; do echo -n "$sep'$lib'" ; sep=", " ; done
+    echo "]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk']"
+    echo "hints: ['in/stages']"
+    echo "constants: {scan_en: 0}"
+    echo "budget_wall_s: 1800"
+    echo "threads: ${EQUIV_THREADS:-4}"
+    echo "report_json: 'report.json'"
+} > "$out/job.yaml"
+
+# Only exit 0 is a proof; 2 (no answer) fails like a difference.
+cd "$out"
+if eqcheck --config job.yaml > equiv.log 2>&1 ; then
+    grep -h "Verdict" equiv.log
+    touch pass
+else
+    status=$?
+    tail -5 equiv.log
+    echo "equivalence: no proof (exit $status)"
+    exit 1
+fi

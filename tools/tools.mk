@@ -1,0 +1,26 @@
+# Tools behind each step: synthesis, the router, equivalence checking
+
+SYNTH_EXE := gatesyn
+PNR_EXE := laypnr
+EQUIV_EXE := eqcheck
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+
+# Synthesis of one level: top, RTL files, include folders, SDC, black boxes, output folder,
+# modules that keep their borders.
+define run_synthesis
+	@mkdir -p $(6)
+	@echo "synthesis: $(1) into $(6)"
+	@SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_INCLUDES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" SYNTH_KEEP_MODULES="$(7)" \
+	SYNTH_OUT_DIR=$(6) SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_EXE) --run-record $(6)/run.json tools/synth.tcl > $(6)/synth.log 2>&1 \
+	    || { tail -30 $(6)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(6)/synth.log || true
+endef
+
+# A layout step: script, log, settings. The script reads its settings from the environment.
+define run_layout
+	@mkdir -p $(dir $(2))
+	@echo "layout: $(1) into $(dir $(2))"
+	@$(3) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
