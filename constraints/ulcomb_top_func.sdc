@@ -69,10 +69,13 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n and presetn only reach the first stage of their own reset
-# synchronizer here, so they are bounded to one period of that clock and
-# need no hold check.
+# synchronizer here. Each gets a zero delay on its own clock so that the
+# synchronizer input is an endpoint, and the bound of one period of that
+# clock replaces the setup check; hold is not checked.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

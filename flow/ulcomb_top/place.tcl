@@ -38,6 +38,9 @@ if {[sta::worst_slack -max] < 0} {
 detailed_placement
 check_placement
 
+# The lockup latches and repair cells join the supplies
+global_connect
+
 # Reports
 set dir [flow_env STAGE_DIR]
 estimate_parasitics -placement

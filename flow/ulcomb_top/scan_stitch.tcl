@@ -70,6 +70,14 @@ foreach inst $path {
     lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
 }
 
+# Keep a synchronizer's first stage off the end of a segment
+for {set k 0} {$k < $chains} {incr k} {
+    set segment [lindex $core_members $k]
+    if {[llength $segment] > 1 && [string match *meta* [[lindex $segment end] getName]]} {
+        lset core_members $k [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
+    }
+}
+
 proc output_net {inst pin} {
     set term [$inst findITerm $pin]
     set net [$term getNet]

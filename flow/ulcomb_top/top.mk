@@ -122,3 +122,22 @@ check-floorplan-cases: check-floorplan-top
 	        || { echo "case $$case: failed, but not on $$expect"; grep "^FAIL" $(CHECK_DIR)/cases/$$case.log; exit 1; }; \
 	    echo "case $$case: fails as expected: $$(grep -m1 "^FAIL $$expect:" $(CHECK_DIR)/cases/$$case.log)"; \
 	done
+
+# CI gate of the placed top in one mode. Negative setup slack passes only while
+# signoff/pending lists it under top_place_slack.
+$(TOP_DIR)/gate/%.pass: $(TOP_PLACED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
+	@rm -f $@
+	$(call run_top_layout,flow/ulcomb_top/gate.tcl,$(@D)/$*.log,\
+	    $(TOP_LAYOUT_ENV) TOP_SDC=constraints/$(TOP)_$*.sdc PLACED_ODB=$(TOP_PLACED) GATE_MODE=$* GATE_DIR=$(@D))
+	@grep -h "^gate" $(@D)/$*.log
+	@if grep -E "STA-[0-9]+.*(not found|matches no|no match)" $(@D)/$*.log; then \
+	    echo "gate $*: a constraint matches nothing"; exit 1; fi
+	@wns=$$(awk '/^wns_ps/ {print $$2}' $(@D)/$*.slack); \
+	if awk "BEGIN {exit !($$wns < 0)}"; then \
+	    if grep -q "^top_place_slack" signoff/pending 2>/dev/null; then echo "gate $*: negative slack, listed in signoff/pending"; \
+	    else echo "gate $*: negative slack $$wns ps, not listed in signoff/pending"; exit 1; fi; fi
+	@touch $@
+
+## top-ci           the top's flow at full size for CI: synthesis to placement, gates, early sign-off, check
+.PHONY: top-ci
+top-ci: top-synth top-equiv top-place $(TOP_DIR)/gate/func.pass $(TOP_DIR)/gate/shift.pass top-early check-floorplan-top
