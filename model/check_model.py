@@ -10,9 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ulcomb_model as m  # noqa: E402
 
 failures = []
+checks = [0]
 
 
 def check(name, seen, expected):
+    checks[0] += 1
     if seen != expected:
         failures.append("%s: got %r, expected %r" % (name, seen, expected))
 
@@ -174,6 +176,6 @@ check("word rewrite", banks.word(3, 4 * 9 + 2), 0xABCDEF000001)
 if failures:
     for line in failures:
         print("FAIL " + line)
-    print("%d passed, %d failed" % (0, len(failures)))
+    print("%d passed, %d failed" % (checks[0] - len(failures), len(failures)))
     sys.exit(1)
-print("model self-check passed")
+print("%d passed, 0 failed" % checks[0])
