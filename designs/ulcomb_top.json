@@ -35,7 +35,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=load_flow",
+      "+test=malformed",
+      "+test=widths",
+      "+test=spacing",
+      "+test=datapath",
+      "+test=backpressure",
+      "+test=comp_change"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ulcomb_model.py",
