@@ -17,8 +17,8 @@ module part_sched #(
     output reg  [16/LANES-1:0] read_strobe,
     output reg  [16/LANES-1:0] load_strobe,
     output reg  [7:0]          read_address,
-    output reg  [16/LANES-1:0] lane_select,
-    output reg                 lane_half,
+    output wire [16/LANES-1:0] lane_select,
+    output wire                lane_half,
     output reg                 accumulate_clear,
     output reg                 layer_done
 );
@@ -99,11 +99,9 @@ module part_sched #(
         read_address[1:0] <= step[STEP_BITS-1:STEP_BITS-2];
     end
 
-    // Lane selects, two steps after the read: antenna offset and layer parity
-    always @(posedge clk) begin
-        lane_select <= {{ANTENNAS-1{1'b0}}, 1'b1} << offset_history[2*OFFSET_BITS-1:OFFSET_BITS];
-        lane_half   <= half_history[1];
-    end
+    // Lane selects for the step two after the read, registered in each lane
+    assign lane_select = {{ANTENNAS-1{1'b0}}, 1'b1} << offset_history[2*OFFSET_BITS-1:OFFSET_BITS];
+    assign lane_half   = half_history[1];
 
     // Layer sums: the accumulator restarts six steps after the read and
     // holds a whole layer seven steps after it

@@ -258,12 +258,12 @@ module ulcomb_part (
             mac_lane #(
                 .LANES (LANES)
             ) u_lane (
-                .clk     (clk),
-                .samples (samples[512/LANES*lane +: 512/LANES]),
-                .words   (words[768/LANES*lane +: 768/LANES]),
-                .select  (lane_select),
-                .half    (lane_half),
-                .product (products[58*lane +: 58])
+                .clk         (clk),
+                .samples     (samples[512/LANES*lane +: 512/LANES]),
+                .words       (words[768/LANES*lane +: 768/LANES]),
+                .select_next (lane_select),
+                .half_next   (lane_half),
+                .product     (products[58*lane +: 58])
             );
         end
     endgenerate
