@@ -483,7 +483,7 @@ class CandidateTable:
 # Shared steps
 
 def start(case, comp=m.RESET_COMP, group=m.RESET_GROUP, scale=m.RESET_SCALE,
-          watchdog=400000):
+          watchdog=80000):
     case.op(OP_WATCHDOG, b=watchdog)
     case.op(OP_LANES, b=case.lanes)
     case.apb_read(m.ADDR_ID, m.id_value(case.lanes))
@@ -676,6 +676,8 @@ def case_load_flow(case):
     base = case.stream(slots, tables={2: table_a, 3: table_b})
     case.op(OP_WAIT_SLOT, b=base + 4)
     case.send([section_a, section_b])
+    case.wait_pclk(STATUS_SETTLE)
+    case.apb_read(m.ADDR_STATUS, m.STATUS_LOAD_BUSY, m.STATUS_LOAD_BUSY)
     case.op(OP_VEC_WAIT)
     case.op(OP_OUT_WAIT)
     case.op(OP_CAND_DONE)
