@@ -22,18 +22,42 @@
     "rtl/top/out_fmt.v",
     "rtl/top/ulcomb_top.v"
   ],
-  "inc": ["rtl/common"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.67817, "target_ns": 0.67817},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl/common"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.67817,
+      "target_ns": 0.67817
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ulcomb_top_tb",
-    "files": ["tb/ulcomb_top_tb.sv"],
+    "files": [
+      "tb/ulcomb_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
@@ -50,9 +74,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ulcomb_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "ulcomb_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/ulcomb_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ulcomb_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -168,8 +168,11 @@ its beats 1 to 15, whatever ``fft_valid`` and ``fft_first`` show in them.
 
 The FFT bus has no backpressure. A vector must start at least ``V`` cycles
 after the start of the previous accepted vector. A vector that starts earlier
-is dropped whole, counted in ``EARLY``, and sets ``STATUS.EARLY_SEEN``. The
-vector in progress is not disturbed by it.
+is dropped whole, counted in ``EARLY``, and sets ``STATUS.EARLY_SEEN``. This
+includes a cycle with ``fft_valid`` and ``fft_first`` high during beats 1 to
+15 of an accepted vector: its 16 cycles are ignored, and the accepted vector
+keeps whatever the bus carries in its remaining beats. A dropped vector does
+not advance the subcarrier count.
 
 The combiner counts subcarriers from the last vector marked with
 ``fft_symbol``. Subcarrier ``n`` lies in PRB ``n / 12`` and in PRB group
@@ -248,7 +251,9 @@ exponent and each I and Q is an ``m``-bit code. The payload is padded with
 zero bits to a whole byte, and ``length`` is 8 plus the payload bytes.
 
 The method and width ``m`` come from the ``COMP`` register as it stood when
-the section's first beat was accepted. ``STATUS`` and ``APPLIED`` show the
+the section's first beat was accepted at the port (the cycle of
+``bfw_tvalid`` and ``bfw_tready``), even if the section buffer stores the beat
+later. ``STATUS`` and ``APPLIED`` show the
 setting in force, so software knows when a new setting takes effect for the
 sections that follow. Block floating point takes ``m`` = 1 to 16 and
 modulation compression ``m`` = 1 to 11.
@@ -364,16 +369,20 @@ address outside the map, or a write to a read-only register, completes with
    * - 0x01C
      - ``APPLIED``
      - RO
-     - 28:24 ``SHIFT``, 19:16 ``PRBS``, 8 ``METHOD``, 4:0 ``WIDTH``, as in
-       force in the core
+     - 28:24 ``SHIFT``, 19:16 ``PRBS``, 8 ``METHOD``, 4:0 ``WIDTH``, as
+       held in the core
      - 0x0
 
 Bits not listed read as 0 and are ignored on writes. The reset values hold
 from ``presetn``; the core's status and ``APPLIED`` replace them within 16
 ``pclk`` cycles once the handshake runs. ``CFG_WAIT`` is high
 after a core reset until the first configuration transfer has reached the core.
-``CFG_MATCH`` is high when the core holds the values that ``COMP``, ``GROUP``
-and ``SCALE`` show. Status, counts and ``APPLIED`` are copies that the core
+``CFG_MATCH`` is high when the core has received the values that ``COMP``,
+``GROUP`` and ``SCALE`` show. In ``APPLIED``, ``WIDTH`` and ``METHOD`` show the
+``COMP`` that the core holds, which applies to sections whose first beat is
+accepted from then on; ``PRBS`` and ``SHIFT`` show the values applied at the
+last vector marked with ``fft_symbol`` and read 0 until the first such vector
+after a core reset. Status, counts and ``APPLIED`` are copies that the core
 returns by handshake, at most 16 ``pclk`` cycles old. The sticky bits and
 counts are cleared only by a core reset.
 
@@ -381,7 +390,10 @@ Configuration is carried to the core by a handshake that runs all the time:
 the APB side sends all three registers again each time the previous transfer
 is acknowledged. The core applies ``COMP`` at the first beat of each new
 section, and ``GROUP`` and ``SCALE`` at each vector marked with
-``fft_symbol``.
+``fft_symbol``. After a core reset the core ignores a transfer that was
+already in flight when it left reset and takes its first configuration from
+the next one, so it starts from the values that APB holds after the core
+leaves reset, at most two round trips (about 16 ``pclk`` cycles) later.
 
 Resets
 ------
@@ -524,5 +536,5 @@ Timing
      - (set by the RTL)
      - Partition: weight accepted to weight visible
    * - ``L_TOP``
-     - (set by the RTL)
+     - 38
      - Top: first beat at ``fft_data`` to layer 0 at ``lyr_data``
