@@ -8,6 +8,10 @@ VT_LIST := RVT LVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
 PRIMARY_VT_TAG := $(call vt_tag,$(firstword $(VT_LIST)))
 
+# Synthesis counts the leakiest flavour this much larger than its twins. At 0.2 the
+# partition came out at 17% SLVT, against the specification's limit of 25% of cells.
+SYNTH_LEAK_PRICE := 0.2
+
 # Liberty by corner, macros last
 corner_libs = $(foreach vt,$(VT_LIST),\
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \

@@ -2,9 +2,10 @@
 
 set part_top ulcomb_part
 
-# outline, fixed from the first synthesis
-set die_width 244.08
-set die_height 143.10
+# Outline, fixed from the first synthesis: 4,404 um2 of cells and 11,236 um2 of banks
+# at 62% utilization and 1.7:1, snapped to whole sites and rows
+set die_width 207.09
+set die_height 121.77
 
 # banks: two rows of eight, in facing pairs across a pin channel
 set bank_master fakeram_256x64
@@ -17,6 +18,10 @@ set read_register_pattern {g_bank\[%d\]\.u_bank\.word\[(\d+)\]}
 set lane_pattern {g_lane[%d].u_lane.*}
 set psum_add_pattern {u_psum_add.*}
 set psum_density 50
+
+# Spare gates for the late change, enough for a 64-bit choice between the sum and a limit
+set spare_cells {AO22x1_ASAP7_75t_R 64 NAND2x1_ASAP7_75t_R 16 NOR2x1_ASAP7_75t_R 16 XNOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8}
+set spare_tie TIELOx1_ASAP7_75t_R
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -24,6 +24,7 @@ source [flow_env PLATFORM_DIR]/openRoad/make_tracks.tcl
 # each other, and the south row is flipped so that every bank has its read data pins
 # toward the middle band.
 set banks {}
+set bank_ties {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $bank_master} { lappend banks $inst }
 }
@@ -53,6 +54,40 @@ foreach inst $banks {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
+
+# Constant bank inputs (the unused top of each write word) get a tie cell of their own
+# beside each bank's pins, rather than one tie and a buffer tree across the partition.
+foreach inst $banks {
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] in {MY R180}}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} { set driver $term }
+        }
+        if {$driver eq ""} continue
+        set master [[$driver getInst] getMaster]
+        set key [list [$inst getName] [$master getName]]
+        if {![dict exists $bank_ties $key]} {
+            set tie [odb::dbInst_create $block $master "[$inst getName].tie_[string tolower [string range [$master getName] 3 4]]"]
+            set tie_net [odb::dbNet_create $block "[$inst getName].tie_[string tolower [string range [$master getName] 3 4]]"]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+            set x [expr {$pins_east ? [$box xMax] + round(2 * $dbu) : [$box xMin] - round(2 * $dbu)}]
+            $tie setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+            $tie setPlacementStatus PLACED
+            dict set bank_ties $key $tie_net
+        }
+        $iterm connect [dict get $bank_ties $key]
+        if {[llength [$net getITerms]] == 1} {
+            set old [$driver getInst]
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $old
+        }
+    }
+}
+puts "floorplan: [dict size $bank_ties] tie cells beside the banks"
 
 # Edge pins. Straps are skipped, and each pin takes the free track nearest its place.
 proc strap_clear {layer position} {
@@ -158,12 +193,15 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $bank_halo -halo_width_y $bank_halo
 
-# Partial-sum add at mid-width. Its cells are fenced there and the area is held to half
-# density, so the late change to a saturating add finds room beside it.
+# Partial-sum add at mid-width. Its cells and their spares are fenced there at half
+# density, so the late change to a saturating add finds room beside them.
 set psum_cells [get_cells $psum_add_pattern]
 set psum_area 0.0
+foreach {master count} [concat $spare_cells [list $spare_tie 1]] {
+    set psum_area [expr {$psum_area + $count * [get_property [lindex [get_lib_cells */$master] 0] area]}]
+}
 foreach cell $psum_cells { set psum_area [expr {$psum_area + [get_property [get_lib_cells -of_objects $cell] area]}] }
-set fence_area [expr {max(100.0, 2.0 * $psum_area / ($psum_density / 100.0))}]
+set fence_area [expr {$psum_area / ($psum_density / 100.0)}]
 set fence_height [expr {min($band_high - $band_low - 4.0, sqrt($fence_area / 2.0))}]
 set fence_width [expr {$fence_area / $fence_height}]
 set fence [list [expr {$middle - $fence_width / 2}] [expr {$die_height / 2 - $fence_height / 2}] \
@@ -173,8 +211,7 @@ odb::dbBox_create $region {*}[lmap v $fence { um $v }]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region psum_add]
 foreach cell $psum_cells { $group addInst [sta::sta_to_db_inst $cell] }
-create_blockage -region $fence -max_density $psum_density
-puts "floorplan: [llength $psum_cells] cells of the partial-sum add ([format %.1f $psum_area] um2) fenced in [format "%.1f x %.1f" $fence_width $fence_height] um"
+puts "floorplan: [llength $psum_cells] cells of the partial-sum add ([format %.1f $psum_area] um2 with spares) fenced in [format "%.1f x %.1f" $fence_width $fence_height] um"
 
 # grid
 source flow/ulcomb_part/pdn.tcl

@@ -19,7 +19,7 @@ PART_KEEP_MODULES := psum_add
 part-synth: $(PART_NETLIST)
 
 $(PART_DIR)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(PART_RTL) $(PART_JSON) $(PART_SDC_ALL) tools/synth.tcl,$(VT_LIST) $(DONT_USE) $(PART_KEEP_MODULES))
+	$(call content_stamp,$(PART_RTL) $(PART_JSON) $(PART_SDC_ALL) tools/synth.tcl,$(VT_LIST) $(DONT_USE) $(PART_KEEP_MODULES) $(SYNTH_LEAK_PRICE))
 
 $(PART_NETLIST): $(PART_DIR)/synth/inputs.sha
 	$(call run_synthesis,$(PART),$(PART_RTL),$(or $(PART_INC),none),$(PART_SDC_FUNC),none,$(PART_DIR)/synth,$(PART_KEEP_MODULES))
@@ -45,3 +45,60 @@ $(PART_DIR)/floorplan/inputs.sha: FORCE | $(PART_NETLIST)
 $(PART_DIR)/floorplan/$(PART).odb: $(PART_DIR)/floorplan/inputs.sha
 	$(call run_layout,flow/ulcomb_part/floorplan.tcl,$(@D)/floorplan.log,\
 	    STAGE_NETLIST=$(PART_NETLIST) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+
+## part-place       global placement, scan chains, repair and legal placement
+.PHONY: part-place
+part-place: $(PART_DIR)/place/$(PART).odb
+
+$(PART_DIR)/place/inputs.sha: FORCE | $(PART_DIR)/floorplan/$(PART).odb
+	$(call content_stamp,$(PART_DIR)/floorplan/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
+	    flow/ulcomb_part/place.tcl,$(VT_LIST) $(DONT_USE))
+
+$(PART_DIR)/place/$(PART).odb: $(PART_DIR)/place/inputs.sha
+	$(call run_layout,flow/ulcomb_part/place.tcl,$(@D)/place.log,\
+	    FLOORPLAN_ODB=$(PART_DIR)/floorplan/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+
+## part-picture     picture of the placed partition
+.PHONY: part-picture
+part-picture: $(PART_DIR)/place/$(PART).png
+
+$(PART_DIR)/place/$(PART).png: $(PART_DIR)/place/$(PART).odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_DIR)/place/$(PART).def PICTURE_PNG=$@ \
+	openroad -exit -no_init flow/common/picture.tcl > $(PART_DIR)/place/picture.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/place/picture.log; exit 1; }
+
+## part-abstract    LEF and per-corner Liberty of the placed partition for the top
+.PHONY: part-abstract
+part-abstract: $(PART_DIR)/abstract/$(PART).lef $(PART_DIR)/abstract/$(PART)_TT.lib $(PART_DIR)/abstract/$(PART)_FF.lib
+
+$(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/$(PART)_SS.lib
+
+$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/abstract.tcl $(PART_SDC_ALL)
+	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
+	    PLACED_ODB=$< STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
+
+# CI gate of the placed partition in one mode. A constraint that matches nothing shows as
+# a warning of the timer while the constraints are read.
+$(PART_DIR)/gate/%.pass: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+	@rm -f $@
+	@mkdir -p $(@D)
+	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
+	    PLACED_ODB=$< GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D))
+	@grep -h "^gate" $(@D)/$*.log
+	@if grep -E "STA-(0349|0350|0351|0352|0353)|not found" $(@D)/$*.log; then \
+	    echo "gate $*: a constraint matches nothing"; exit 1; fi
+	@grep -q "^gate $*: 0 failures" $(@D)/$*.log
+	@touch $@
+
+## part-gate        CI gate of the placed partition in both modes
+.PHONY: part-gate
+part-gate: $(PART_DIR)/gate/func.pass $(PART_DIR)/gate/shift.pass
+
+## part-early       early sign-off of the placed partition (constraints and taps)
+.PHONY: part-early
+part-early: $(PART_DIR)/place/$(PART).odb
+	signoff run signoff/$(PART).toml --early $(PART_DIR)/place/$(PART).def --out $(BUILD)/signoff-early/$(PART) -j 4
+
+## part-ci          the partition's flow at full size for CI: synthesis to views, gates, early sign-off
+.PHONY: part-ci
+part-ci: part-synth part-equiv part-place part-gate part-abstract part-early

@@ -1,0 +1,128 @@
+# Partition placement: global placement, scan stitching, read registers by their banks,
+# repair and legalization at the slow corner
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/ulcomb_part/config.tcl
+
+load_stage [flow_env FLOORPLAN_ODB] SS
+read_sdc [flow_env PART_SDC]
+set_platform_rc
+dont_use_cells
+set_routing_layers -signal M2-M6 -clock M2-M6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow times the scan enable as a free input, so that it gets a buffer tree and the
+# shift paths get hold repair. Reports below put the functional case back.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+
+# Each bank's tie cell serves its sixteen constant pins within 5 um, so repair leaves it.
+set_dont_touch [get_nets -quiet *.tie_lo]
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare gates inside the partial-sum fence, inputs tied low, kept from every repair
+set region [$block findRegion psum_add]
+set fence [lindex [$region getBoundaries] 0]
+set group [$block findGroup psum_add]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare_tie]
+set low [odb::dbNet_create $block spare_low]
+foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $low } }
+$group addInst $tie
+set spares [list $tie]
+foreach {master count} $spare_cells {
+    for {set i 0} {$i < $count} {incr i} {
+        set spare [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_[llength $spares]]
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $low }
+        }
+        $group addInst $spare
+        lappend spares $spare
+    }
+}
+set columns [expr {int(ceil(sqrt([llength $spares] * 2)))}]
+set i 0
+foreach spare $spares {
+    set x [expr {[$fence xMin] + ($i % $columns) * [$fence dx] / $columns}]
+    set y [expr {[$fence yMin] + ($i / $columns) * [$fence dy] * $columns / ([llength $spares] + $columns)}]
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    incr i
+}
+set_dont_touch [concat [lmap spare $spares { get_cells [$spare getName] }] [get_nets spare_low]]
+puts "place: [llength $spares] spare cells beside the partial-sum add"
+
+# scan chains by location
+stitch_scan_chains $scan_chains scan_in scan_out {*meta*}
+
+# Read registers next to their bank's data pins. Each word bit goes to the channel edge
+# at the height of its rd_out pin, where legalization finds it a site.
+set moved 0
+set before 0.0
+set after 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set name [string map {\\ ""} [$inst getName]]
+    regexp $bank_index_regexp $name -> bank
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] in {MY R180}}]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^rd_out\[(\d+)\]$} $pin -> bit]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {$pins_east ? [$box xMax] : [$box xMin]}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        foreach load [$net getITerms] {
+            set reg [$load getInst]
+            set reg_name [string map {\\ ""} [$reg getName]]
+            if {![regexp [format $read_register_pattern $bank] $reg_name]} continue
+            lassign [inst_center $reg] x y
+            set before [expr {$before + (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set width [[$reg getMaster] getWidth]
+            set gap [expr {round(($bank_halo + 0.3) * $dbu)}]
+            set new_x [expr {$pins_east ? $pin_x + $gap : $pin_x - $gap - $width}]
+            set new_y [expr {$pin_y - [[$reg getMaster] getHeight] / 2}]
+            $reg setLocation $new_x $new_y
+            lassign [inst_center $reg] x y
+            set after [expr {$after + (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            incr moved
+        }
+    }
+}
+if {$moved} {
+    puts [format "place: %d read registers moved to their bank pins, mean distance %.1f um before, %.1f um after" \
+        $moved [expr {$before / $moved}] [expr {$after / $moved}]]
+}
+
+# electrical repair, then legal sites
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair at the slow corner
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# functional mode for the reports
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing [flow_env STAGE_DIR] place
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_env STAGE_DIR]/place.electrical.rpt
+
+# spares, ties and repair buffers onto the supplies
+global_connect
+save_stage [flow_env STAGE_DIR] $part_top
+
+# congestion, by a trial route of a copy
+set routable [check_routability -allow_congestion -report_file [flow_env STAGE_DIR]/congestion.rpt]
+puts "place: routable $routable"
+
