@@ -47,6 +47,9 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The price on the leakiest flavour holds SLVT to a share of the cells.
+set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
+
 synthesize -stages $out/stages
 
 report_results > $out/reports/results.txt

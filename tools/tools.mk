@@ -13,6 +13,7 @@ define run_synthesis
 	@echo "synthesis: $(1) into $(6)"
 	@SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_INCLUDES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" SYNTH_KEEP_MODULES="$(7)" \
 	SYNTH_OUT_DIR=$(6) SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH_EXE) --run-record $(6)/run.json tools/synth.tcl > $(6)/synth.log 2>&1 \
 	    || { tail -30 $(6)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(6)/synth.log || true
