@@ -103,19 +103,44 @@ foreach group {0 1} {
 }
 foreach inst $memories { $inst setPlacementStatus FIRM }
 
+# Framer and formatter at the ends of the strip
+# Left free, the framer followed its configuration to mid-width, and its
+# sample outputs then crossed 400 um back to u_part0 with 3 ps to spare. Each
+# unit is held in a region at its end of the strip, beside its pins and its
+# partition; other cells may still share the region.
+set end_width 60.0
+set ends [list smp_framer [list $inset $strip_bottom [expr {$inset + $end_width}] $core_top] \
+               out_fmt [list [expr {$core_right - $end_width}] $strip_bottom $core_right $core_top]]
+foreach {unit box} $ends {
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_$unit.*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {!$members} { error "floorplan: no cells of u_$unit" }
+    puts "floorplan: $members cells of u_$unit held at [format "%.1f to %.1f um" [lindex $box 0] [lindex $box 2]]"
+}
+
 # Pins
 # Samples enter on the west edge beside the framer, layers leave on the east
 # edge beside the formatter, and the rest sits on the north edge at mid-width
-# above the parser. Scan outputs sit above u_part3, which drives them.
+# above the parser. Scan pins sit above u_part3, which drives the outputs;
+# the chains start there and sweep the strip westward.
 set part3 [[lindex $partitions 3] getBBox]
 set north_left [expr {$middle - 120}]
 set north_right [expr {$middle + 120}]
 set_io_pin_constraint -pin_names [get_ports fft_*] -region left:$strip_bottom-$core_top
 set_io_pin_constraint -pin_names [get_ports lyr_*] -region right:$strip_bottom-$core_top
 set_io_pin_constraint -pin_names [get_ports {clk pclk}] -region top:[expr {$middle - 3}]-[expr {$middle + 3}]
-set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode scan_in*}] \
+set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode}] \
     -region top:$north_left-$north_right
-set_io_pin_constraint -pin_names [get_ports scan_out*] \
+set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] \
     -region top:[expr {[$part3 xMin] / double($dbu)}]-[expr {[$part3 xMax] / double($dbu)}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 

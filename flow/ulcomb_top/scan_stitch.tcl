@@ -28,29 +28,12 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $apb_flops} { lappend core_flops $inst }
 }
 
-# Path through the strip
-# Out from mid-width to the east end along the upper half, back along the
-# lower half, then on to the west end, so every chain starts near the scan
-# inputs and ends near u_part0.
-set die [$block getDieArea]
-set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set core_flop_ys [lmap inst $core_flops { lindex [inst_center $inst] 1 }]
-set middle_y [expr {([tcl::mathfunc::min {*}$core_flop_ys] + [tcl::mathfunc::max {*}$core_flop_ys]) / 2}]
-set legs {{} {} {}}
-foreach inst $core_flops {
-    lassign [inst_center $inst] x y
-    if {$x < $middle_x} {
-        lset legs 2 end+1 [list [expr {-$x}] $inst]
-    } elseif {$y >= $middle_y} {
-        lset legs 0 end+1 [list $x $inst]
-    } else {
-        lset legs 1 end+1 [list [expr {-$x}] $inst]
-    }
-}
-set path {}
-foreach leg $legs {
-    foreach entry [lsort -integer -index 0 $leg] { lappend path [lindex $entry 1] }
-}
+# Path through the strip, east to west
+# The scan inputs sit at the east end of the north edge, so every chain sweeps
+# the strip westward and ends near u_part0.
+set path [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $core_flops { list [lindex [inst_center $inst] 0] $inst }]] {
+    lindex $entry 1
+}]
 
 # Shares of the chains
 # Each flop goes to the shortest chain so far, so chain 0 takes no core flops
