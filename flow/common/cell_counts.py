@@ -13,7 +13,7 @@ import re
 import sys
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL)|fakeram\w*)\s+(\\\S+|\w+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL)|fakeram\w*)\s+(\\\S+|[\w$]+)\s*\(", re.M)
 
 
 def unit_of(name):

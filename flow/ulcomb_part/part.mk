@@ -29,7 +29,8 @@ $(PART_NETLIST): $(PART_DIR)/synth/inputs.sha
 part-equiv: $(PART_DIR)/equiv/pass
 
 $(PART_DIR)/equiv/pass: $(PART_NETLIST)
-	tools/equiv.sh $(PART) $(PART_DIR)/equiv $(PART_NETLIST) $(PART_DIR)/synth/stages \
+	@echo "equivalence: $(PART_NETLIST)"
+	@tools/equiv.sh $(PART) $(PART_DIR)/equiv $(PART_NETLIST) $(PART_DIR)/synth/stages \
 	    "$(LIBS_SS)" "$(PART_RTL)" "$(or $(PART_INC),none)" none
 
 ## part-floorplan   outline, banks, pins, taps, grid and scan flops
