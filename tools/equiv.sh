@@ -1,9 +1,10 @@
 #!/bin/bash
-# Prove a netlist equal to its RTL: equiv.sh TOP OUT_DIR NETLIST STAGES_DIR "LIBS" "RTL" "INCLUDES" "BLACKBOXES"
+# Prove a netlist equal to its RTL: equiv.sh TOP OUT_DIR NETLIST STAGES_DIR "LIBS" "RTL" "INCLUDES" "BLACKBOXES" ["REMOVED"]
+# Outputs named in REMOVED (the scan outputs of a stitched netlist) are taken off both sides.
 # The checker refuses paths through symbolic links and inputs in its own folder, so the
 # job runs in the real build folder with copies of its inputs one folder below.
 set -euo pipefail
-top=$1 out=$2 netlist=$3 stages=$4 libs=$5 rtl=$6 includes=$7 boxes=$8
+top=$1 out=$2 netlist=$3 stages=$4 libs=$5 rtl=$6 includes=$7 boxes=$8 removed=${9:-}
 
 mkdir -p "$out"
 out=$(realpath "$out")
@@ -13,12 +14,25 @@ mkdir -p "$out/in"
 lib_args=() ; for lib in $libs ; do lib_args+=(--lib "$lib") ; done
 inc_args=() ; for dir in $includes ; do [ "$dir" = none ] || inc_args+=(-I "$dir") ; done
 box_args=() ; for box in $boxes ; do [ "$box" = none ] || box_args+=(--blackbox "$box") ; done
+port_args=() ; for port in $removed ; do port_args+=(--remove-port "$port") ; done
 
 # reference from the RTL
-gatesyn ref --top "$top" "${lib_args[@]}" "${inc_args[@]}" "${box_args[@]}" \
+gatesyn ref --top "$top" "${lib_args[@]}" "${inc_args[@]}" "${box_args[@]}" "${port_args[@]}" \
     -o "$out/in/ref.v" --findings "$out/in/findings.txt" $rtl > "$out/ref.log" 2>&1
 
-cp "$netlist" "$out/in/net.v"
+# the netlist copy keeps the removed outputs as inner nets
+python3 - "$netlist" "$out/in/net.v" $removed <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+for port in sys.argv[3:]:
+    head, body = text.split(";", 1)
+    head = re.sub(r"\s*\b%s\b\s*,|,\s*\b%s\b(?=\s*\))" % (port, port), "", head, count=1)
+    body, count = re.subn(r"\boutput(\s*\[[^]]*\])?\s+%s\s*;" % port, r"wire\1 %s;" % port, body, count=1)
+    if count != 1:
+        sys.exit("equivalence: no output %s in the netlist" % port)
+    text = head + ";" + body
+open(sys.argv[2], "w").write(text)
+PYTHON
 cp -r "$stages" "$out/in/stages"
 
 {
