@@ -102,4 +102,13 @@ part-early: $(PART_DIR)/place/$(PART).odb
 
 ## part-ci          the partition's flow at full size for CI: synthesis to views, gates, early sign-off
 .PHONY: part-ci
-part-ci: part-synth part-equiv part-place part-gate part-abstract part-early
+part-ci: part-synth part-equiv part-place part-equiv-place part-gate part-abstract part-early
+
+## part-equiv-place prove the placed netlist, scan chains stitched, equal to the RTL
+.PHONY: part-equiv-place
+part-equiv-place: $(PART_DIR)/equiv_place/pass
+
+$(PART_DIR)/equiv_place/pass: $(PART_DIR)/place/$(PART).odb
+	@echo "equivalence: $(PART_DIR)/place/$(PART).v"
+	@tools/equiv.sh $(PART) $(PART_DIR)/equiv_place $(PART_DIR)/place/$(PART).v $(PART_DIR)/synth/stages \
+	    "$(LIBS_SS)" "$(PART_RTL)" "$(or $(PART_INC),none)" none scan_out
