@@ -30,6 +30,7 @@ LIBS_FF := $(call corner_libs,FF) $(MACRO_LIBS)
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, scan flops come in
 # by the swap after the floorplan, and the x1p/xp sizes crowd the pins.

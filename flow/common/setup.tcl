@@ -62,3 +62,11 @@ proc report_stage_timing {dir name} {
     report_tns
     report_wns
 }
+
+# The flow times the scan enable as a free input from the mean clock arrival, so that it
+# gets a buffer tree and the shift paths get hold repair. Functional reports put the case
+# analysis back.
+proc free_scan_enable {port clock} {
+    unset_case_analysis [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+}

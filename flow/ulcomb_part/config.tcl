@@ -47,3 +47,4 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+

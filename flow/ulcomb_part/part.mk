@@ -112,3 +112,39 @@ $(PART_DIR)/equiv_place/pass: $(PART_DIR)/place/$(PART).odb
 	@echo "equivalence: $(PART_DIR)/place/$(PART).v"
 	@tools/equiv.sh $(PART) $(PART_DIR)/equiv_place $(PART_DIR)/place/$(PART).v $(PART_DIR)/synth/stages \
 	    "$(LIBS_SS)" "$(PART_RTL)" "$(or $(PART_INC),none)" none scan_out
+
+## part-clock       clock tree, then setup and hold repair at the slow and fast corners
+.PHONY: part-clock
+part-clock: $(PART_DIR)/clock/$(PART).odb
+
+$(PART_DIR)/clock/inputs.sha: FORCE | $(PART_DIR)/place/$(PART).odb
+	$(call content_stamp,$(PART_DIR)/place/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
+	    flow/ulcomb_part/clock.tcl,$(VT_LIST) $(DONT_USE))
+
+$(PART_DIR)/clock/$(PART).odb: $(PART_DIR)/clock/inputs.sha
+	$(call run_layout,flow/ulcomb_part/clock.tcl,$(@D)/clock.log,\
+	    PLACED_ODB=$(PART_DIR)/place/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+
+## part-route       global and detailed routing, extracted timing at the slow and fast corners
+.PHONY: part-route
+part-route: $(PART_DIR)/route/$(PART).odb
+
+$(PART_DIR)/route/inputs.sha: FORCE | $(PART_DIR)/clock/$(PART).odb
+	$(call content_stamp,$(PART_DIR)/clock/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
+	    flow/ulcomb_part/route.tcl,$(VT_LIST) $(DONT_USE))
+
+$(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/inputs.sha
+	$(call run_layout,flow/ulcomb_part/route.tcl,$(@D)/route.log,\
+	    CLOCK_ODB=$(PART_DIR)/clock/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+
+## part-final       routed DEF and GDS where the sign-off configuration reads them
+.PHONY: part-final
+part-final: $(PART_DIR)/final/$(PART).gds
+
+$(PART_DIR)/final/$(PART).gds: $(PART_DIR)/route/$(PART).odb flow/common/gds.py
+	@mkdir -p $(@D)
+	cp $(PART_DIR)/route/$(PART).def $(PART_DIR)/final/$(PART).def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(PART_DIR)/final/$(PART).def -rd out=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }

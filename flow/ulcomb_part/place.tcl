@@ -13,10 +13,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The flow times the scan enable as a free input, so that it gets a buffer tree and the
-# shift paths get hold repair. Reports below put the functional case back.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 0 [get_ports scan_en]
+free_scan_enable scan_en clk
 
 # Each bank's tie cell serves its sixteen constant pins within 5 um, so repair leaves it.
 set_dont_touch [get_nets -quiet *.tie_lo]

@@ -1,0 +1,49 @@
+# Partition routing on M2 to M6: global route, repair on routed estimates, fill, detailed
+# route, then extraction and timing at the slow and fast corners
+
+source flow/common/setup.tcl
+source flow/ulcomb_part/config.tcl
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [flow_env LIBS_$corner] { read_liberty -corner $corner $lib }
+}
+read_db [flow_env CLOCK_ODB]
+set ::clock_tree_built 1
+read_sdc [flow_env PART_SDC]
+set_propagated_clock [all_clocks]
+set_platform_rc
+dont_use_cells
+free_scan_enable scan_en clk
+set platform [flow_env PLATFORM_DIR]
+
+# global route
+set_routing_layers -signal M2-M6 -clock M2-M6
+global_route -congestion_iterations 50 -congestion_report_file [flow_env STAGE_DIR]/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Fill, then detailed route. Each flavour needs its own fillers beside its cells.
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+global_connect
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+    -output_drc [flow_env STAGE_DIR]/route.drc.rpt
+check_placement
+
+# The database and DEF are written ahead of extraction.
+save_stage [flow_env STAGE_DIR] $part_top
+
+# extracted timing, functional mode
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing [flow_env STAGE_DIR] route
+report_design_area
