@@ -23,5 +23,5 @@ endef
 define run_layout
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1) into $(dir $(2))"
-	@$(3) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
