@@ -27,7 +27,7 @@ set_output_delay {*}$outside -max 400 [get_ports wr_ready]
 set_output_delay {*}$outside -min 0 [get_ports wr_ready]
 
 # reset, registered once at the pin
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chain ends

@@ -20,7 +20,7 @@ set_input_delay {*}$outside -max 400 [get_ports {wr_valid wr_antenna* wr_layer* 
 set_input_delay {*}$outside -min 0 [get_ports {wr_valid wr_antenna* wr_layer* wr_group* wr_weight*}]
 set_output_delay {*}$outside -max 400 [get_ports wr_ready]
 set_output_delay {*}$outside -min 0 [get_ports wr_ready]
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan enable, which fans out to every scan flop

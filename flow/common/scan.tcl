@@ -53,9 +53,21 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A flop whose clock comes from a clock gate
+proc is_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Chain k takes the k-th run of scan flops from west to east, down its western half and
-# up its eastern half, so it starts and ends near its pins on the north edge. A chain may
-# not end on a flop whose name matches one of avoid_end (a synchronizer's first stage).
+# up its eastern half, so it starts and ends near its pins on the north edge. The two
+# flops at the chain's ports are taken from ungated ones, because a gated branch arrives
+# later and would squeeze the port windows, like any port register. A chain may not end
+# on a flop whose name matches one of avoid_end (a synchronizer's first stage).
 proc stitch_scan_chains {chains in_port out_port {avoid_end {}}} {
     set block [ord::get_db_block]
     set flops {}
@@ -78,6 +90,15 @@ proc stitch_scan_chains {chains in_port out_port {avoid_end {}}} {
         set down [lsort -integer -decreasing -index 2 [lrange $run 0 [expr {$half - 1}]]]
         set up [lsort -integer -increasing -index 2 [lrange $run $half end]]
         set order [lmap item [concat $down $up] { lindex $item 0 }]
+
+        # ungated flops at both ends
+        set head [lsearch -exact [lmap inst $order { is_gated $inst }] 0]
+        if {$head > 0} { set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]] }
+        set tail [lsearch -exact [lreverse [lmap inst $order { is_gated $inst }]] 0]
+        if {$tail > 0} {
+            set at [expr {[llength $order] - 1 - $tail}]
+            set order [linsert [lreplace $order $at $at] end [lindex $order $at]]
+        }
 
         # keep synchronizer first stages off the chain end
         set end [lindex $order end]

@@ -36,8 +36,8 @@ free_scan_enable scan_en clk
 estimate_parasitics -placement
 
 # setup, then hold at both corners
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

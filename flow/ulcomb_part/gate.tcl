@@ -1,5 +1,6 @@
-# CI gate of the placed partition in one mode: constraints that reach every endpoint,
-# legal banks, connected supplies, and slack that is met or listed as pending
+# CI gate of the partition in one mode, placed or routed: constraints that reach every
+# endpoint, legal banks, connected supplies, routed nets without router violations, and
+# slack that is met or listed as pending
 
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl
@@ -13,11 +14,24 @@ proc verdict {item ok text} {
     if {!$ok} { incr ::failures }
 }
 
-load_stage [flow_env PLACED_ODB] SS
+set stage [flow_env GATE_STAGE]
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [flow_env LIBS_$corner] { read_liberty -corner $corner $lib }
+}
+read_db [flow_env GATE_ODB]
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc [flow_env GATE_SDC]
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 set_platform_rc
-estimate_parasitics -placement
 set block [ord::get_db_block]
+if {$stage eq "route"} {
+    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
+    set_extraction_rules_file $rules
+    extract_parasitics -ext_model_file $rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # constraints
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
@@ -71,18 +85,44 @@ foreach net {VDD VSS} {
 verdict supplies [expr {[llength $open] == 0}] \
     [expr {[llength $open] ? "[llength $open] faults, such as [lindex $open 0]" : "every supply pin on a connected grid"}]
 
-# Slack at the slow corner, ideal clocks. A miss passes only while signoff/pending lists it
-# under ulcomb_part_place_slack.
+# routed nets and the router's own check
+if {$stage eq "route"} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    verdict routed [expr {[llength $unrouted] == 0}] \
+        [expr {[llength $unrouted] ? "[llength $unrouted] nets without wires, such as [lindex $unrouted 0]" : "every signal net has wires"}]
+    set report [flow_env GATE_DRC_REPORT]
+    set markers 0
+    if {![file exists $report]} {
+        verdict router_drc 0 "no report $report"
+    } else {
+        set file [open $report]
+        foreach line [split [read $file] \n] { if {[string match "violation type*" $line]} { incr markers } }
+        close $file
+        verdict router_drc [expr {$markers == 0}] "$markers router violations"
+    }
+}
+
+# Slack at the slow and fast corners. A miss passes only while signoff/pending lists it under
+# ulcomb_part_place_slack or ulcomb_part_route_slack, by stage.
+# Hold is repaired with the clock tree, so before it the gate reports hold and judges
+# setup alone.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set judged [expr {$stage eq "place" ? $setup : min($setup, $hold)}]
 set listed 0
 if {[file exists signoff/pending]} {
     set file [open signoff/pending]
-    foreach line [split [read $file] \n] { if {[string match "ulcomb_part_place_slack*" $line]} { set listed 1 } }
+    foreach line [split [read $file] \n] { if {[string match "ulcomb_part_${stage}_slack*" $line]} { set listed 1 } }
     close $file
 }
-set text [format "setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+set text [format "setup %.1f ps, hold %.1f ps%s" $setup $hold [expr {$stage eq "place" ? " (not judged before the clock tree)" : ""}]]
+if {$judged < 0} {
     verdict slack $listed "$text[expr {$listed ? ", listed in signoff/pending" : ", not listed in signoff/pending"}]"
 } else {
     verdict slack 1 $text

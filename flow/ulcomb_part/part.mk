@@ -78,22 +78,33 @@ $(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/place/$(PART).odb flow/ulcomb_pa
 	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
 	    PLACED_ODB=$< STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
 
-# CI gate of the placed partition in one mode. A constraint that matches nothing shows as
-# a warning of the timer while the constraints are read.
-$(PART_DIR)/gate/%.pass: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+# CI gate of the placed or routed partition in one mode. A constraint that matches nothing
+# shows as a warning of the timer while the constraints are read.
+define part_gate
 	@rm -f $@
 	@mkdir -p $(@D)
 	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
-	    PLACED_ODB=$< GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D))
+	    GATE_ODB=$< GATE_STAGE=$(1) GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
+	    GATE_DRC_REPORT=$(PART_DIR)/route/route.drc.rpt)
 	@grep -h "^gate" $(@D)/$*.log
-	@if grep -E "STA-(0349|0350|0351|0352|0353)|not found" $(@D)/$*.log; then \
+	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
 	@grep -q "^gate $*: 0 failures" $(@D)/$*.log
 	@touch $@
+endef
+
+$(PART_DIR)/gate/%.pass: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+	$(call part_gate,place)
+
+$(PART_DIR)/gate_route/%.pass: $(PART_DIR)/route/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+	$(call part_gate,route)
 
 ## part-gate        CI gate of the placed partition in both modes
-.PHONY: part-gate
+.PHONY: part-gate part-gate-route
 part-gate: $(PART_DIR)/gate/func.pass $(PART_DIR)/gate/shift.pass
+
+## part-gate-route  CI gate of the routed partition in both modes
+part-gate-route: $(PART_DIR)/gate_route/func.pass $(PART_DIR)/gate_route/shift.pass
 
 ## part-early       early sign-off of the placed partition (constraints and taps)
 .PHONY: part-early
@@ -102,7 +113,8 @@ part-early: $(PART_DIR)/place/$(PART).odb
 
 ## part-ci          the partition's flow at full size for CI: synthesis to views, gates, early sign-off
 .PHONY: part-ci
-part-ci: part-synth part-equiv part-place part-equiv-place part-gate part-abstract part-early
+part-ci: part-synth part-equiv part-place part-equiv-place part-gate part-abstract part-early \
+    part-route part-gate-route
 
 ## part-equiv-place prove the placed netlist, scan chains stitched, equal to the RTL
 .PHONY: part-equiv-place
@@ -131,7 +143,7 @@ part-route: $(PART_DIR)/route/$(PART).odb
 
 $(PART_DIR)/route/inputs.sha: FORCE | $(PART_DIR)/clock/$(PART).odb
 	$(call content_stamp,$(PART_DIR)/clock/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
-	    flow/ulcomb_part/route.tcl,$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_part/route.tcl tools/layout_hooks.tcl,$(VT_LIST) $(DONT_USE))
 
 $(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/inputs.sha
 	$(call run_layout,flow/ulcomb_part/route.tcl,$(@D)/route.log,\

@@ -21,8 +21,8 @@ set platform [flow_env PLATFORM_DIR]
 set_routing_layers -signal M2-M6 -clock M2-M6
 global_route -congestion_iterations 50 -congestion_report_file [flow_env STAGE_DIR]/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -36,14 +36,19 @@ filler_placement $fillers
 global_connect
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc [flow_env STAGE_DIR]/route.drc.rpt
+
+# Repair on extracted parasitics, where the tool layer offers it as a hook
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+if {[info commands repair_after_route] ne ""} { repair_after_route $rules }
 check_placement
 
 # The database and DEF are written ahead of extraction.
 save_stage [flow_env STAGE_DIR] $part_top
 
 # extracted timing, functional mode
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing [flow_env STAGE_DIR] route
 report_design_area
