@@ -8,10 +8,21 @@ set corner [flow_env PART_VIEW_CORNER]
 set out [flow_env STAGE_DIR]
 file mkdir $out
 
-load_stage [flow_env PLACED_ODB] $corner
+# From the routed database the views carry the tree's latency and extracted wires; from
+# the placed one, ideal clocks and estimated wires.
+set stage [flow_env VIEW_STAGE]
+load_stage [flow_env VIEW_ODB] $corner
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc [flow_env PART_SDC]
 set_platform_rc
-estimate_parasitics -placement
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+if {$stage eq "route"} {
+    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
+    set_extraction_rules_file $rules
+    extract_parasitics -ext_model_file $rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${part_top}_$corner -cell_name $part_top $out/${part_top}_$corner.lib
 if {$corner eq "SS"} {

@@ -68,15 +68,18 @@ $(PART_DIR)/place/$(PART).png: $(PART_DIR)/place/$(PART).odb flow/common/picture
 	openroad -exit -no_init flow/common/picture.tcl > $(PART_DIR)/place/picture.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/place/picture.log; exit 1; }
 
-## part-abstract    LEF and per-corner Liberty of the placed partition for the top
+## part-abstract    LEF and per-corner Liberty of the partition for the top
+# The views follow the routed database; PART_VIEW_STAGE=place gives the early ones.
+PART_VIEW_STAGE ?= route
+
 .PHONY: part-abstract
 part-abstract: $(PART_DIR)/abstract/$(PART).lef $(PART_DIR)/abstract/$(PART)_TT.lib $(PART_DIR)/abstract/$(PART)_FF.lib
 
 $(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/$(PART)_SS.lib
 
-$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/abstract.tcl $(PART_SDC_ALL)
+$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb flow/ulcomb_part/abstract.tcl $(PART_SDC_ALL)
 	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
-	    PLACED_ODB=$< STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
+	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
 
 # CI gate of the placed or routed partition in one mode. A constraint that matches nothing
 # shows as a warning of the timer while the constraints are read.

@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 free_scan_enable scan_en clk
 
 # Each bank's tie cell serves its sixteen constant pins within 5 um, so repair leaves it.
-set_dont_touch [get_nets -quiet *.tie_lo]
+set_dont_touch [get_nets -quiet bank*_tie_lo]
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
