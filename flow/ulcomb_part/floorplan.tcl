@@ -72,9 +72,8 @@ foreach inst $banks {
         set key [list [$inst getName] [$master getName]]
         if {![dict exists $bank_ties $key]} {
             regexp $bank_index_regexp [string map {\\ ""} [$inst getName]] -> index
-            set name bank${index}_tie_[string tolower [string range [$master getName] 3 4]]
-            set tie [odb::dbInst_create $block $master $name]
-            set tie_net [odb::dbNet_create $block $name]
+            set tie [odb::dbInst_create $block $master bank${index}_tie]
+            set tie_net [odb::dbNet_create $block bank${index}_tie_[string tolower [string range [$master getName] 3 4]]]
             [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
             set x [expr {$pins_east ? [$box xMax] + round(2 * $dbu) : [$box xMin] - round(2 * $dbu)}]
             $tie setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
