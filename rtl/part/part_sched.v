@@ -82,15 +82,11 @@ module part_sched #(
         half_history   <= {half_history[0], step[OFFSET_BITS]};
     end
 
-    // Bank reads: word k of the banks at offset q in step 2Ak + q
+    // Bank reads: word k of the banks at offset q in step 2Ak + q. The
+    // strobes need no reset, as step_going drops at the first edge in reset.
     always @(posedge clk) begin
-        if (!reset_n) begin
-            read_strobe <= {ANTENNAS{1'b0}};
-            load_strobe <= {ANTENNAS{1'b0}};
-        end else begin
-            read_strobe <= {{ANTENNAS-1{1'b0}}, step_going && !step[OFFSET_BITS]} << step[OFFSET_BITS-1:0];
-            load_strobe <= read_strobe;
-        end
+        read_strobe <= {{ANTENNAS-1{1'b0}}, step_going && !step[OFFSET_BITS]} << step[OFFSET_BITS-1:0];
+        load_strobe <= read_strobe;
     end
 
     always @(posedge clk) begin
