@@ -176,15 +176,16 @@ module ulcomb_part (
         end
     end
 
-    // Weight write port. The weight registers load in every cycle in which
-    // the port is ready, so their enable never waits for wr_valid, and they
-    // hold an accepted weight until its bank has written it.
+    // Weight write port. The weight registers load in every cycle with no
+    // weight in flight, so their enable neither waits for wr_valid nor loads
+    // the wr_ready pin, and they hold an accepted weight until its bank has
+    // written it.
     wire write_accept = wr_valid && wr_ready;
     wire write_done   = |bank_done;
 
     always @(posedge clk) begin
         write_started <= write_accept;
-        if (wr_ready) begin
+        if (!write_busy) begin
             write_antenna <= wr_antenna;
             write_layer   <= wr_layer;
             write_group   <= wr_group;
