@@ -503,7 +503,8 @@ one so that the next partition finds its antennas in slice 0:
 
 A vector on the partition's input starts with ``smp_in_valid`` and
 ``smp_in_first`` high, and its 15 further beats follow on consecutive cycles.
-The top never starts vectors less than ``V`` cycles apart. For a vector whose
+``smp_in_valid`` is high on all 16 beats of a vector and on no other beat,
+and the top never starts vectors less than ``V`` cycles apart. For a vector whose
 first beat is at ``smp_in`` in cycle ``T``, ``psum_out_valid`` is high with
 layer ``l`` in cycle ``T + L_PART + (V/8) l``. Because every partition adds
 the same 3 cycles to samples and sums, the partial sum of layer ``l`` from the
@@ -512,11 +513,18 @@ partition to the west arrives exactly when it is needed.
 A weight transfers in a cycle with ``wr_valid`` and ``wr_ready`` high.
 ``wr_ready`` is low in reset and while a weight is in flight in the
 partition. A weight accepted in cycle ``a`` is seen by every read of its word
-from cycle ``a + W_LATE`` on and by none before cycle ``a + W_EARLY``.
+from cycle ``a + W_LATE`` on and by none before cycle ``a + W_EARLY``. A
+vector whose first beat is at ``smp_in`` in cycle ``T`` reads word ``4g + k``
+of the bank of local antenna ``a`` in cycle
+``T + 15 + (32 / LANES) k + (a mod (16 / LANES))``. A partition takes one
+weight every 4 or 5 cycles, and a weight accepted before ``rst_n`` falls is
+written whole or not at all.
 
-While ``rst_n`` is low, ``smp_out_valid``, ``smp_out_first``,
-``psum_out_valid`` and ``wr_ready`` are 0 from the second cycle on, and
-vectors in progress are abandoned. Data outputs are unknown until the first
+``smp_out_valid``, ``smp_out_first``, ``psum_out_valid`` and ``wr_ready``
+are 0 after the second rising edge of ``clk`` at which ``rst_n`` is low, and
+vectors in progress are abandoned. After ``rst_n`` rises, a vector may start
+and ``wr_valid`` is heeded from the second cycle on, and ``wr_ready`` rises
+in the second cycle. Data outputs are unknown until the first
 valid data has passed through after reset. The partition registers ``rst_n``
 once before it fans out, so release is seen one cycle later than the pin.
 
@@ -530,10 +538,10 @@ Timing
      - Cycles
      - Meaning
    * - ``L_PART``
-     - (set by the RTL)
+     - 23 + 16 / ``LANES`` (25)
      - Partition: first beat at ``smp_in`` to layer 0 at ``psum_out``
    * - ``W_EARLY``, ``W_LATE``
-     - (set by the RTL)
+     - 4, 5
      - Partition: weight accepted to weight visible
    * - ``L_TOP``
      - 38
