@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/common/design.mk flow/common/platform.mk
 include $(wildcard tools/*.mk)
 include $(filter-out flow/common/%,$(wildcard flow/*/*.mk))
+include signoff/signoff.mk
 
 .PHONY: help
 help:

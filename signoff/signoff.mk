@@ -1,0 +1,28 @@
+# Sign-off runs of both levels and the CI sequence
+
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_OUT := $(BUILD)/ci
+
+## function         lock, design, bench and mutant checks of both levels
+.PHONY: function function-part function-top
+function: function-part function-top
+
+function-part:
+	signoff run signoff/ulcomb_part.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_part -j $(SIGNOFF_JOBS)
+
+function-top:
+	signoff run signoff/ulcomb_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_top -j $(SIGNOFF_JOBS)
+
+## ci               what CI runs: function checks, both flows as far as they go, own checks
+.PHONY: ci
+ci:
+	signoff/ci.sh
+
+## signoff          every level from a clean build to GDS, then the whole sign-off run of each
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/ulcomb_part $(BUILD)/ulcomb_top
+	$(MAKE) part-final top-place
+	signoff run signoff/ulcomb_part.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ulcomb_top.toml -j $(SIGNOFF_JOBS)
