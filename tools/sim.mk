@@ -43,7 +43,7 @@ xprop-selftest:
 # partition bench, every run of the design file, as the sign-off command builds it
 bench-part:
 	@mkdir -p $(SIM_BUILD)/part_bench
-	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I rtl/common \
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/common \
 	  --top-module ulcomb_part_tb -Mdir $(SIM_BUILD)/part_bench \
 	  $(PART_RTL) $(SIM_MODELS) $(PART_BENCH) > $(SIM_BUILD)/part_bench.log 2>&1
 	python3 -c 'import json; print("\n".join(json.load(open("designs/ulcomb_part.json"))["bench"]["plusargs"]))' | \
