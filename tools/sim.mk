@@ -37,7 +37,7 @@ xprop-selftest:
 	@mkdir -p $(SIM_BUILD)
 	! $(POPPY_SIM) $(PART_RTL) $(SIM_MODELS) tb/xprop_part_tb.sv --top xprop_part_tb +x_input=smp_in_first > $(SIM_BUILD)/xprop_part_bad.log 2>&1
 	grep -q '^XPROP FAIL' $(SIM_BUILD)/xprop_part_bad.log
-	! $(POPPY_SIM) $(TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb +x_input=bfw_tvalid > $(SIM_BUILD)/xprop_top_bad.log 2>&1
+	! $(POPPY_SIM) $(TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb +x_input=fft_valid > $(SIM_BUILD)/xprop_top_bad.log 2>&1
 	grep -q '^XPROP FAIL' $(SIM_BUILD)/xprop_top_bad.log
 
 # partition bench, every run of the design file, as the sign-off command builds it
