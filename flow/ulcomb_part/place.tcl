@@ -52,6 +52,55 @@ foreach spare $spares {
 set_dont_touch [concat [lmap spare $spares { get_cells [$spare getName] }] [get_nets spare_low]]
 puts "place: [llength $spares] spare cells beside the partial-sum add"
 
+# Port registers at the ends of the bundle. Each west and east pin's register is pulled
+# beside its pin, as the plan's data flow has it, in three staggered columns, and
+# legalization finds it a site. An output register drives its pin through at most one
+# inverter or buffer, which follows it.
+proc flop_of {iterm} {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} { return $inst }
+    return ""
+}
+set pulled 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match smp_* $name] && ![string match psum_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_box [$bterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set west [expr {[$pin_box xMin] <= [[$block getDieArea] xMin]}]
+    set movers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            set flop [flop_of $iterm]
+            if {$flop ne "" && [[$iterm getMTerm] getName] eq "D"} { lappend movers $flop }
+        }
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set flop [flop_of $iterm]
+            if {$flop ne ""} { lappend movers $flop ; continue }
+            if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                set input [[$driver findITerm A] getNet]
+                foreach term [$input getITerms] {
+                    if {[$term isOutputSignal] && [flop_of $term] ne ""} { lappend movers [flop_of $term] $driver }
+                }
+            }
+        }
+    }
+    set column [expr {$pulled % 3}]
+    foreach inst $movers {
+        set width [[$inst getMaster] getWidth]
+        set offset [expr {round((1.0 + 1.6 * $column) * $dbu)}]
+        set x [expr {$west ? $offset : [[$block getDieArea] xMax] - $offset - $width}]
+        $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    }
+    if {[llength $movers]} { incr pulled }
+}
+puts "place: $pulled port registers pulled to their pins"
+
 # scan chains by location
 stitch_scan_chains $scan_chains scan_in scan_out {*meta*}
 
