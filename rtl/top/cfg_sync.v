@@ -5,7 +5,9 @@
 // come back, and the receiver captures the hold register when it sees the
 // toggle change. The hold register only changes together with the toggle, so
 // it is stable by the time the two-stage synchronizer has passed the toggle.
-// A reset of either side alone at most repeats one transfer.
+// A reset of either side alone at most repeats one transfer. After a core
+// reset the first transfer it sees may have been loaded before APB was
+// written, so the core acknowledges it and takes the next one.
 module cfg_sync (
     input  wire        pclk,
     input  wire        apb_reset_n,
@@ -20,6 +22,7 @@ module cfg_sync (
 );
 
     reg        config_ack;
+    reg        config_primed;
     reg        status_ack;
 
     // configuration, pclk side
@@ -58,12 +61,16 @@ module cfg_sync (
     always @(posedge clk) begin
         if (!core_reset_n) begin
             config_ack <= 1'b0;
+            config_primed <= 1'b0;
             core_config_valid <= 1'b0;
             core_config <= 15'd0;
         end else if (config_seen != config_ack) begin
             config_ack <= config_seen;
-            core_config_valid <= 1'b1;
-            core_config <= config_hold;
+            config_primed <= 1'b1;
+            if (config_primed) begin
+                core_config_valid <= 1'b1;
+                core_config <= config_hold;
+            end
         end
     end
 

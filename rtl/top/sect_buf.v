@@ -3,7 +3,8 @@
 // Eight 256 x 64 memories form a FIFO of 256 rows of 512 bits. Beat k of a
 // row goes straight into memory k, every section starts on a new row, and a
 // small table keeps the end row, the last valid byte, the tkeep check and
-// the COMP setting of each complete section. The parser reads a section one
+// the COMP setting of each complete section, as it stood when the section's
+// first beat was accepted at the port. The parser reads a section one
 // 64-bit word at a time and frees its rows when it is done. A section longer
 // than the buffer is dropped through its tlast and its rows are given back.
 module sect_buf (
@@ -43,6 +44,7 @@ module sect_buf (
     reg [63:0] entry_data [0:2];
     reg [7:0]  entry_keep [0:2];
     reg        entry_last [0:2];
+    reg [5:0]  entry_comp [0:2];
     reg [1:0]  entry_write;
     reg [1:0]  entry_read;
     reg [1:0]  entry_count;
@@ -51,11 +53,13 @@ module sect_buf (
         entry_data[entry_write] <= bfw_tdata;
         entry_keep[entry_write] <= bfw_tkeep;
         entry_last[entry_write] <= bfw_tlast;
+        entry_comp[entry_write] <= config_comp;
     end
 
     wire [63:0] head_data = entry_read[1] ? entry_data[2] : entry_read[0] ? entry_data[1] : entry_data[0];
     wire [7:0]  head_keep = entry_read[1] ? entry_keep[2] : entry_read[0] ? entry_keep[1] : entry_keep[0];
     wire        head_last = entry_read[1] ? entry_last[2] : entry_read[0] ? entry_last[1] : entry_last[0];
+    wire [5:0]  head_comp = entry_read[1] ? entry_comp[2] : entry_read[0] ? entry_comp[1] : entry_comp[0];
 
     // writer state
     reg        sync_drop;
@@ -157,7 +161,7 @@ module sect_buf (
     always @(posedge clk) begin
         if (store & first_beat) begin
             start_row <= write_row;
-            start_comp <= config_comp;
+            start_comp <= head_comp;
         end
     end
 
@@ -168,7 +172,7 @@ module sect_buf (
             table_last_byte[table_write[1:0]] <= {write_word, last_index};
             table_keep_bad[table_write[1:0]] <= keep_error | beat_keep_bad;
             table_discard[table_write[1:0]] <= oversize;
-            table_comp[table_write[1:0]] <= first_beat ? config_comp : start_comp;
+            table_comp[table_write[1:0]] <= first_beat ? head_comp : start_comp;
         end
     end
 
