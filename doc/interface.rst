@@ -172,7 +172,7 @@ is dropped whole, counted in ``EARLY``, and sets ``STATUS.EARLY_SEEN``. This
 includes a cycle with ``fft_valid`` and ``fft_first`` high during beats 1 to
 15 of an accepted vector: its 16 cycles are ignored, and the accepted vector
 keeps whatever the bus carries in its remaining beats. A dropped vector does
-not advance the subcarrier count.
+not advance the subcarrier count, and its ``fft_symbol`` is ignored.
 
 The combiner counts subcarriers from the last vector marked with
 ``fft_symbol``. Subcarrier ``n`` lies in PRB ``n / 12`` and in PRB group
@@ -281,15 +281,19 @@ writing a weight, when:
 
 A malformed section never affects the sections that follow it.
 
-Sections are parsed in arrival order at one bit per core clock cycle. A full
+Sections are parsed in arrival order at one payload bit per core clock cycle,
+plus about 25 cycles per section. A full
 weight set of 32,768 weights at ``m`` bits takes about ``2m x 32,768`` cycles
 (0.40 ms at 9 bits, 0.53 ms at 12 bits). That holds while each partition can
 take a weight at least every ``2m`` cycles; for small ``m`` the write port's
-rate (one weight in flight per partition) bounds the load instead.
+rate (one weight in flight per partition) bounds the load instead, and
+widths of 1 or 2 bits take about 5 cycles per weight.
 
 ``bfw_tready`` is low while the core is in reset, until the first
 configuration transfer has reached the core after a reset, while the section
-buffer is full, and while the buffer's table of section ends is full.
+buffer is full, and while the buffer's table of section ends is full. It
+falls up to two beats after the buffer or its table fills. A section of
+16,384 bytes waits until every earlier section has been parsed.
 
 After each core reset the combiner discards every accepted beat up to and
 including the first one with ``bfw_tlast``, because it cannot tell a new
@@ -312,7 +316,8 @@ within a section. Two writes to one word, back to back, leave both weights in
 the word. Vectors combined while a load is in progress can mix old and new
 weights, and only those between loads are consistent with one weight set.
 ``STATUS.LOAD_BUSY`` is high from the first accepted beat of a section until
-its last weight is in its bank.
+its last weight has been accepted by its partition, and that weight is
+visible ``W_LATE`` cycles later.
 
 APB registers
 -------------
@@ -384,7 +389,10 @@ accepted from then on; ``PRBS`` and ``SHIFT`` show the values applied at the
 last vector marked with ``fft_symbol`` and read 0 until the first such vector
 after a core reset. Status, counts and ``APPLIED`` are copies that the core
 returns by handshake, at most 16 ``pclk`` cycles old. The sticky bits and
-counts are cleared only by a core reset.
+counts are cleared only by a core reset. While the core is held in reset,
+``STATUS``, the counts and ``APPLIED`` keep their last copy, and they are
+refreshed within 16 ``pclk`` cycles of the release. ``CFG_MATCH`` is high
+only with ``CFG_WAIT`` low.
 
 Configuration is carried to the core by a handshake that runs all the time:
 the APB side sends all three registers again each time the previous transfer
@@ -420,7 +428,8 @@ Resets
 
 Both resets are asynchronous at the pins and synchronized into their domains.
 Assertion takes effect within 3 cycles of the domain's clock, and release is
-seen by the logic 3 cycles after the pin rises.
+seen by the logic 3 cycles after the pin rises. The partitions see a core
+reset one cycle after the top's own logic, and its release two cycles after.
 
 Partition ports
 ---------------
@@ -544,5 +553,5 @@ Timing
      - 4, 5
      - Partition: weight accepted to weight visible
    * - ``L_TOP``
-     - 38
+     - ``L_PART`` + 14 (39)
      - Top: first beat at ``fft_data`` to layer 0 at ``lyr_data``
