@@ -114,18 +114,20 @@ part-gate-route: $(PART_DIR)/gate_route/func.pass $(PART_DIR)/gate_route/shift.p
 part-early: $(PART_DIR)/place/$(PART).odb
 	signoff run signoff/$(PART).toml --early $(PART_DIR)/place/$(PART).def --out $(BUILD)/signoff-early/$(PART) -j 4
 
-## part-ci          the partition's flow at full size for CI: synthesis to views, gates, early sign-off
+## part-ci          the partition's flow at full size for CI: synthesis to routing, gates, early sign-off, views
 .PHONY: part-ci
-part-ci: part-synth part-equiv part-place part-equiv-place part-gate part-abstract part-early \
-    part-route part-gate-route
+part-ci: part-synth part-equiv part-place part-gate part-early part-route part-gate-route \
+    part-equiv-route part-abstract
 
 ## part-equiv-place prove the placed netlist, scan chains stitched, equal to the RTL
-.PHONY: part-equiv-place
+## part-equiv-route prove the routed netlist equal to the RTL
+.PHONY: part-equiv-place part-equiv-route
 part-equiv-place: $(PART_DIR)/equiv_place/pass
+part-equiv-route: $(PART_DIR)/equiv_route/pass
 
-$(PART_DIR)/equiv_place/pass: $(PART_DIR)/place/$(PART).odb
-	@echo "equivalence: $(PART_DIR)/place/$(PART).v"
-	@tools/equiv.sh $(PART) $(PART_DIR)/equiv_place $(PART_DIR)/place/$(PART).v $(PART_DIR)/synth/stages \
+$(PART_DIR)/equiv_%/pass: $(PART_DIR)/%/$(PART).odb
+	@echo "equivalence: $(PART_DIR)/$*/$(PART).v"
+	@tools/equiv.sh $(PART) $(PART_DIR)/equiv_$* $(PART_DIR)/$*/$(PART).v $(PART_DIR)/synth/stages \
 	    "$(LIBS_SS)" "$(PART_RTL)" "$(or $(PART_INC),none)" none scan_out
 
 ## part-clock       clock tree, then setup and hold repair at the slow and fast corners
