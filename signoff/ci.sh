@@ -47,6 +47,8 @@ record function_top $?
 
 # own checks
 step floorplan_cases make check-floorplan-cases
+step scan make scan
+step scan_selftest make scan-selftest
 step xprop make xprop
 step xprop_selftest make xprop-selftest
 
