@@ -143,6 +143,88 @@ Not checked
 
 The function group (bench, gate simulation, coverage, mutants) and lock were
 not run here. The scan chains were not shifted in simulation. The memories' power and
-timing rest on their typical view. Utilization is 5.8 points over the 62% at
+timing rest on their typical view. Utilization is 5.7 points over the 62% at
 which the outline was fixed (see the placement record); the floorplan check
 judges the placed DEF, which is at 66.1%.
+
+Open
+----
+
+The hold buffers on the memories' write data (1,981 of the 3,466) are the
+largest single cost of the clock stage. A trial that hangs each memory's clock
+gate two levels higher in the tree cut the fast-corner hold misses on write
+data before repair from 745 to 36, for 44 ps less setup slack on the address
+pins, but it loaded the upper tree and moved other registers' arrivals, so an
+output port path missed by 18.8 ps before repair. It is not in the flow.
+
+Configuration entries used
+--------------------------
+
+The sign-off runs above used ``signoff/ulcomb_part.toml`` with these entries
+added; the file itself is not changed here.
+
+.. code-block:: toml
+
+   [[timing.port]]
+   name = "smp_in_*"
+   input_ns = [0.0, 0.45]
+   driver = "BUFx4_ASAP7_75t_R"
+
+   [[timing.port]]
+   name = "psum_in_*"
+   input_ns = [0.0, 0.45]
+   driver = "BUFx4_ASAP7_75t_R"
+
+   [[timing.port]]
+   name = "smp_out_*"
+   output_ns = [0.0, 0.45]
+   load_ff = 5.0
+
+   [[timing.port]]
+   name = "psum_out_*"
+   output_ns = [0.0, 0.45]
+   load_ff = 5.0
+
+   [[timing.port]]
+   name = "wr_*"
+   input_ns = [0.0, 0.40]
+   output_ns = [0.0, 0.40]
+   driver = "BUFx4_ASAP7_75t_R"
+   load_ff = 5.0
+
+   [[timing.port]]
+   name = "rst_n"
+   input_ns = [0.0, 0.45]
+   driver = "BUFx4_ASAP7_75t_R"
+
+   [[timing.port]]
+   name = "clk"
+   driver = "BUFx4_ASAP7_75t_R"
+
+   [[timing.port]]
+   name = "scan_*"
+   modes = ["func"]
+   input_ns = [0.0, 0.45]
+   output_ns = [0.0, 0.45]
+   driver = "BUFx4_ASAP7_75t_R"
+   load_ff = 5.0
+
+   [[timing.port]]
+   name = "scan_en"
+   modes = ["shift"]
+   input_ns = [0.0, 5.0]
+   driver = "BUFx4_ASAP7_75t_R"
+
+   [[timing.port]]
+   name = "scan_*"
+   modes = ["shift"]
+   input_ns = [0.0, 4.0]
+   output_ns = [0.0, 4.0]
+   driver = "BUFx4_ASAP7_75t_R"
+   load_ff = 5.0
+
+   [[inserted]]
+   hold = { scan_en = 0 }
+   ports = ["scan_in*", "scan_out*"]
+   stage = "layout"
+   reason = "scan flops replace the synthesized flops after the floorplan and are stitched into sixteen chains after the first global placement"
