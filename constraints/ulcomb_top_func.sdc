@@ -66,16 +66,21 @@ set_input_delay {*}$core -max 339 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 0 starts at the APB flops. With scan_en low their scan inputs are never
+# sampled, and the crossing bound below, counted from the mean arrival that the
+# input delay carries, would charge the whole tree to that path. Shift mode
+# times it.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
 
 # Asynchronous resets
 # rst_n and presetn only reach the first stage of their own reset
-# synchronizer here. Each gets a zero delay on its own clock so that the
-# synchronizer input is an endpoint, and the bound of one period of that
-# clock replaces the setup check; hold is not checked.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# synchronizer here. Each gets a zero delay on its bare clock, not at the mean
+# arrival, so that the bound of one period counts from the pin like the
+# capture side, whose latency it ignores; hold is not checked.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

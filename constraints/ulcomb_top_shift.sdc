@@ -66,10 +66,10 @@ set_output_delay {*}$apb -min 0 $apb_out
 # With test_mode high the resets bypass their synchronizers and reach the
 # reset logic of every flop directly. The tester holds them steady while it
 # shifts, so each is bounded to one tester cycle with no hold check; the zero
-# input delay only makes their paths timed.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# input delay on the bare clock only makes their paths timed.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

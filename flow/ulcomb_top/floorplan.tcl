@@ -78,14 +78,16 @@ foreach {left right} $edges {
 
 # Section buffer memories
 # Two groups of four at mid-width, flush with the north edge of the core.
-# Within a group the pairs face each other (MY, R0) across a pin channel wide
-# enough to keep its rows tapped.
+# Within a group the pairs face each other (MY, R0) across a pin channel. The
+# tap step keeps 2 um off each memory and drops rows under 14 um, so the
+# channel is 19 um wide: a 16 um channel lost its rows, and with them every
+# cell beside the memories' pins.
 set memories [masters_of fakeram_256x64]
 if {[llength $memories] != 8} { error "floorplan: expected 8 memories, found [llength $memories]" }
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
-set pin_channel 16.0
+set pin_channel 19.0
 set middle_gap 80.0
 set middle [expr {$die_width / 2}]
 set group_width [expr {4 * $memory_width + 2 * $pin_channel}]
