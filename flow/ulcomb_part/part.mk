@@ -114,10 +114,10 @@ part-gate-route: $(PART_DIR)/gate_route/func.pass $(PART_DIR)/gate_route/shift.p
 part-early: $(PART_DIR)/place/$(PART).odb
 	signoff run signoff/$(PART).toml --early $(PART_DIR)/place/$(PART).def --out $(BUILD)/signoff-early/$(PART) -j 4
 
-## part-ci          the partition's flow at full size for CI: synthesis to routing, gates, early sign-off, views
+## part-ci          the partition's flow at full size for CI: synthesis to routing, gates, views, early sign-off
 .PHONY: part-ci
-part-ci: part-synth part-equiv part-place part-gate part-early part-route part-gate-route \
-    part-equiv-route part-abstract
+part-ci: part-synth part-equiv part-place part-gate part-route part-gate-route \
+    part-equiv-route part-abstract part-early
 
 ## part-equiv-place prove the placed netlist, scan chains stitched, equal to the RTL
 ## part-equiv-route prove the routed netlist equal to the RTL
