@@ -73,7 +73,17 @@ Routing
 
 After the detailed route, a hook of the tool layer repairs setup and hold on
 extracted parasitics and reroutes what it changed. The routed partition passes
-the CI gate in both modes (``make part-gate-route``).
+the CI gate in both modes (``make part-gate-route``), and equivalence checking
+proves the routed netlist equal to the RTL with ``scan_en`` at 0 and the scan
+outputs taken off both sides (``make part-equiv-route``). The gate's two new
+items were each run once on a bad input and failed: a copy of the router's
+report with one short (``FAIL func router_drc: 1 router violations``), and a
+copy of the database with the wires of one net removed (``FAIL func routed: 1
+nets without wires``).
+
+``make part-ci`` from an empty build folder ran synthesis to the views in
+about 5 minutes of wall time. Its last step, the early sign-off, fails on the
+configuration as it stands (see below).
 
 Cause and fix
 -------------
