@@ -1,5 +1,5 @@
-# Partition views for the top: LEF, and Liberty at one corner a session, because with
-# several corners loaded every view gets the slow clock-to-output.
+# Partition views for the top. Each corner's Liberty is written in a session of its own,
+# because with several corners loaded every view gets the slow clock-to-output.
 
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl

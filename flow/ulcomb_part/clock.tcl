@@ -1,5 +1,4 @@
-# Partition clock tree: built at the slow corner, then setup and hold repair at the slow
-# and fast corners against the tree's real latencies
+# Partition clock tree and repair
 
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl

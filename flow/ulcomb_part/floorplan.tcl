@@ -1,4 +1,4 @@
-# Partition floorplan: outline, banks, edge pins, taps, the partial-sum area, grid, scan flops
+# Partition floorplan
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl

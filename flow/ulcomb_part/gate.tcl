@@ -1,6 +1,4 @@
-# CI gate of the partition in one mode, placed or routed: constraints that reach every
-# endpoint, legal banks, connected supplies, routed nets without router violations, and
-# slack that is met or listed as pending
+# CI gate of the placed or routed partition in one mode
 
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl

@@ -1,5 +1,4 @@
-# Partition placement: global placement, scan stitching, read registers by their banks,
-# repair and legalization at the slow corner
+# Partition placement at the slow corner
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
@@ -53,8 +52,7 @@ set_dont_touch [concat [lmap spare $spares { get_cells [$spare getName] }] [get_
 puts "place: [llength $spares] spare cells beside the partial-sum add"
 
 # Port registers at the ends of the bundle. Each west and east pin's register is pulled
-# beside its pin, as the plan's data flow has it, in three staggered columns, and
-# legalization finds it a site. An output register drives its pin through at most one
+# beside its pin, in three staggered columns, and legalization finds it a site. An output register drives its pin through at most one
 # inverter or buffer, which follows it.
 proc flop_of {iterm} {
     set inst [$iterm getInst]

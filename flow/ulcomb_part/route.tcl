@@ -1,5 +1,4 @@
-# Partition routing on M2 to M6: global route, repair on routed estimates, fill, detailed
-# route, then extraction and timing at the slow and fast corners
+# Partition routing on M2 to M6
 
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl
