@@ -85,7 +85,7 @@ module part_sched #(
     // Bank reads: word k of the banks at offset q in step 2Ak + q. The
     // strobes need no reset, as step_going drops at the first edge in reset.
     always @(posedge clk) begin
-        read_strobe <= {{ANTENNAS-1{1'b0}}, step_going && !step[OFFSET_BITS]} << step[OFFSET_BITS-1:0];
+        read_strobe <= (step_going && !step[OFFSET_BITS]) ? {{ANTENNAS-1{1'b0}}, 1'b1} << step[OFFSET_BITS-1:0] : {ANTENNAS{1'b0}};
         load_strobe <= read_strobe;
     end
 

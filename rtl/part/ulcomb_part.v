@@ -180,7 +180,9 @@ module ulcomb_part (
     // weight in flight, so their enable neither waits for wr_valid nor loads
     // the wr_ready pin, and they hold an accepted weight until its bank has
     // written it.
-    wire write_accept = wr_valid && wr_ready;
+    // A transfer in the cycle that the registered reset first goes low is
+    // dropped, because wr_ready only falls one edge later.
+    wire write_accept = wr_valid && wr_ready && reset_n;
     wire write_done   = |bank_done;
 
     always @(posedge clk) begin
