@@ -533,7 +533,12 @@ written whole or not at all.
 are 0 after the second rising edge of ``clk`` at which ``rst_n`` is low, and
 vectors in progress are abandoned. After ``rst_n`` rises, a vector may start
 and ``wr_valid`` is heeded from the second cycle on, and ``wr_ready`` rises
-in the second cycle. Data outputs are unknown until the first
+in the second cycle. A beat at ``smp_in`` in cycle ``t - 3`` appears at
+``smp_out`` in cycle ``t`` only if ``rst_n`` was high in cycles ``t - 4`` to
+``t - 2``, and is lost otherwise. A weight in flight when ``rst_n`` falls, or
+transferred in the cycle after, is either written whole or lost, and no other
+word changes. A reset does not change the data outputs, which keep their last
+values until valid data passes again. Data outputs are unknown until the first
 valid data has passed through after reset. The partition registers ``rst_n``
 once before it fans out, so release is seen one cycle later than the pin.
 
