@@ -84,8 +84,8 @@ if {$::clock_tree_built} {
                 fail_input "unparsed latency line in $latencies: $row"
             }
             lassign $row pin early late
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $instance/$pin]]]
-            if {[llength $pin] != 1} { fail_input "$instance/[lindex $row 0] of $latencies is no single pin" }
+            set pin [sta::find_pin $instance/$pin]
+            if {$pin in {"" NULL}} { fail_input "$instance/[lindex $row 0] of $latencies is no pin" }
             set_clock_latency -min $early $pin
             set_clock_latency -max $late $pin
         }
@@ -134,10 +134,8 @@ foreach line [lrange $lines 1 end] {
     }
     if {![regexp {^ (\S+)$} $line -> pin_name]} { fail_input "unparsed annotation report line: $line" }
     if {$section eq "partial"} continue
-    set pattern [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $pin_name]]
-    set pin [get_pins -quiet $pattern]
-    if {$pin eq ""} { set pin [get_ports -quiet $pattern] }
-    if {[llength $pin] != 1} { fail_input "annotation report names $pin_name, which is no single pin or port" }
+    set pin [sta::find_pin $pin_name]
+    if {$pin in {"" NULL}} { fail_input "annotation report names $pin_name, which is no pin or port" }
     # One step from a driver can also cross a cell arc between two outputs (CON to SN of
     # an adder), which is no load.
     set cell [get_cells -quiet -of_objects $pin]
