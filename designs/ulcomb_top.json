@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_pulse",
       "+test=load_flow",
       "+test=malformed",
       "+test=widths",

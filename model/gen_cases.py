@@ -868,6 +868,29 @@ def case_spacing(case):
     finish(case)
 
 
+def case_reset_pulse(case):
+    """One-cycle core resets in mid-traffic, one at each cycle of a vector.
+    Every vector in flight at the reset is lost, in every partition."""
+    start(case, comp=0x104, group=1, scale=11)
+    case.load_all([0, 1])
+
+    for phase in range(case.period):
+        case.mark(phase)
+        slots = case.symbol_run(6, lambda index: case.random_samples(3000))
+        base = case.stream(slots, drop_from=4)
+        case.op(OP_WAIT_SLOT, b=base + 3)
+        case.wait_clk(phase)
+        case.core_reset_assert()
+        case.core_reset_release()
+        case.op(OP_VEC_WAIT)
+        case.op(OP_OUT_WAIT)
+        case.core_ready()
+        case.sync_packet()
+        case.check_status()
+    readout(case, 24)
+    finish(case)
+
+
 def case_datapath(case):
     """Full-scale sums, partial-sum wrap, formatter rounding and the
     register map."""
@@ -993,17 +1016,19 @@ def case_comp_change(case):
     finish(case)
 
 
+# Each run keeps its own seed, so a new run leaves the others' data alone.
 CASES = {
-    "workload": case_workload,
-    "reset_core": case_reset_core,
-    "reset_apb": case_reset_apb,
-    "load_flow": case_load_flow,
-    "malformed": case_malformed,
-    "widths": case_widths,
-    "spacing": case_spacing,
-    "datapath": case_datapath,
-    "backpressure": case_backpressure,
-    "comp_change": case_comp_change,
+    "workload": (case_workload, 10),
+    "reset_core": (case_reset_core, 7),
+    "reset_apb": (case_reset_apb, 6),
+    "reset_pulse": (case_reset_pulse, 11),
+    "load_flow": (case_load_flow, 4),
+    "malformed": (case_malformed, 5),
+    "widths": (case_widths, 9),
+    "spacing": (case_spacing, 8),
+    "datapath": (case_datapath, 3),
+    "backpressure": (case_backpressure, 1),
+    "comp_change": (case_comp_change, 2),
 }
 
 
@@ -1014,10 +1039,10 @@ def main():
     parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    for seed, (name, build) in enumerate(sorted(CASES.items())):
+    for name, (build, seed) in sorted(CASES.items()):
         if args.names and name not in args.names:
             continue
-        case = Case(name, seed + 1, args.lanes)
+        case = Case(name, seed, args.lanes)
         build(case)
         case.write(args.out)
 
