@@ -649,6 +649,34 @@ def case_reset_apb(case):
     case.load_wait()
     case.check_status()
     readout(case, 24)
+
+    # APB reset while the core is held in reset. The copies keep their last
+    # values through the core reset, return to their reset values with
+    # presetn, and stay there until the core leaves reset.
+    case.configure(comp=0x104, scale=12)
+    case.wait_pclk(STATUS_SETTLE)
+    held = [(m.ADDR_STATUS, case.status_value()),
+            (m.ADDR_MALFORMED, case.malformed), (m.ADDR_EARLY, case.early)]
+    case.core_reset_assert()
+    case.wait_pclk(STATUS_SETTLE)
+    for address, value in held:
+        case.apb_read(address, value)
+    case.apb_reset_assert()
+    case.wait_pclk(6)
+    case.apb_reset_release()
+    for wait in (0, STATUS_SETTLE):
+        case.wait_pclk(wait)
+        for address in (m.ADDR_STATUS, m.ADDR_MALFORMED, m.ADDR_EARLY,
+                        m.ADDR_APPLIED):
+            case.apb_read(address, 0)
+    case.check_registers()
+    case.core_reset_release()
+    case.core_ready()
+    case.sync_packet()
+    case.send([case.section(3, 0, 64, 1, 1)])
+    case.load_wait()
+    case.check_status()
+    readout(case, 24)
     finish(case)
 
 
