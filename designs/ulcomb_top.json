@@ -70,7 +70,8 @@
       "+test=spacing",
       "+test=datapath",
       "+test=backpressure",
-      "+test=comp_change"
+      "+test=comp_change",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -38,6 +38,7 @@ OP_READY_HIGH = 0x15
 OP_MARK = 0x16
 OP_CAND_DONE = 0x17
 OP_WATCHDOG = 0x18
+OP_TEST_MODE = 0x19
 
 # Reset operation flags
 RESET_ASSERT = 1
@@ -919,6 +920,45 @@ def case_reset_pulse(case):
     finish(case)
 
 
+def case_test_mode(case):
+    """With test_mode high both resets bypass their synchronizers, so the
+    bench holds pready and the core outputs to the first clock edge."""
+    case.op(OP_TEST_MODE, b=1)
+    start(case, comp=0x104, group=1, scale=11)
+    case.load_all([0, 1])
+    readout(case, 8)
+
+    # APB reset in mid-traffic, with an access in the first cycle after it
+    slots = case.symbol_run(40, lambda index: case.random_samples(3000))
+    base = case.stream(slots)
+    case.op(OP_WAIT_SLOT, b=base + 10)
+    case.apb_reset_assert()
+    case.wait_pclk(3)
+    case.apb_reset_release()
+    case.apb_read(m.ADDR_COMP, m.RESET_COMP)
+    case.apb_read(m.ADDR_GROUP, m.RESET_GROUP)
+    case.op(OP_VEC_WAIT)
+    case.op(OP_OUT_WAIT)
+    case.configure(comp=0x104, group=1, scale=11)
+    case.check_status()
+
+    # Core reset in mid-traffic, then a sync beat and a section at once
+    slots = case.symbol_run(30, lambda index: case.random_samples(3000))
+    base = case.stream(slots, drop_from=18)
+    case.op(OP_WAIT_SLOT, b=base + 17)
+    case.wait_clk(5)
+    case.core_reset_assert()
+    case.wait_clk(3)
+    case.core_reset_release()
+    case.sync_packet()
+    case.send([case.section(5, 0, 64, 0, 1)])
+    case.core_ready()
+    case.load_wait()
+    case.check_status()
+    readout(case, 12)
+    finish(case)
+
+
 def case_datapath(case):
     """Full-scale sums, partial-sum wrap, formatter rounding and the
     register map."""
@@ -1057,6 +1097,7 @@ CASES = {
     "datapath": (case_datapath, 3),
     "backpressure": (case_backpressure, 1),
     "comp_change": (case_comp_change, 2),
+    "test_mode": (case_test_mode, 12),
 }
 
 
