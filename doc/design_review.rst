@@ -29,7 +29,7 @@ Findings
        register after each acknowledge. ``apb_pready`` never waits on
        ``clk``. The core applies settings only at a section or symbol start,
        and the specification states what each reset alone does.
-     - top testbench, run resets
+     - top testbench, runs reset_core and reset_apb
    * - R2
      - The section buffer keeps no boundary. A 20-beat section leaves 4 beats
        in a half-filled 8-beat row until the next section arrives. With
@@ -42,7 +42,7 @@ Findings
        the header length against it, skips to the stored end and counts a
        malformed section on a mismatch. After a core reset the writer drops
        beats up to the first ``bfw_tlast``.
-     - top testbench, runs sections_malformed and resets
+     - top testbench, runs malformed and reset_core
    * - R3
      - At 4 lanes a vector takes 32 cycles. Vectors arriving every 16 cycles
        make the third one refill buffer A from cycle 32 while the first still
@@ -78,7 +78,7 @@ Findings
        word atomicity, that outputs are consistent only between loads, and
        the load rate by mantissa width. ``STATUS.LOAD_BUSY`` shows a load in
        progress.
-     - top testbench, run load_in_traffic, against a model that applies each
+     - top testbench, run load_flow, against a model that applies each
        write in its own cycle
    * - R7
      - The memory's Liberty charges 1.345 pJ on every clock edge whether or
@@ -98,7 +98,7 @@ Findings
      - minor
      - ``lyr_first`` marks the first layer sample of each symbol, from
        ``fft_symbol`` delayed by the fixed latency.
-     - top testbench, run core_reset_mid_symbol
+     - top testbench, run reset_core
    * - R9
      - With a saturating chain the result depends on the order of the partial
        sums. Own sums of +1,073,741,824 in the first three partitions and
@@ -108,7 +108,7 @@ Findings
      - minor
      - The specification and model of the late change define saturation at
        every stage.
-     - top testbench, run wrap, on the frozen and on the changed design, and
+     - top testbench, run datapath, on the frozen and on the changed design, and
        the partition testbench
    * - R10
      - Gating the forwarded bus would put some port registers one clock gate
@@ -150,7 +150,7 @@ the plan as first written, and each fix is now in the plan and the
      - A section holds at most 16,384 bytes. A longer one is discarded
        through its ``bfw_tlast`` with ``bfw_tready`` high and counted as
        malformed.
-     - top testbench, run oversize
+     - top testbench, run malformed
    * - S2
      - A core reset while the weight port is idle cuts no section, yet the
        writer still drops beats up to the first ``bfw_tlast``. The first
@@ -160,7 +160,7 @@ the plan as first written, and each fix is now in the plan and the
      - The source sends a one-beat packet with ``bfw_tlast`` after each core
        reset, ahead of its first section. ``STATUS.SYNC_WAIT`` is high while
        the writer drops.
-     - top testbench, run first_section
+     - top testbench, run reset_core
    * - S3
      - After a core reset alone at subcarrier 1,000 (PRB 83, group 16 at 5
        PRBs a group), the core combines the next vectors with the default
@@ -170,7 +170,7 @@ the plan as first written, and each fix is now in the plan and the
      - After a core reset the core waits for the first configuration
        transfer (``STATUS.CFG_WAIT``) and then drops vectors until one comes
        with ``fft_symbol``.
-     - top testbench, run core_reset_mid_symbol
+     - top testbench, run reset_core
    * - S4
      - Two sections wait in the buffer when software changes ``COMP.WIDTH``
        from 9 to 12. The core applies the new width at the next section
