@@ -36,12 +36,15 @@ set pin_depth 0.48
 set place_density 0.60
 set scan_chains 16
 
-# power grid: M1 and M2 rails, M5 straps over the banks' M4 pins, M6 straps as supply pins
+# Power grid: M1 and M2 rails, M5 straps over the banks' M4 pins, M6 straps as supply
+# pins. At a 5.4 um M5 pitch the routed partition dropped 0.96% of the supply at the
+# port registers of the west edge, against the partition's share of 1.0%; at 2.7 um it
+# dropped 0.30%.
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
