@@ -430,6 +430,23 @@ Both resets are asynchronous at the pins and synchronized into their domains.
 Assertion takes effect within 3 cycles of the domain's clock, and release is
 seen by the logic 3 cycles after the pin rises. The partitions see a core
 reset one cycle after the top's own logic, and its release two cycles after.
+A low level of ``rst_n`` at a single rising edge of ``clk`` is a complete core
+reset.
+
+With ``test_mode`` high, ``rst_n`` and ``presetn`` bypass the synchronizers.
+Assertion takes effect at the first rising edge of the domain's clock at which
+the pin is low, and release at the first at which it is high. ``apb_pready``
+is low from the first ``pclk`` edge with ``presetn`` low, and a transfer set
+up after the first edge with ``presetn`` high completes without wait states.
+``lyr_valid`` and ``bfw_tready`` are low from the first ``clk`` edge with
+``rst_n`` low.
+
+After ``presetn`` alone, the first status copy may be the one that the core
+held when ``presetn`` was asserted, and a fresh copy follows within 16
+``pclk`` cycles of the release. If ``presetn`` is asserted while the core is
+held in reset, ``STATUS``, ``MALFORMED``, ``EARLY`` and ``APPLIED`` read
+their reset values from the release of ``presetn`` until the core leaves
+reset.
 
 Partition ports
 ---------------
