@@ -293,19 +293,22 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is fixed from the first synthesis. The 74,000 cells at about
-0.14 um2 each take 10,400 um2, and the 16 banks of 16.72 x 42 um take
-11,236 um2. At 62% utilization that needs about 34,800 um2, which at the
-specification's 1.7:1 gives about 244 x 143 um. It is routed on M1 to M6,
-with signal wires on M2 and above.
+The partition outline is fixed from the first synthesis. The specification's
+estimate of 74,000 cells at about 0.14 um2 each (10,400 um2) with the 16
+banks of 16.72 x 42 um (11,236 um2) would need about 34,800 um2 at 62%
+utilization, or about 244 x 143 um at 1.7:1. The first synthesis gave 30,902
+cells of 4,404 um2 (see the partition synthesis record in runs/), so the banks
+and cells at 62% need 25,226 um2, and the outline is 207.09 x 121.77 um
+(25,217 um2) on whole sites and rows. It is routed on M1 to M6, with signal
+wires on M2 and above.
 
 The banks stand in two rows of eight along the north and south edges, with
 their 42 um sides upright. Their pins are on one 42 um edge, so we group them
 in pairs that face each other (one MY, one R0) across a pin channel about
 18 um wide. The channel holds both banks' read registers and write
-schedulers. Four pairs take 4 x (2 x 16.72 + 18) = 206 um of the 244 um
+schedulers. Four pairs take 4 x (2 x 16.72 + 18) = 205.76 um of the 207.09 um
 width, and the two rows take 84 um of the height, which leaves a middle band
-of about 59 um. Lane ``i`` sits in that band between its two banks, one in
+of 37.77 um. Lane ``i`` sits in that band between its two banks, one in
 each row.
 
 The bundle of 192 data bits and 8 to 12 sideband bits runs straight along the
@@ -322,18 +325,20 @@ Top
 
 The four partitions sit in one row in R0 along the south side, 10 um apart
 (the specification allows up to 12 um), with 15 um margins at the west and
-east ends. The width is 4 x 244 + 3 x 10 + 2 x 15 = 1,036 um, about 1,040 um.
+east ends. The width is 4 x 207.09 + 3 x 10 + 2 x 15 = 888.36 um, which is
+888.408 um on whole sites (the estimate-based outline would have given about
+1,040 um).
 Rows under 14 um wide get no tap cells, so the channels and margins are hard
 placement blockages that carry only wires, and the tie cells for
 ``u_part0``'s partial-sum input are placed in the strip.
 
 The strip along the north edge is about 56 um high, the 42 um height of its
-SRAMs plus rows, and it holds the top's estimated 25,000 cells and its 8
-SRAMs. The parser, the decompressor and the two halves of ``sect_buf`` stand
+SRAMs plus rows, and it holds the top's own cells (6,561 at the first
+synthesis, against the specification's estimate of 25,000) and its 8 SRAMs. The parser, the decompressor and the two halves of ``sect_buf`` stand
 around mid-width below the ``bfw_`` and ``apb_`` pins, ``smp_framer`` at the
 west end beside the ``fft_`` pins, and ``out_fmt`` at the east end beside the
-``lyr_`` pins. With the 143 um partition row and 16 um of margins the die is
-about 1,040 x 215 um. The top routes on M2 to M7, with M7 over the partitions.
+``lyr_`` pins. With the 121.77 um partition row and the strip the die is
+888.408 x 180.090 um. The top routes on M2 to M7, with M7 over the partitions.
 
 Power
 -----
