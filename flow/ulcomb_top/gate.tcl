@@ -1,11 +1,28 @@
-# Gate of the placed top for CI: constraints, macros, supplies and slack in one mode
+# Gate of the placed or routed top for CI: constraints, macros, supplies, routed nets and
+# slack in one mode
 
 source flow/common/setup.tcl
 
-load_stage [flow_env PLACED_ODB] SS
-read_sdc [flow_env TOP_SDC]
-set_platform_rc
-estimate_parasitics -placement
+set stage [flow_env GATE_STAGE place]
+if {$stage eq "place"} {
+    load_stage [flow_env GATE_ODB] SS
+    read_sdc [flow_env TOP_SDC]
+    set_platform_rc
+    estimate_parasitics -placement
+} else {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [flow_env LIBS_$corner] { read_liberty -corner $corner $lib }
+    }
+    read_db [flow_env GATE_ODB]
+    set ::clock_tree_built 1
+    read_sdc [flow_env TOP_SDC]
+    set_propagated_clock [all_clocks]
+    set_platform_rc
+    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
+    set_extraction_rules_file $rules
+    extract_parasitics -ext_model_file $rules -for_timing
+}
 
 set mode [flow_env GATE_MODE]
 set dir [flow_env GATE_DIR]
@@ -14,9 +31,11 @@ set faults {}
 
 # Constraints: every endpoint timed, every clock pin clocked, no loop
 check_setup -verbose > $dir/$mode.check_setup.rpt
-set text [string trim [read [set channel [open $dir/$mode.check_setup.rpt]]]]
+set lines [split [string trim [read [set channel [open $dir/$mode.check_setup.rpt]]]] \n]
 close $channel
-if {$text ne ""} { lappend faults "check_setup in $mode: [lindex [split $text \n] 0]" }
+# The timer's notes on estimates land in the same file and are no findings.
+set findings [lsearch -all -inline -not -regexp $lines {^\[INFO |^$}]
+if {[llength $findings]} { lappend faults "check_setup in $mode: [lindex $findings 0]" }
 
 # Macros: placed, fixed, inside the core, apart
 set block [ord::get_db_block]
@@ -51,14 +70,35 @@ foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $dir/$net.grid.rpt} message]} { lappend faults "$net grid: $message" }
 }
 
-# Setup slack at the slow corner
+# Routed nets and the router's own check
+if {$stage eq "route"} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} { lappend faults "[llength $unrouted] nets without wires, such as [lindex $unrouted 0]" }
+    set report [flow_env GATE_DRC_REPORT]
+    if {![file exists $report]} {
+        lappend faults "no router report $report"
+    } else {
+        set markers [regexp -all -line {^violation type} [read [set channel [open $report]]]]
+        close $channel
+        if {$markers} { lappend faults "$markers router violations in $report" }
+    }
+}
+
+# Slack: setup at the slow corner on a placement; setup and hold at both corners once routed
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set out [open $dir/$mode.slack w]
 puts $out "wns_ps [format %.1f $wns]"
 puts $out "tns_ps [format %.1f $tns]"
+if {$stage eq "route"} { puts $out "hold_wns_ps [format %.1f [sta::worst_slack -min]]" }
 close $out
-puts "gate $mode: wns [format %.1f $wns] ps, tns [format %.1f $tns] ps"
+puts "gate $mode: wns [format %.1f $wns] ps, tns [format %.1f $tns] ps[expr {$stage eq "route" ? [format ", hold %.1f ps" [sta::worst_slack -min]] : ""}]"
 
 foreach fault $faults { puts "GATE FAULT $fault" }
 if {[llength $faults]} { exit 1 }

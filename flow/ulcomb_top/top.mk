@@ -12,15 +12,20 @@ TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
 PART_ABSTRACT := $(BUILD)/ulcomb_part/abstract
 PART_LEF := $(PART_ABSTRACT)/ulcomb_part.lef
 PART_LIB_SS := $(PART_ABSTRACT)/ulcomb_part_SS.lib
+PART_LIB_FF := $(PART_ABSTRACT)/ulcomb_part_FF.lib
+PART_GDS := $(BUILD)/ulcomb_part/final/ulcomb_part.gds
 
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP).odb
 TOP_PLACED := $(TOP_DIR)/place/$(TOP).odb
+TOP_CLOCK := $(TOP_DIR)/clock/$(TOP).odb
+TOP_ROUTED := $(TOP_DIR)/route/$(TOP).odb
+TOP_FINAL := $(TOP_DIR)/final
 
 # Views and settings that every layout step of the top reads
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-    MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" LIBS_SS="$(LIBS_SS) $(PART_LIB_SS)" DONT_USE="$(DONT_USE)" \
-    TOP_SDC=$(TOP_SDC_FUNC)
+    MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" LIBS_SS="$(LIBS_SS) $(PART_LIB_SS)" LIBS_FF="$(LIBS_FF) $(PART_LIB_FF)" \
+    DONT_USE="$(DONT_USE)" TOP_SDC=$(TOP_SDC_FUNC)
 TOP_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl $(TOP_SDC_FUNC)
 
 ## top-synth        synthesize the top, partitions as black boxes, at the slow corner
@@ -63,6 +68,55 @@ $(TOP_DIR)/place/inputs.sha: FORCE | $(TOP_FLOORPLAN)
 $(TOP_PLACED): $(TOP_DIR)/place/inputs.sha
 	$(call run_top_layout,flow/ulcomb_top/place.tcl,$(@D)/place.log,\
 	    $(TOP_LAYOUT_ENV) FLOORPLAN_ODB=$(TOP_FLOORPLAN) STAGE_DIR=$(@D))
+
+## top-clock        H-tree to the partitions, register trees, setup and hold repair at SS and FF
+.PHONY: top-clock
+top-clock: $(TOP_CLOCK)
+
+$(TOP_DIR)/clock/inputs.sha: FORCE | $(TOP_PLACED)
+	$(call content_stamp,$(TOP_DIR)/place/$(TOP).def $(PART_LIB_FF) $(TOP_LAYOUT_COMMON) \
+	    flow/ulcomb_top/clock.tcl flow/ulcomb_top/clock_report.tcl,$(VT_LIST) $(DONT_USE))
+
+$(TOP_CLOCK): $(TOP_DIR)/clock/inputs.sha
+	$(call run_top_layout,flow/ulcomb_top/clock.tcl,$(@D)/clock.log,\
+	    $(TOP_LAYOUT_ENV) PLACED_ODB=$(TOP_PLACED) STAGE_DIR=$(@D))
+
+## top-route        global and detailed routing on M2 to M7, extracted timing at SS and FF
+.PHONY: top-route
+top-route: $(TOP_ROUTED)
+
+$(TOP_DIR)/route/inputs.sha: FORCE | $(TOP_CLOCK)
+	$(call content_stamp,$(TOP_DIR)/clock/$(TOP).def $(TOP_LAYOUT_COMMON) \
+	    flow/ulcomb_top/route.tcl flow/ulcomb_top/clock_report.tcl $(TOP_ROUTE_HOOKS),$(VT_LIST) $(DONT_USE))
+
+$(TOP_ROUTED): $(TOP_DIR)/route/inputs.sha
+	$(call run_top_layout,flow/ulcomb_top/route.tcl,$(@D)/route.log,\
+	    $(TOP_LAYOUT_ENV) CLOCK_ODB=$(TOP_CLOCK) STAGE_DIR=$(@D))
+
+## top-final        routed DEF and GDS, with the partition's and the kit's layouts merged in
+.PHONY: top-final
+top-final: $(TOP_FINAL)/$(TOP).gds
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_ROUTED) $(PART_GDS) flow/common/gds.py flow/ulcomb_top/gds_merge.py
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/route/$(TOP).def $(@D)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(@D)/$(TOP).def -rd out=$(@D)/$(TOP).cells.gds \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)" \
+	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64 ulcomb_part" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd top=$(@D)/$(TOP).cells.gds -rd block=$(PART_GDS) -rd out=$@ \
+	    -r flow/ulcomb_top/gds_merge.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	rm -f $(@D)/$(TOP).cells.gds
+
+## top-bumps        bump plan and its feed points, for [power] in the sign-off configuration
+.PHONY: top-bumps
+top-bumps: $(TOP_FINAL)/bumps.toml
+
+$(TOP_FINAL)/bumps.toml: $(TOP_FINAL)/$(TOP).gds flow/ulcomb_top/bumps.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
+	BUMP_DEF=$(TOP_FINAL)/$(TOP).def BUMP_OUT=$@ \
+	openroad -exit -no_init flow/ulcomb_top/bumps.tcl > $(TOP_FINAL)/bumps.log 2>&1 || { tail -20 $(TOP_FINAL)/bumps.log; exit 1; }
+	@grep "^bumps:" $(TOP_FINAL)/bumps.log
 
 ## top-picture      picture of the placed top
 .PHONY: top-picture
@@ -123,21 +177,34 @@ check-floorplan-cases: check-floorplan-top
 	    echo "case $$case: fails as expected: $$(grep -m1 "^FAIL $$expect:" $(CHECK_DIR)/cases/$$case.log)"; \
 	done
 
-# CI gate of the placed top in one mode. Negative setup slack passes only while
-# signoff/pending lists it under top_place_slack.
-$(TOP_DIR)/gate/%.pass: $(TOP_PLACED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
+# CI gate of the placed or routed top in one mode: stage, then the key under which
+# signoff/pending may list negative slack (setup when placed, setup or hold when routed).
+define top_gate
 	@rm -f $@
 	$(call run_top_layout,flow/ulcomb_top/gate.tcl,$(@D)/$*.log,\
-	    $(TOP_LAYOUT_ENV) TOP_SDC=constraints/$(TOP)_$*.sdc PLACED_ODB=$(TOP_PLACED) GATE_MODE=$* GATE_DIR=$(@D))
+	    $(TOP_LAYOUT_ENV) TOP_SDC=constraints/$(TOP)_$*.sdc GATE_ODB=$< GATE_STAGE=$(1) GATE_MODE=$* GATE_DIR=$(@D) \
+	    GATE_DRC_REPORT=$(TOP_DIR)/route/route.drc.rpt)
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-[0-9]+.*(not found|matches no|no match)" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
-	@wns=$$(awk '/^wns_ps/ {print $$2}' $(@D)/$*.slack); \
-	if awk "BEGIN {exit !($$wns < 0)}"; then \
-	    if grep -q "^top_place_slack" signoff/pending 2>/dev/null; then echo "gate $*: negative slack, listed in signoff/pending"; \
-	    else echo "gate $*: negative slack $$wns ps, not listed in signoff/pending"; exit 1; fi; fi
+	@worst=$$(awk '/^(wns_ps|hold_wns_ps)/ {print $$2}' $(@D)/$*.slack | sort -g | head -1); \
+	if awk "BEGIN {exit !($$worst < 0)}"; then \
+	    if grep -q "^$(2)" signoff/pending 2>/dev/null; then echo "gate $*: negative slack, listed in signoff/pending"; \
+	    else echo "gate $*: negative slack $$worst ps, not listed in signoff/pending"; exit 1; fi; fi
 	@touch $@
+endef
 
-## top-ci           the top's flow at full size for CI: synthesis to placement, gates, early sign-off, check
+$(TOP_DIR)/gate/%.pass: $(TOP_PLACED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
+	$(call top_gate,place,top_place_slack)
+
+$(TOP_DIR)/gate_route/%.pass: $(TOP_ROUTED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
+	$(call top_gate,route,top_route_slack)
+
+## top-gate-route   CI gate of the routed top in both modes
+.PHONY: top-gate-route
+top-gate-route: $(TOP_DIR)/gate_route/func.pass $(TOP_DIR)/gate_route/shift.pass
+
+## top-ci           the top's flow at full size for CI: synthesis to routing, gates, early sign-off, check
 .PHONY: top-ci
-top-ci: top-synth top-equiv top-place $(TOP_DIR)/gate/func.pass $(TOP_DIR)/gate/shift.pass top-early check-floorplan-top
+top-ci: top-synth top-equiv top-place $(TOP_DIR)/gate/func.pass $(TOP_DIR)/gate/shift.pass top-early check-floorplan-top \
+    top-route top-gate-route
