@@ -1,5 +1,11 @@
 # Hooks of the layout flow that use the router's own commands
 
+# Repair keeps the netlist's logic and its reset gates, so the sign-off checks that
+# compare registers one by one with synthesis and the RTL still pair every next state.
+proc layout_settings {} {
+    set_opt_config -keep_logic 1 -keep_reset_gates 1
+}
+
 # Setup and hold repair on extracted parasitics after detailed routing: the router
 # reroutes what it changes, extracts again and undoes rounds that lose.
 proc repair_after_route {rules} {
