@@ -70,3 +70,9 @@ proc free_scan_enable {port clock} {
     unset_case_analysis [get_ports $port]
     set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
 }
+
+# Settings and steps that the tool layer offers as hooks, where it does
+proc load_layout_hooks {} {
+    if {[info exists ::env(LAYOUT_HOOKS)]} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
+    if {[info commands layout_settings] ne ""} { layout_settings }
+}

@@ -37,7 +37,7 @@ $(PART_DIR)/equiv/pass: $(PART_NETLIST)
 .PHONY: part-floorplan
 part-floorplan: $(PART_DIR)/floorplan/$(PART).odb
 
-PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_part/config.tcl
+PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_part/config.tcl tools/layout_hooks.tcl
 
 $(PART_DIR)/floorplan/inputs.sha: FORCE | $(PART_NETLIST)
 	$(call content_stamp,$(PART_NETLIST) $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \

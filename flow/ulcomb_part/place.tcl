@@ -8,6 +8,7 @@ load_stage [flow_env FLOORPLAN_ODB] SS
 read_sdc [flow_env PART_SDC]
 set_platform_rc
 dont_use_cells
+load_layout_hooks
 set_routing_layers -signal M2-M6 -clock M2-M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -13,6 +13,7 @@ read_sdc [flow_env PART_SDC]
 set_propagated_clock [all_clocks]
 set_platform_rc
 dont_use_cells
+load_layout_hooks
 free_scan_enable scan_en clk
 set platform [flow_env PLATFORM_DIR]
 
@@ -39,7 +40,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 # Repair on extracted parasitics, where the tool layer offers it as a hook
 set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
-if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 if {[info commands repair_after_route] ne ""} { repair_after_route $rules }
 check_placement
 
