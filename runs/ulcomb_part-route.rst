@@ -148,6 +148,62 @@ none failed: lock and the function group were left out.
 The IR drop is within 0.04 points of its limit, with the memories counted at
 what their Liberty states. The grid was not sized to the measured power yet.
 
+Grid and repair settings
+------------------------
+
+Two changes followed the second sign-off run.
+
+* The IR drop of 0.96% peaked at the port registers and input buffers along
+  the west edge, fed through the M1 and M2 rails between M5 straps 5.4 um
+  apart. The M5 pitch is now 2.7 um. A build with the same flow and RTL then
+  dropped 0.30% (IR and slack groups alone), with setup +6.9 ps and hold
+  +9.8 ps at sign-off.
+* A sign-off run on a routed database older than the RTL (commit c9f6115
+  adds the reset to ``write_started``'s load) failed ``equiv`` and ``rtl`` on
+  that one register, as it should. To keep every next state paired with
+  synthesis, the tool layer's settings now hold the synthesized logic and its
+  reset gates through repair.
+
+``signoff/ulcomb_part.toml`` now holds the port budgets and the scan entry
+(commit 5fbaa93), and ``make part-ci`` passes from synthesis to the early
+sign-off (SIGNOFF PARTIAL, 5 groups) in about 4.5 minutes.
+
+.. list-table:: Sign-off of the current routed partition, RTL c9f6115
+   :header-rows: 1
+
+   * - Figure
+     - Before the grid change (RTL fd0b2ac)
+     - Current
+   * - Groups passed (timing, layout, decks, logic)
+     - 21 of 21
+     - 21 of 21
+   * - Setup / hold slack
+     - +11.7 / +10.3 ps
+     - +7.1 / +9.5 ps
+   * - Static IR drop
+     - 0.96%
+     - 0.31%
+   * - Power
+     - 43.2 mW
+     - 43.7 mW
+   * - Clock latency / skew / port-register skew
+     - 221 / 13.8 / 7.1 ps
+     - 248 / 18.1 / 9.6 ps
+   * - Utilization
+     - 67.7%
+     - 68.0%
+   * - SLVT share of the standard cells
+     - 20.8%
+     - 22.1%
+   * - Router and DRC violations
+     - 0 and 0
+     - 0 and 0
+
+The current run is ``signoff run signoff/ulcomb_part.toml --only
+timing,layout,decks,logic`` on the database built by ``make part-ci
+part-final`` (13.6 minutes on four cores). The SLVT share has risen with each
+round of repair and is 2.9 points inside the specification's limit.
+
 Not checked
 -----------
 
