@@ -1,10 +1,10 @@
 # Sign-off runs of both levels and the CI sequence
 
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := $(BUILD)/ci
 
-## function         lock, design, bench and mutant checks of both levels
+## function         lock, design, bench, mutant and coverage checks of both levels
 .PHONY: function function-part function-top
 function: function-part function-top
 
