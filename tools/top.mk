@@ -19,13 +19,15 @@ define run_top_equiv
 	EQUIV_THREADS=$(TOP_THREADS) tools/top_equiv.sh $(5) $(1) $(2) "$(LIBS_SS)" "$(3)" "$(4)"
 endef
 
-# Hooks that the top's routing sources for the router's own repair after detailed routing
+# Hooks that the top's routing sources for the router's own repair after detailed routing,
+# and the top's clock tree options
 TOP_ROUTE_HOOKS := tools/layout_hooks.tcl
+TOP_CLOCK_HOOKS := tools/top_hooks.tcl
 
 # A layout step of the top, on its own share of the cores: script, log, settings.
 define run_top_layout
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1) into $(dir $(2))"
-	@$(3) LAYOUT_HOOKS=$(TOP_ROUTE_HOOKS) $(PNR_EXE) -threads $(TOP_THREADS) -exit -no_init $(1) > $(2) 2>&1 \
+	@$(3) LAYOUT_HOOKS=$(TOP_ROUTE_HOOKS) TOP_HOOKS=$(TOP_CLOCK_HOOKS) $(PNR_EXE) -threads $(TOP_THREADS) -exit -no_init $(1) > $(2) 2>&1 \
 	    || { tail -40 $(2); exit 1; }
 endef
