@@ -25,25 +25,31 @@ foreach net {VDD VSS} {
 }
 
 # Pads
-# Rows of 16 um pads stand 50 um apart about mid-height. Along a row the rails alternate,
-# one pad on each pair of straps, and the order flips from row to row, so each rail has a
-# pad every 50 um in both directions. A pad sits centred on a strap of its own rail, and
-# the strap points under it, 4 um apart, are its feed points.
+# Rows of 16 um pads stand 50 um apart, as many as the die holds, centred on its height.
+# Along a row a pad site comes every 25 um and the rails alternate, with the order flipped
+# from row to row, so each rail has a pad every 50 um along a row and its nearest pad in
+# the next row 56 um away. A pad sits centred on the strap of its own rail nearest its
+# site, and the strap points under it, 4 um apart, are its feed points. With three rows
+# the top row stood 32 um below the memories' north edge, and the strip there dropped 3.5%.
 set pad 16.0
 set row_pitch 50.0
+set site_pitch [expr {$row_pitch / 2}]
 set point_step 4.0
-set rows [list [expr {$die_height / 2 - $row_pitch}] [expr {$die_height / 2}] [expr {$die_height / 2 + $row_pitch}]]
-set pairs [llength $straps(VDD)]
+set row_count [expr {int(($die_height - $pad) / $row_pitch) + 1}]
+set first_row [expr {($die_height - ($row_count - 1) * $row_pitch) / 2}]
+set site_count [expr {int(($die_width - $pad) / $site_pitch) + 1}]
+set first_site [expr {($die_width - ($site_count - 1) * $site_pitch) / 2}]
 set points(VDD) {}
 set points(VSS) {}
 set count(VDD) 0
 set count(VSS) 0
-foreach y $rows row {0 1 2} {
-    if {$y - $pad / 2 < 0 || $y + $pad / 2 > $die_height} continue
-    for {set k 0} {$k < $pairs} {incr k} {
-        set net [expr {($k + $row) % 2 ? "VSS" : "VDD"}]
-        set x [lindex $straps($net) $k]
-        if {$x eq "" || $x - $pad / 2 < 0 || $x + $pad / 2 > $die_width} continue
+for {set row 0} {$row < $row_count} {incr row} {
+    set y [expr {$first_row + $row * $row_pitch}]
+    for {set site 0} {$site < $site_count} {incr site} {
+        set net [expr {($site + $row) % 2 ? "VSS" : "VDD"}]
+        set site_x [expr {$first_site + $site * $site_pitch}]
+        set x [lindex [lsort -real -index 0 [lmap strap $straps($net) { list [expr {abs($strap - $site_x)}] $strap }]] 0 1]
+        if {$x - $pad / 2 < 0 || $x + $pad / 2 > $die_width} continue
         incr count($net)
         for {set offset [expr {-$pad / 2 + $point_step / 2}]} {$offset < $pad / 2} {set offset [expr {$offset + $point_step}]} {
             lappend points($net) [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]

@@ -85,7 +85,11 @@ foreach inst [$block getInsts] {
 # The partitions leave the clock net while the tree is built, so they get no macro tree and
 # the top's registers are not levelled to their insertion delay. The H-tree below feeds
 # them. No tree may wait for a later one to spare hold buffers: the framer's gated branch
-# waited 230 ps behind ten delay buffers and then missed setup into u_part0 by 250 ps.
+# waited 230 ps behind ten delay buffers and then missed setup into u_part0 by 250 ps. The
+# tool layer gives the option for that, where it has one, through a hook.
+set clock_options {}
+if {[info exists ::env(TOP_HOOKS)]} { source $::env(TOP_HOOKS) }
+if {[info commands clock_tree_options] ne ""} { set clock_options [clock_tree_options] }
 set clock_net [[$block findBTerm clk] getNet]
 foreach inst $partitions { [$inst findITerm clk] disconnect }
 
@@ -96,7 +100,7 @@ set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set clock_max_skew 20
 set clock_max_slew 45
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_options
 set register_root ""
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} { set register_root [$iterm getInst] }
@@ -140,12 +144,13 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # Offset between the levels
 # A partition's own insertion is about 220 ps at SS. Its input hold needs the top's
 # registers at least 30 ps after its clock pin, and the write ports, fed from mid-width,
-# need them no more than about 200 ps after it. The scan outputs come straight from
-# u_part3 with half a cycle of budget, which needs at least 150 ps. Levelled to the full
-# insertion the writes missed by 54 ps, and at 128 ps the scan outputs missed by 44 ps, so
-# the top's registers are set 165 ps after the partition pins, with delay buffers beside
-# the clock pin ahead of whichever tree is early.
-set offset_target 165.0
+# need them no more than about 250 ps after it on extracted wires. The scan outputs come
+# straight from u_part3 with half a cycle of budget and need at least 150 ps. The loop
+# below sees estimated wires, on which the register trees come out about 90 ps longer
+# against the H-tree than extraction finds them, so it aims at 250 ps for about 160 ps
+# once routed: aimed at 165 ps, the routed offset was 64 ps and the scan outputs missed by
+# 71 ps. Delay buffers beside the clock pin go ahead of whichever tree is early.
+set offset_target 250.0
 set delay_cell BUFx4_ASAP7_75t_L
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set feed_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -164,6 +169,34 @@ while {1} {
         -location [list $feed_x $feed_y] -buffer_name clk_offset -net_name clk_offset]
     incr delays
 }
+# APB tree level with the core's
+# In shift mode one tester clock drives clk and pclk, and every path between the two trees
+# is timed. The pclk tree is built about 300 ps shorter, so it waits behind delay buffers
+# beside its pin until its registers are level with the core's: left early, the
+# configuration and status crossings missed hold by 115 ps in shift mode. The delay
+# buffers keep their time once routed while the core's tree loses about 40 ps of it, so
+# the aim is 35 ps ahead of the core's registers: levelled on estimated wires, pclk came
+# 42 ps late once routed and the status crossing missed hold by 17 ps.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_root ""
+foreach iterm [$pclk_net getITerms] {
+    if {[$iterm isInputSignal]} { set pclk_root [$iterm getInst] }
+}
+set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set feed_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set feed_y [expr {[$pin_box yMin] / double($dbu) - 3.0}]
+set delays 0
+while {1} {
+    estimate_parasitics -placement
+    set apb_mean [lindex [arrival_spread [register_clock_pins pclk]] 0]
+    set core_mean [lindex [arrival_spread [register_clock_pins clk]] 0]
+    puts [format "clock: pclk registers %.1f ps, clk registers %.1f ps" $apb_mean $core_mean]
+    if {$core_mean - $apb_mean < 35.0 + 13.0 || $delays >= 20} break
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [$pclk_root getName]/A] \
+        -location [list $feed_x $feed_y] -buffer_name pclk_level -net_name pclk_level
+    incr delays
+}
+
 detailed_placement
 set_dont_touch [lmap inst $tree { $inst getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
@@ -178,8 +211,10 @@ report_clock_balance $dir/reports/tree.balance.rpt
 report_stage_timing $dir/reports tree
 
 # setup, then hold at both corners
+# Setup repair may rebuild logic and swap pins: the parser's state update is 15 gates deep,
+# and with its logic kept as synthesized it missed by 15 ps once routed.
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

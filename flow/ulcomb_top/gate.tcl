@@ -33,8 +33,20 @@ set faults {}
 check_setup -verbose > $dir/$mode.check_setup.rpt
 set lines [split [string trim [read [set channel [open $dir/$mode.check_setup.rpt]]]] \n]
 close $channel
-# The timer's notes on estimates land in the same file and are no findings.
-set findings [lsearch -all -inline -not -regexp $lines {^\[INFO |^$}]
+# The timer's notes on estimates land in the same file and are no findings. Inputs that
+# no logic reads (the APB write data bits above the register map) are listed as
+# unconstrained endpoints once their delay takes a reference pin after the tree; sign-off
+# reports them as unread inputs, so the gate passes them over.
+set block [ord::get_db_block]
+set findings {}
+foreach line $lines {
+    if {[regexp {^\[INFO |^$|^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
+    set name [string trim $line]
+    set port [$block findBTerm $name]
+    if {[string match " *" $line] && $port ne "NULL" && [$port getIoType] eq "INPUT"
+        && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} continue
+    lappend findings $line
+}
 if {[llength $findings]} { lappend faults "check_setup in $mode: [lindex $findings 0]" }
 
 # Macros: placed, fixed, inside the core, apart

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strip rails and the mesh up to M9
 # M5 and M6 stop at the partitions, whose own grid uses those layers. M7 runs
-# over everything, and each rail gets an M9 strap every 50 um, under its bumps.
+# over everything, and M9 carries the bumps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -46,8 +46,10 @@ for {set step 0} {$step < 200 && $m7_offset eq ""} {incr step} {
 if {$m7_offset eq ""} { error "pdn: no M7 offset keeps clear of the partition edges" }
 puts "pdn: M7 straps at offset $m7_offset um"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M8 and M9 repeat every 12.5 um: at 25 um the memory groups dropped 3.3% on VSS, much of it
+# along the thin M9 straps between the bumps.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

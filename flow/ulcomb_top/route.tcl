@@ -23,7 +23,7 @@ file mkdir $dir/reports
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental

@@ -54,11 +54,17 @@ foreach inst $path {
 }
 
 # Keep a synchronizer's first stage off the end of a segment
-for {set k 0} {$k < $chains} {incr k} {
-    set segment [lindex $core_members $k]
+# The APB segment counts too: its last flop feeds the lockup latch, and the reset
+# synchronizer's first stage stood there once.
+proc keep_meta_off_end {segment} {
     if {[llength $segment] > 1 && [string match *meta* [[lindex $segment end] getName]]} {
-        lset core_members $k [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
+        return [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
     }
+    return $segment
+}
+lset members 0 [keep_meta_off_end [lindex $members 0]]
+for {set k 0} {$k < $chains} {incr k} {
+    lset core_members $k [keep_meta_off_end [lindex $core_members $k]]
 }
 
 proc output_net {inst pin} {

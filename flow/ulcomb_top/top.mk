@@ -75,7 +75,7 @@ top-clock: $(TOP_CLOCK)
 
 $(TOP_DIR)/clock/inputs.sha: FORCE | $(TOP_PLACED)
 	$(call content_stamp,$(TOP_DIR)/place/$(TOP).def $(PART_LIB_FF) $(TOP_LAYOUT_COMMON) \
-	    flow/ulcomb_top/clock.tcl flow/ulcomb_top/clock_report.tcl,$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_top/clock.tcl flow/ulcomb_top/clock_report.tcl $(TOP_CLOCK_HOOKS),$(VT_LIST) $(DONT_USE))
 
 $(TOP_CLOCK): $(TOP_DIR)/clock/inputs.sha
 	$(call run_top_layout,flow/ulcomb_top/clock.tcl,$(@D)/clock.log,\
@@ -101,7 +101,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_ROUTED) $(PART_GDS) flow/common/gds.py flow/ulcom
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/route/$(TOP).def $(@D)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(@D)/$(TOP).def -rd out=$(@D)/$(TOP).cells.gds \
-	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)" \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(PART_LEF))" \
 	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64 ulcomb_part" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd top=$(@D)/$(TOP).cells.gds -rd block=$(PART_GDS) -rd out=$@ \
