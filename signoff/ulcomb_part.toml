@@ -85,3 +85,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the synthesized flops after the floorplan and are stitched into sixteen chains after the first global placement"
+
+# Each bank counts at no less than the 3 mW of the power plan, on top of what its
+# typical-only Liberty charges, so the drop is an upper estimate.
+[power]
+macro_mw.fakeram_256x64 = 3.0
