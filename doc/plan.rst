@@ -414,5 +414,27 @@ memories must be marked as estimates wherever they are reported.
 Status
 ------
 
-The RTL is not yet frozen. RTL freeze will be declared later, together with
-the outline of each level.
+The RTL is frozen at commit c9f6115. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit that
+makes it gives that reason. The late change is made as an ECO on the frozen
+database, not in this RTL.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``ulcomb_part``
+     - 207.09
+     - 121.77
+     - 25,217
+   * - ``ulcomb_top`` (die)
+     - 888.408
+     - 180.090
+     - 159,993
+
+Both outlines follow from 62% utilization of the first synthesis. The
+partition reached 68.0% after routing (see the partition's sign-off run in
+runs/).

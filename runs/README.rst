@@ -1,0 +1,95 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in ``func`` unless the row says otherwise, and hold is the
+worst over the corners that the run timed. Figures that touch the memories
+rest on their typical-only view and are estimates. The records beside this
+file give the failing paths, the diagnosis, the fix and the figures before and
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 8 8 8 8 8 20
+
+   * - Record
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ulcomb_part-synth
+     - 0eacb8c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,902 cells, 4,404 um2 of cells; outline 207.09 x 121.77 um
+   * - ulcomb_part-place
+     - 2036b00
+     - placement
+     - +26.2
+     - 0
+     - +16.1
+     - 0% over 100%
+     - n/a
+     - 35,066 cells, 66.1% utilization
+   * - ulcomb_part-route
+     - fd0b2ac
+     - routing, sign-off of the physical groups
+     - +11.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 39,178 cells, 67.7%; IR drop 0.96%, then 0.30% with M5 straps at 2.7 um
+   * - ulcomb_part sign-off (``runs/signoff.csv``)
+     - c9f6115
+     - whole sign-off, SIGNOFF PASS
+     - +7.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 39,971 cells, 68.0%; IR drop 0.31%; 91.7 mW with 3 mW added per bank
+   * - ulcomb_top-place
+     - ade73d4
+     - placement
+     - +20.5
+     - 0
+     - n/a
+     - 0 (trial route, 3.2% of resources)
+     - n/a
+     - 6,561 cells of the top's own; die 888.408 x 180.090 um
+   * - ulcomb_top-route
+     - c9f6115
+     - routing, whole sign-off (SIGNOFF FAIL)
+     - -2.8
+     - -2.8
+     - -115.2 (``shift``)
+     - 0
+     - 478 router markers, 8 DRC
+     - IR drop 4.0% (limit 2.0%)
+   * - flat-timing
+     - c9f6115
+     - flat timing of both routed levels (own extraction)
+     - +8.5
+     - 0
+     - -156.9 (``shift``), +4.5 (``func``)
+     - n/a
+     - n/a
+     - SLVT 20.2% of the chip's cells
+   * - scan-shift
+     - c9f6115
+     - scan shift of routed partition and placed top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 chains a level, 371 to 372 flops (partition), 1,591 to 1,615 (top)
