@@ -23,6 +23,7 @@ ci:
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/ulcomb_part $(BUILD)/ulcomb_top
-	$(MAKE) part-final top-place
+	$(MAKE) part-final part-abstract top-final
 	signoff run signoff/ulcomb_part.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k scan xprop flat-timing port-clocks cell-share check-floorplan
