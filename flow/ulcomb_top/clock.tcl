@@ -175,8 +175,9 @@ while {1} {
 # beside its pin until its registers are level with the core's: left early, the
 # configuration and status crossings missed hold by 115 ps in shift mode. The delay
 # buffers keep their time once routed while the core's tree loses about 40 ps of it, so
-# the aim is 35 ps ahead of the core's registers: levelled on estimated wires, pclk came
-# 42 ps late once routed and the status crossing missed hold by 17 ps.
+# the aim is 50 ps ahead of the core's registers: levelled on estimated wires, pclk came
+# 42 ps late once routed and the status crossing missed hold by 17 ps, and aimed 35 ps
+# ahead it came 17 ps late and missed by 1 ps at FF.
 set pclk_net [[$block findBTerm pclk] getNet]
 set pclk_root ""
 foreach iterm [$pclk_net getITerms] {
@@ -191,7 +192,7 @@ while {1} {
     set apb_mean [lindex [arrival_spread [register_clock_pins pclk]] 0]
     set core_mean [lindex [arrival_spread [register_clock_pins clk]] 0]
     puts [format "clock: pclk registers %.1f ps, clk registers %.1f ps" $apb_mean $core_mean]
-    if {$core_mean - $apb_mean < 35.0 + 13.0 || $delays >= 20} break
+    if {$core_mean - $apb_mean < 50.0 + 13.0 || $delays >= 20} break
     insert_buffer -buffer_cell $delay_cell -load_pins [list [$pclk_root getName]/A] \
         -location [list $feed_x $feed_y] -buffer_name pclk_level -net_name pclk_level
     incr delays
