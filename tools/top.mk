@@ -16,7 +16,7 @@ endef
 
 # Equivalence of the top's netlist to its RTL: netlist, stages, RTL, includes, output folder.
 define run_top_equiv
-	EQUIV_THREADS=$(TOP_THREADS) tools/top_equiv.sh $(5) $(1) $(2) "$(LIBS_SS)" "$(3)" "$(4)"
+	EQUIV_THREADS=$(TOP_THREADS) tools/top_equiv.sh $(5) $(1) $(2) "$(LIBS_SS)" "$(3)" "$(4)" $(6)
 endef
 
 # Hooks that the top's routing sources for the router's own repair after detailed routing,
