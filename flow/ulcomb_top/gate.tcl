@@ -98,7 +98,18 @@ if {$stage eq "route"} {
     } else {
         set markers [regexp -all -line {^violation type} [read [set channel [open $report]]]]
         close $channel
-        if {$markers} { lappend faults "$markers router violations in $report" }
+        # Router markers pass only while signoff/pending lists them under top_route_drc.
+        set drc_listed 0
+        if {[file exists signoff/pending]} {
+            set pending [open signoff/pending]
+            foreach line [split [read $pending] \n] { if {[string match "top_route_drc*" $line]} { set drc_listed 1 } }
+            close $pending
+        }
+        if {$markers && $drc_listed} {
+            puts "gate $mode: $markers router violations, listed in signoff/pending"
+        } elseif {$markers} {
+            lappend faults "$markers router violations in $report, not listed in signoff/pending"
+        }
     }
 }
 

@@ -45,6 +45,13 @@ top-equiv: $(TOP_DIR)/equiv/pass
 $(TOP_DIR)/equiv/pass: $(TOP_NETLIST) tools/top_equiv.sh
 	$(call run_top_equiv,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(TOP_INC),$(@D))
 
+## top-equiv-route  prove the routed netlist, scan chains stitched, equal to the RTL
+.PHONY: top-equiv-route
+top-equiv-route: $(TOP_DIR)/equiv_route/pass
+
+$(TOP_DIR)/equiv_route/pass: $(TOP_ROUTED) tools/top_equiv.sh
+	$(call run_top_equiv,$(TOP_DIR)/route/$(TOP).v,$(TOP_DIR)/synth/stages,$(TOP_RTL),$(TOP_INC),$(@D),scan_out)
+
 ## top-floorplan    die, partition row, keep-outs, memories, pins, taps, grid, scan flops
 .PHONY: top-floorplan
 top-floorplan: $(TOP_FLOORPLAN)
