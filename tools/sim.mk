@@ -8,8 +8,8 @@ VERILATOR ?= verilator
 sim_list = $(shell python3 -c 'import json; v = json.load(open("$(1)"))$(2); print(" ".join(v) if isinstance(v, list) else v)')
 
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
-PART_RTL := $(call sim_list,designs/ulcomb_part.json,["files"])
-TOP_RTL := $(call sim_list,designs/ulcomb_top.json,["files"])
+SIM_PART_RTL := $(call sim_list,designs/ulcomb_part.json,["files"])
+SIM_TOP_RTL := $(call sim_list,designs/ulcomb_top.json,["files"])
 PART_BENCH := $(call sim_list,designs/ulcomb_part.json,["bench"]["files"])
 PART_PERIOD := $(call sim_list,designs/ulcomb_part.json,["clocks"][0]["period_ns"])
 
@@ -22,22 +22,22 @@ xprop: xprop-part xprop-top
 # four-state reset checks
 xprop-part:
 	@mkdir -p $(SIM_BUILD)
-	$(POPPY_SIM) $(PART_RTL) $(SIM_MODELS) tb/xprop_part_tb.sv --top xprop_part_tb > $(SIM_BUILD)/xprop_part.log 2>&1; \
+	$(POPPY_SIM) $(SIM_PART_RTL) $(SIM_MODELS) tb/xprop_part_tb.sv --top xprop_part_tb > $(SIM_BUILD)/xprop_part.log 2>&1; \
 	  status=$$?; tail -n 3 $(SIM_BUILD)/xprop_part.log; \
 	  test $$status -eq 0 && grep -q '^XPROP PASS' $(SIM_BUILD)/xprop_part.log
 
 xprop-top:
 	@mkdir -p $(SIM_BUILD)
-	$(POPPY_SIM) $(TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb > $(SIM_BUILD)/xprop_top.log 2>&1; \
+	$(POPPY_SIM) $(SIM_TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb > $(SIM_BUILD)/xprop_top.log 2>&1; \
 	  status=$$?; tail -n 3 $(SIM_BUILD)/xprop_top.log; \
 	  test $$status -eq 0 && grep -q '^XPROP PASS' $(SIM_BUILD)/xprop_top.log
 
 # Each check must fail when one control input is left unknown.
 xprop-selftest:
 	@mkdir -p $(SIM_BUILD)
-	! $(POPPY_SIM) $(PART_RTL) $(SIM_MODELS) tb/xprop_part_tb.sv --top xprop_part_tb +x_input=smp_in_first > $(SIM_BUILD)/xprop_part_bad.log 2>&1
+	! $(POPPY_SIM) $(SIM_PART_RTL) $(SIM_MODELS) tb/xprop_part_tb.sv --top xprop_part_tb +x_input=smp_in_first > $(SIM_BUILD)/xprop_part_bad.log 2>&1
 	grep -q '^XPROP FAIL' $(SIM_BUILD)/xprop_part_bad.log
-	! $(POPPY_SIM) $(TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb +x_input=fft_valid > $(SIM_BUILD)/xprop_top_bad.log 2>&1
+	! $(POPPY_SIM) $(SIM_TOP_RTL) $(SIM_MODELS) tb/xprop_top_tb.sv --top xprop_top_tb +x_input=fft_valid > $(SIM_BUILD)/xprop_top_bad.log 2>&1
 	grep -q '^XPROP FAIL' $(SIM_BUILD)/xprop_top_bad.log
 
 # partition bench, every run of the design file, as the sign-off command builds it
@@ -45,7 +45,7 @@ bench-part:
 	@mkdir -p $(SIM_BUILD)/part_bench
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/common \
 	  --top-module ulcomb_part_tb -Mdir $(SIM_BUILD)/part_bench \
-	  $(PART_RTL) $(SIM_MODELS) $(PART_BENCH) > $(SIM_BUILD)/part_bench.log 2>&1
+	  $(SIM_PART_RTL) $(SIM_MODELS) $(PART_BENCH) > $(SIM_BUILD)/part_bench.log 2>&1
 	python3 -c 'import json; print("\n".join(json.load(open("designs/ulcomb_part.json"))["bench"]["plusargs"]))' | \
 	  while read args; do \
 	    echo "$$args"; \
