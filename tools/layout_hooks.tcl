@@ -12,3 +12,10 @@ proc repair_after_route {rules} {
     repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 2 \
         -extract_args [list -ext_model_file $rules]
 }
+
+# The partition's LEF keeps its pins and the shapes near its edges open and closes the
+# rest of each busy layer, so the top can reach the pins without shorts. Blocking whole
+# layers gave about 450 shorts at the partitions' pins in the top's routing.
+proc write_block_lef {path} {
+    write_abstract_lef -edge_detail 1.0 $path
+}
