@@ -26,5 +26,10 @@ if {$stage eq "route"} {
 
 write_timing_model -library_name ${part_top}_$corner -cell_name $part_top $out/${part_top}_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$part_top.lef
+    load_layout_hooks
+    if {[info commands write_block_lef] ne ""} {
+        write_block_lef $out/$part_top.lef
+    } else {
+        write_abstract_lef -bloat_occupied_layers $out/$part_top.lef
+    }
 }
