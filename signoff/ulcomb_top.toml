@@ -298,3 +298,9 @@ sources.VSS = [
     ["M9", 818.580, 159.045], ["M9", 818.580, 163.045], ["M9", 818.580, 167.045], ["M9", 818.580, 171.045],
     ["M9", 868.580, 159.045], ["M9", 868.580, 163.045], ["M9", 868.580, 167.045], ["M9", 868.580, 171.045],
 ]
+
+# Write-data bits above every register's fields
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB write-data bits that no register field takes: COMP uses bits 8 and 4:0, GROUP 3:0, SCALE 4:0"
