@@ -70,8 +70,8 @@ back with no gaps.
 The layer stream has no backpressure either. The framer must take a sample
 on every cycle that ``lyr_valid`` is high. ``lyr_first`` marks layer 0 of the
 first vector of each symbol. The latency from ``fft_data`` to ``lyr_data``
-is fixed, and its value (``L_TOP``) is not yet set because the RTL is not
-frozen.
+is fixed at ``L_TOP`` = 39 cycles (see the *Interface of the uplink
+combiner*, section Timing).
 
 The weight stream is AXI4-Stream, one section a packet, at most 16,384 bytes
 a section. A longer section is discarded and counted as malformed, and a
@@ -116,10 +116,11 @@ uplink combiner*, section Port budgets. Every top input and output is
 registered next to its pin. The budgets count from the mean clock arrival at
 the port registers, with minimum delays of 0.
 
-The Makefile target that builds the hand-off set is not in the repository
-yet. The top's LEF and Liberty, the routed netlists and the SPEF of each
-corner therefore have no fixed path so far, and none of the views above has
-been built. The SDC files source a Tcl procedure of the sign-off
+``make part-final part-abstract top-final`` builds the partition's and the
+top's GDS and DEF and the partition's LEF and Liberty. A single target for
+the whole hand-off set, with the top's own LEF and Liberty and the SPEF of
+each corner, is not in the repository yet; the sign-off run writes the final
+netlist and the SPEF of each level under ``build/signoff/NAME/``. The SDC files source a Tcl procedure of the sign-off
 installation to place the budgets at the mean clock arrival, so a copy for
 use outside this repository still has to be made self-contained.
 
@@ -138,8 +139,9 @@ bumps and the package comes on top of it and belongs to the chip's own
 budget. Each SRAM is counted at 3 mW at the core clock,
 which gives about 192 mW for the 64 banks and 24 mW for the 8 section-buffer
 SRAMs. These rest on the memory's typical-only model and are estimates. The
-logic's power and the measured drop at each level are not known yet, since
-neither the workload run nor a routed layout exists.
+partition's sign-off run measured 91.7 mW a copy with 3 mW added for each
+bank, and a static drop of 0.31%. The top's drop is not within its 2.0% share
+yet (see the README's status).
 
 Partition placement
 -------------------
@@ -164,8 +166,8 @@ Test
 The block has full scan with clock gating. It has 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain runs through the top's
 own segment and then through the matching chain of ``u_part0``, ``u_part1``,
-``u_part2`` and ``u_part3``. Chain lengths are not known before the chains
-are stitched.
+``u_part2`` and ``u_part3``. A partition chain holds 371 or 372 flops, and a
+top chain 1,591 to 1,615 (see the scan shift record in runs/).
 
 ==================  ===========  ================================================
 Pin                 Functional   Scan shift
