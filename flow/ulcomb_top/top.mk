@@ -26,7 +26,8 @@ TOP_FINAL := $(TOP_DIR)/final
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" LIBS_SS="$(LIBS_SS) $(PART_LIB_SS)" LIBS_FF="$(LIBS_FF) $(PART_LIB_FF)" \
     DONT_USE="$(DONT_USE)" TOP_SDC=$(TOP_SDC_FUNC)
-TOP_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl $(TOP_SDC_FUNC)
+# The partition LEF is read into every stage, so a change of its shapes redoes them all.
+TOP_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl $(TOP_SDC_FUNC) $(PART_LEF)
 
 ## top-synth        synthesize the top, partitions as black boxes, at the slow corner
 .PHONY: top-synth
