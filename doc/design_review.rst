@@ -201,5 +201,9 @@ its own sum before adding it to the chain.
 Coverage status
 ---------------
 
-The covering runs are listed as planned until the testbench report shows them
-passing. The status table in the README carries the results.
+Every testbench run named above passes on the RTL at freeze (commit c9f6115),
+in the sign-off runs of both levels. The partition passes its whole sign-off,
+which covers R10 (port register skew 9.6 ps). At the top, R5 is covered by
+the shift-mode timing and the scan shift simulation, and R7 by the IR drop
+check, which the top does not meet yet; the README's status carries those
+results.
