@@ -109,7 +109,7 @@ set core_area [expr {[um [$die dx]] * [um [$die dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
