@@ -19,7 +19,7 @@ what is open.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in
-[runs/README.rst](runs/README.rst)). RTL of commit c9f6115 unless noted.
+[runs/README.rst](runs/README.rst)). RTL of commit c9f6115 (frozen); layouts and sign-off runs of commit bf486e5 and its parent commits, as the records say.
 Slack is at the slow corner with 5% derates and the specification's
 uncertainties; figures that touch the memories rest on their typical-only view
 and are estimates.
@@ -29,17 +29,17 @@ and are estimates.
 | Throughput | 1 vector / 16 cycles, 92.2 M vectors/s | 16 cycles (`FIGURE vector_cycles 16`), 92.16 M vectors/s, 8 lanes | top testbench, run workload |
 | Fixed crossing latency of a partition | at most 4 cycles | 3 cycles for samples and sums | partition testbench, every run |
 | Cells per partition | about 74,000 (estimate) | 33,049 synthesized, 39,971 placed and routed | partition sign-off |
-| Cells of the top's own | about 25,000 (estimate) | 6,607 synthesized | top sign-off, ulcomb_top-route |
+| Cells of the top's own | about 25,000 (estimate) | 6,624 synthesized, 11,949 placed with taps and buffers | top sign-off (`runs/signoff.csv`) |
 | SRAMs | 72 | 72 (16 per partition, 8 in the top) | floorplan check |
 | Partition outline | about 1.7:1, 62% utilization | 207.09 x 121.77 um (1.70:1), sized at 62% from the first synthesis; 68.0% after routing | ulcomb_part-synth, partition sign-off |
 | Channel between partitions | at most 12 um | 10 um, one row, R0 | floorplan check |
 | Routing layers | partition M1 to M6, top to M7 | as required | sign-off routing check |
 | Partition setup / hold at 1474.56 MHz | closed | +7.1 / +9.5 ps, every mode and corner | partition sign-off (SIGNOFF PASS) |
-| Top setup / hold | closed | -2.8 ps setup (`bfw_tdata[44]`), -115 ps hold in `shift` | ulcomb_top-route, open |
-| Flat setup / hold across both levels | closed | func: +8.5 / +4.5 ps; shift hold -156.9 ps in the configuration handshake | flat-timing, open |
-| Port register clock skew | within 30 ps of the mean | partition 9.6 ps, top 15.7 ps | sign-off clock checks |
-| SLVT share | at most 25% of cells | partition 22.1%, top 12.2%, chip 20.2% | flat-timing (cell share) |
-| Static IR drop | 3% in all: 1.0% partition, 2.0% top | partition 0.31%; top 4.0% | partition sign-off; ulcomb_top-route, open |
+| Top setup / hold | closed | setup +4.9 ps; hold +10.4 ps except -2.6 ps in `shift` at FF (configuration handshake) | top sign-off, open |
+| Flat setup / hold across both levels | closed | hold met in both modes at SS and FF (+1.9 ps worst); setup -7.4 ps at SS in func on a top path in the project's own extraction, met in sign-off's | flat-timing, open |
+| Port register clock skew | within 30 ps of the mean | partition 6.1 ps, top 18.4 ps (SS) | port-clocks check, sign-off clock checks |
+| SLVT share | at most 25% of cells | partition 22.1%, top 13.1%, chip 21.4% | cell-share check |
+| Static IR drop | 3% in all: 1.0% partition, 2.0% top | partition 0.31%; top 1.96% with its own power only, 3.49% with the partitions' power | partition and top sign-off; ulcomb_top-route, open |
 | Coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28/30, 20/20; top 27/30, 19/20 | sign-off mutants |
 | Scan | full scan, 16 chains a level | 16 chains each, shifted through every chain | scan-shift |
@@ -68,11 +68,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's whole sign-off run fails: setup -2.8 ps on one `bfw_` input,
-  hold in `shift` between the `pclk` and `clk` flops of the configuration
-  handshake (-115 ps), router markers, static IR drop 4.0% against 2.0%,
-  unlisted clock-domain crossings, unread inputs, and the levels check.
-- Flat timing across both levels misses hold in `shift` in the same place.
+- The top's whole sign-off run fails on four checks: hold in `shift` at FF
+  (-2.6 ps, configuration handshake), `equiv` and `rtl` (the stitched chains
+  feed `u_part0`'s scan inputs from the top's own segment, which the
+  configuration cannot declare), and `levels` (the partition GDS was streamed
+  again after its passing run). Routing, DRC and LVS of the top are clean
+  since the partition's LEF keeps its edges open.
+- The top's IR drop meets its 2.0% share only without the partitions'
+  power; with it, 3.49%.
+- Flat timing across both levels misses setup by 7.4 ps on one top path in
+  the project's own extraction.
 - Partition utilization is 68.0% after routing against the 62% at which the
   outline was sized, because the lanes grew after the first synthesis and
   scan, repair and about 3,900 hold buffers were added.
