@@ -66,7 +66,7 @@ after.
      - 0 (trial route, 3.2% of resources)
      - n/a
      - 6,561 cells of the top's own; die 888.408 x 180.090 um
-   * - ulcomb_top-route
+   * - ulcomb_top-route, first whole run
      - c9f6115
      - routing, whole sign-off (SIGNOFF FAIL)
      - -2.8
@@ -75,15 +75,24 @@ after.
      - 0
      - 478 router markers, 8 DRC
      - IR drop 4.0% (limit 2.0%)
+   * - ulcomb_top-route, partition LEF with open edges
+     - c9f6115
+     - routing, whole sign-off (SIGNOFF FAIL on equiv, rtl, slack, levels)
+     - +4.9
+     - 0
+     - -2.6 (``shift``, FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 11,949 cells; IR drop 1.96% of the top's own power
    * - flat-timing
      - c9f6115
      - flat timing of both routed levels (own extraction)
-     - +8.5
-     - 0
-     - -156.9 (``shift``), +4.5 (``func``)
+     - -7.4
+     - -7.4
+     - +1.9
      - n/a
      - n/a
-     - SLVT 20.2% of the chip's cells
+     - SLVT 21.4% of the chip's cells
    * - scan-shift
      - c9f6115
      - scan shift of routed partition and placed top

@@ -272,3 +272,54 @@ Not checked or still open
 * Flat timing across both levels was not run; the top's slack rests on the
   partition's Liberty.
 * DRC was run only in the whole run, on 339 of the die's 1,691 windows.
+
+Partition LEF with open edges
+-----------------------------
+
+The partition's LEF blocked every layer it uses over the whole partition and
+a little past its edges, pins included, so each top wire that reached a
+partition pin shorted the blockage: about 450 of the 483 router markers, the
+8 DRC markers and the 23 LVS shorts of the first whole run. The LEF is now
+written with its edges open (a hook of the tool layer) and every top stage
+after the floorplan is redone when the LEF changes, which it was not before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Blocked LEF (first whole run)
+     - Open edges (``build/signoff/ulcomb_top``)
+   * - Router markers / DRC
+     - 483 / 8
+     - 0 / 0
+   * - LVS
+     - 23 shorts
+     - clean
+   * - Setup, func, SS
+     - -2.8 ps
+     - +4.9 ps
+   * - Hold, worst
+     - -115.2 ps (shift, SS)
+     - -2.6 ps (shift, FF)
+   * - IR drop
+     - 4.0%
+     - 1.96%, the top's own 31.1 mW only
+
+Lines from that run::
+
+    FAIL  slack   fail hold/shift/FF: -0.00264 ns (at least 0), u_cfg_sync.config_toggle$_DFFE_PP_/QN
+                  to u_cfg_sync.u_config_sync.meta$_DFF_P_/D; 1 of 5019 endpoints miss
+    PASS  ir      drop/VSS 1.9584 % (at most 2), 13.7 mV at clkbuf_0_clk (373.572, 163.62)
+    FAIL  levels  ulcomb_part: no run of its own has judged this GDS
+    SIGNOFF FAIL ulcomb_top (not signed off): 25 passed; failed: equiv, rtl, slack, levels
+
+The run's ``equiv`` and ``rtl`` ended in an error on a trial ``[[inserted]]``
+entry that named the partitions' scan inputs, which the configuration takes
+for ports only; the entry is gone and the failing items stand in
+``signoff/pending``. The partitions' power did not enter the drop because the
+``levels`` check failed: the partition's GDS had been streamed again when the
+top was rerouted, after the partition's passing run. With that power counted,
+an earlier layout read 3.49%, which stays open. Flat timing on this layout
+(``make flat-timing``) meets hold in both modes and misses setup by 7.4 ps at
+SS on one of the top's own paths in the project's extraction, where sign-off's
+extraction meets it.
