@@ -99,7 +99,8 @@ and the project's own checks (floorplan and scan targets, scan shift through
 every chain, four-state reset check). `make signoff` rebuilds both levels
 from a clean build folder to GDS and runs the whole sign-off of each.
 
-The build folder `build/` should be a link to a folder outside the checkout
+The build folder `build/` is not part of the repository. It should be a link
+to a folder outside the checkout
 (for example under /var/cache). Results are never committed; run records in
 `runs/` keep the figures and short report excerpts.
 
