@@ -5,7 +5,7 @@ set targets {
     ulcomb_part {
         utilization_pct 62 utilization_band 5
         routing_top M6
-        chains 16 chain_end port
+        chains 16
         sides {
             west {smp_in_* psum_in_*}
             east {smp_out_* psum_out_*}
@@ -14,7 +14,7 @@ set targets {
     }
     ulcomb_top {
         routing_top M7
-        chains 16 chain_end partition
+        chains 16
         partitions 4 channel_max 12.0
         memories 8 memory_groups 2
         sides {
@@ -430,6 +430,7 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
     set previous_clock ""
     set previous ""
     set ended ""
+    set entered 0
     while {$ended eq ""} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
@@ -448,44 +449,49 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
             set clock [clock_root [$object findITerm CLK]]
             set is_latch [string match DLL* [[$object getMaster] getName]]
             if {$clock eq ""} { lappend chain_faults "no clock port found behind [$object getName]" }
-            if {$previous_clock eq "pclk" && $clock eq "clk"} {
-                lappend chain_faults "chain $k passes from pclk to clk at [$object getName] without a lockup latch"
+            # A lockup latch takes the clock of the element ahead of it and hands its
+            # bit on half a cycle later; without one the chain may not change clock.
+            if {$is_latch} {
+                if {$previous_clock ni [list "" $clock]} {
+                    lappend chain_faults "chain $k has the lockup latch [$object getName] on $clock after a $previous_clock element"
+                }
+                set previous_clock latch
+            } else {
+                if {$previous_clock ni [list "" latch $clock]} {
+                    lappend chain_faults "chain $k passes from $previous_clock to $clock at [$object getName] without a lockup latch"
+                }
+                set previous_clock $clock
+                incr length
             }
-            if {!$is_latch} { incr length }
-            # A lockup latch on pclk hands on to clk elements for half a cycle.
-            set previous_clock [expr {$is_latch ? "latch" : $clock}]
             set previous $object
             set net [scan_output $object]
         } elseif {$kind eq "port"} {
             set ended [$object getName]
         } else {
-            set ended "[[$object getInst] getName]/[[$object getMTerm] getName]"
+            # Partitions carry the chain on in row order, each on clk.
+            set want [lindex $partitions $entered]
+            set got "[[$object getInst] getName]/[[$object getMTerm] getName]"
+            if {$want eq "" || $got ne "[$want getName]/scan_in\[$k\]"} {
+                lappend chain_faults "chain $k enters $got, not [expr {$want eq "" ? "a port" : "[$want getName]/scan_in\[$k\]"}]"
+                set ended fault
+                break
+            }
+            if {$previous_clock ni {"" latch clk}} {
+                lappend chain_faults "chain $k passes from $previous_clock into $got without a lockup latch"
+            }
+            incr entered
+            set previous_clock clk
+            set previous ""
+            set net [[$want findITerm "scan_out\[$k\]"] getNet]
         }
     }
     if {$ended eq "fault"} continue
-    if {$previous_clock eq "pclk"} { lappend chain_faults "chain $k leaves a pclk flop into clk logic without a lockup latch" }
     if {$previous ne "" && [string match $sync_first_stage [$previous getName]]} {
         lappend chain_faults "chain $k ends on the synchronizer stage [$previous getName]"
     }
-    if {[dict get $target chain_end] eq "port"} {
-        if {$ended ne "scan_out\[$k\]"} { lappend chain_faults "chain $k ends at $ended, not scan_out\[$k\]" }
-    } else {
-        # The top's segment ends at u_part0, and the partitions carry the chain on in row order.
-        set want "[[lindex $partitions 0] getName]/scan_in\[$k\]"
-        if {$ended ne $want} {
-            lappend chain_faults "chain $k ends its top segment at $ended, not $want"
-        } else {
-            for {set p 0} {$p < [llength $partitions]} {incr p} {
-                set out [[lindex $partitions $p] findITerm "scan_out\[$k\]"]
-                set loads [scan_loads [$out getNet]]
-                set next [expr {$p + 1 < [llength $partitions] ? "[[lindex $partitions [expr {$p + 1}]] getName]/scan_in\[$k\]" : "scan_out\[$k\]"}]
-                set got [lmap load $loads {
-                    lassign $load kind object
-                    expr {$kind eq "port" ? [$object getName] : $kind eq "block" ? "[[$object getInst] getName]/[[$object getMTerm] getName]" : [$object getName]}
-                }]
-                if {$got ne [list $next]} { lappend chain_faults "chain $k leaves [[lindex $partitions $p] getName] into {$got}, not $next" }
-            }
-        }
+    if {$ended ne "scan_out\[$k\]"} { lappend chain_faults "chain $k ends at $ended, not scan_out\[$k\]" }
+    if {$entered != [llength $partitions]} {
+        lappend chain_faults "chain $k passes through $entered of [llength $partitions] partitions"
     }
     lappend lengths $length
 }

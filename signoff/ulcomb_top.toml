@@ -135,19 +135,11 @@ from = ["u_cfg_sync.status_hold"]
 to = ["u_cfg_sync.apb_status"]
 reason = "status word held on clk until its toggle has passed the pclk synchronizer; apb_status loads only when the synchronized toggle differs from status_ack"
 
-# Chain 0 runs from the APB flops through the lockup latch into u_part0
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_0"]
-to = ["u_part0.scan_in"]
-modes = ["func"]
-reason = "scan path only: u_part0 samples scan_in with scan_en high, which func mode never does; shift mode times the junction with both clocks from one tester clock"
-
-# The scan junction from the pclk flops to the clk flops
+# The scan junction from the clk flops to the pclk flops
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch on pclk at the head of chain 0, where the APB flops hand on to clk flops in shift mode"
+reason = "lockup latch on clk in chain 0, where the top's clk flops hand on to its APB flops in shift mode"
 
 # Bumps on a 50 um pitch for each rail, 16 um pads over the M9 straps. Each memory is
 # counted at 3 mW on top of its own figure, so never at less than 3 mW.

@@ -144,12 +144,11 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # Offset between the levels
 # A partition's own insertion is about 220 ps at SS. Its input hold needs the top's
 # registers at least 30 ps after its clock pin, and the write ports, fed from mid-width,
-# need them no more than about 250 ps after it on extracted wires. The scan outputs come
-# straight from u_part3 with half a cycle of budget and need at least 150 ps. The loop
-# below sees estimated wires, on which the register trees come out about 90 ps longer
-# against the H-tree than extraction finds them, so it aims at 250 ps for about 160 ps
-# once routed: aimed at 165 ps, the routed offset was 64 ps and the scan outputs missed by
-# 71 ps. Delay buffers beside the clock pin go ahead of whichever tree is early.
+# need them no more than about 250 ps after it on extracted wires. The loop below sees
+# estimated wires, on which the register trees come out about 90 ps longer against the
+# H-tree than extraction finds them, so it aims at 250 ps for about 160 ps once routed
+# (aimed at 165 ps, the routed offset was 64 ps). Delay buffers beside the clock pin go
+# ahead of whichever tree is early.
 set offset_target 250.0
 set delay_cell BUFx4_ASAP7_75t_L
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -205,6 +204,7 @@ set_dont_touch [lmap net $trunk_nets { $net getName }]
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc [flow_env TOP_SDC]
+source flow/ulcomb_top/crossing_hold.tcl
 set_propagated_clock [all_clocks]
 free_scan_enable scan_en clk
 estimate_parasitics -placement

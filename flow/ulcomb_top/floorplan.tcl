@@ -132,8 +132,10 @@ foreach {unit box} $ends {
 # Pins
 # Samples enter on the west edge beside the framer, layers leave on the east
 # edge beside the formatter, and the rest sits on the north edge at mid-width
-# above the parser. Scan pins sit above u_part3, which drives the outputs;
-# the chains start there and sweep the strip westward.
+# above the parser. Scan inputs sit above u_part0, where the chains enter the
+# partitions, and scan outputs above u_part3, where they leave them for the
+# top's own segment.
+set part0 [[lindex $partitions 0] getBBox]
 set part3 [[lindex $partitions 3] getBBox]
 set north_left [expr {$middle - 120}]
 set north_right [expr {$middle + 120}]
@@ -142,7 +144,9 @@ set_io_pin_constraint -pin_names [get_ports lyr_*] -region right:$strip_bottom-$
 set_io_pin_constraint -pin_names [get_ports {clk pclk}] -region top:[expr {$middle - 3}]-[expr {$middle + 3}]
 set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode}] \
     -region top:$north_left-$north_right
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] \
+set_io_pin_constraint -pin_names [get_ports scan_in*] \
+    -region top:[expr {[$part0 xMin] / double($dbu)}]-[expr {[$part0 xMax] / double($dbu)}]
+set_io_pin_constraint -pin_names [get_ports scan_out*] \
     -region top:[expr {[$part3 xMin] / double($dbu)}]-[expr {[$part3 xMax] / double($dbu)}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 

@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -density 0.6
 source flow/ulcomb_top/scan_stitch.tcl
 
-# Port buffers, once the chains no longer run straight from scan_in to u_part0
+# Port buffers, once the chains are stitched
 buffer_ports
 
 # Timing-driven pass with the chains in

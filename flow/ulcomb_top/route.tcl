@@ -11,6 +11,7 @@ foreach corner {SS FF} {
 read_db [flow_env CLOCK_ODB]
 set ::clock_tree_built 1
 read_sdc [flow_env TOP_SDC]
+source flow/ulcomb_top/crossing_hold.tcl
 set_propagated_clock [all_clocks]
 set_platform_rc
 dont_use_cells

@@ -1,21 +1,20 @@
 # Scan chains, stitched by location after the first global placement
-# Chain k runs from scan_in[k] through its share of the top's flops into
-# u_part0.scan_in[k]; the partitions are already chained in row order. The
-# APB flops all go at the head of chain 0, followed by one lockup latch on
-# pclk, so the pclk to clk junction holds for half a cycle in shift.
+# The netlist already runs chain k from scan_in[k] through u_part0 to u_part3 and
+# out of u_part3 to scan_out[k]. The top's own segment goes in between u_part3 and
+# scan_out[k], so only the scan_out ports change driver. Chain 0 also takes the
+# APB flops last, behind one lockup latch on clk.
 
 source flow/common/scan.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 16
-set dbu [[$db getTech] getDbUnitsPerMicron]
 
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ulcomb_part"} { lappend partitions $inst }
 }
-set first_part [lindex [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] 0]
+set last_part [lindex [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] end]
 
 # Flops by clock domain
 set apb_flops {}
@@ -28,43 +27,41 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $apb_flops} { lappend core_flops $inst }
 }
 
-# Path through the strip, east to west
-# The scan inputs sit at the east end of the north edge, so every chain sweeps
-# the strip westward and ends near u_part0.
-set path [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $core_flops { list [lindex [inst_center $inst] 0] $inst }]] {
+# Runs of the strip
+# The chains leave u_part3 at the east end and return to scan_out above it, so
+# each chain takes one run of the strip by x, east first, and chain 0 takes
+# fewer core flops to make up for the APB flops.
+set total [expr {[llength $core_flops] + [llength $apb_flops]}]
+set share [expr {double($total) / $chains}]
+set quotas [list [expr {max(1, round($share) - [llength $apb_flops])}]]
+set left [expr {[llength $core_flops] - [lindex $quotas 0]}]
+for {set k 1} {$k < $chains} {incr k} {
+    set quota [expr {$left / ($chains - $k)}]
+    lappend quotas $quota
+    set left [expr {$left - $quota}]
+}
+set by_x [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $core_flops { list [lindex [inst_center $inst] 0] $inst }]] {
     lindex $entry 1
 }]
 
-# Shares of the chains
-# Each flop goes to the shortest chain so far, so chain 0 takes no core flops
-# until the others have caught up with its APB flops.
-set members [lrepeat $chains {}]
-set lengths [lrepeat $chains 0]
-lset members 0 [lsort -integer -index 0 [lmap inst $apb_flops { list [lindex [inst_center $inst] 0] $inst }]]
-lset members 0 [lmap entry [lindex $members 0] { lindex $entry 1 }]
-lset lengths 0 [llength $apb_flops]
-set core_members [lrepeat $chains {}]
-foreach inst $path {
-    set shortest 0
-    for {set k 1} {$k < $chains} {incr k} {
-        if {[lindex $lengths $k] < [lindex $lengths $shortest]} { set shortest $k }
+# Out along one half of the run and back along the other, so the chain ends near
+# where it started.
+proc out_and_back {run} {
+    set out {}
+    set back {}
+    foreach inst $run {
+        if {[llength $out] <= [llength $back]} { lappend out $inst } else { lappend back $inst }
     }
-    lset core_members $shortest end+1 $inst
-    lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
+    concat $out [lreverse $back]
 }
 
-# Keep a synchronizer's first stage off the end of a segment
-# The APB segment counts too: its last flop feeds the lockup latch, and the reset
-# synchronizer's first stage stood there once.
+# A synchronizer's first stage may not end a segment, since its output would then
+# leave for another clock or the port.
 proc keep_meta_off_end {segment} {
     if {[llength $segment] > 1 && [string match *meta* [[lindex $segment end] getName]]} {
         return [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
     }
     return $segment
-}
-lset members 0 [keep_meta_off_end [lindex $members 0]]
-for {set k 0} {$k < $chains} {incr k} {
-    lset core_members $k [keep_meta_off_end [lindex $core_members $k]]
 }
 
 proc output_net {inst pin} {
@@ -78,20 +75,34 @@ proc output_net {inst pin} {
 }
 
 # Stitching
+set start 0
 set latch_count 0
+set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
-    set head [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set tail [$first_part findITerm "scan_in\[$k\]"]
-    if {[$tail getNet] ne $head} { error "scan stitch: scan_in\[$k\] does not reach [$first_part getName] directly" }
+    set quota [lindex $quotas $k]
+    set core [keep_meta_off_end [out_and_back [lrange $by_x $start [expr {$start + $quota - 1}]]]]
+    incr start $quota
 
-    set previous $head
-    foreach inst [lindex $members $k] {
+    # The port keeps its net, and u_part3's output moves to a net of its own.
+    set out_term [$block findBTerm "scan_out\[$k\]"]
+    set part_out [$last_part findITerm "scan_out\[$k\]"]
+    set port_net [$out_term getNet]
+    if {$port_net eq "NULL" || [$part_out getNet] ne $port_net} {
+        error "scan stitch: [$last_part getName]/scan_out\[$k\] does not reach scan_out\[$k\] directly"
+    }
+    set previous [odb::dbNet_create $block "scan_part_out_$k"]
+    $part_out disconnect
+    $part_out connect $previous
+
+    foreach inst $core {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst QN]
     }
-    # Whatever follows an APB flop is on clk, a core flop or the partition.
-    if {[llength [lindex $members $k]]} {
-        set last [lindex $members $k end]
+    set length [llength $core]
+
+    # APB flops behind a latch that holds the last clk flop's bit through the high phase
+    if {$k == 0 && [llength $apb_flops]} {
+        set last [lindex $core end]
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_$k]
         [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
         [$latch findITerm D] connect $previous
@@ -99,14 +110,23 @@ for {set k 0} {$k < $chains} {incr k} {
         $latch setPlacementStatus PLACED
         set previous [output_net $latch Q]
         incr latch_count
+        set apb_order [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $apb_flops { list [lindex [inst_center $inst] 0] $inst }]] {
+            lindex $entry 1
+        }]
+        foreach inst [keep_meta_off_end $apb_order] {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+        incr length [llength $apb_flops]
     }
-    foreach inst [lindex $core_members $k] {
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst QN]
+
+    # The last output's loads join the port's net, which keeps the port's name.
+    foreach iterm [$previous getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
     }
-    $tail disconnect
-    $tail connect $previous
+    odb::dbNet_destroy $previous
+    lappend lengths $length
 }
 
-set total [expr {[llength $apb_flops] + [llength $core_flops]}]
-puts "scan stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latch"
+puts "scan stitch: $total flops of the top in $chains segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latch"

@@ -83,7 +83,7 @@ top-clock: $(TOP_CLOCK)
 
 $(TOP_DIR)/clock/inputs.sha: FORCE | $(TOP_PLACED)
 	$(call content_stamp,$(TOP_DIR)/place/$(TOP).def $(PART_LIB_FF) $(TOP_LAYOUT_COMMON) \
-	    flow/ulcomb_top/clock.tcl flow/ulcomb_top/clock_report.tcl $(TOP_CLOCK_HOOKS),$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_top/clock.tcl flow/ulcomb_top/clock_report.tcl flow/ulcomb_top/crossing_hold.tcl $(TOP_CLOCK_HOOKS),$(VT_LIST) $(DONT_USE))
 
 $(TOP_CLOCK): $(TOP_DIR)/clock/inputs.sha
 	$(call run_top_layout,flow/ulcomb_top/clock.tcl,$(@D)/clock.log,\
@@ -95,7 +95,7 @@ top-route: $(TOP_ROUTED)
 
 $(TOP_DIR)/route/inputs.sha: FORCE | $(TOP_CLOCK)
 	$(call content_stamp,$(TOP_DIR)/clock/$(TOP).def $(TOP_LAYOUT_COMMON) \
-	    flow/ulcomb_top/route.tcl flow/ulcomb_top/clock_report.tcl $(TOP_ROUTE_HOOKS),$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_top/route.tcl flow/ulcomb_top/clock_report.tcl flow/ulcomb_top/crossing_hold.tcl $(TOP_ROUTE_HOOKS),$(VT_LIST) $(DONT_USE))
 
 $(TOP_ROUTED): $(TOP_DIR)/route/inputs.sha
 	$(call run_top_layout,flow/ulcomb_top/route.tcl,$(@D)/route.log,\
@@ -215,4 +215,4 @@ top-gate-route: $(TOP_DIR)/gate_route/func.pass $(TOP_DIR)/gate_route/shift.pass
 ## top-ci           the top's flow at full size for CI: synthesis to routing, gates, early sign-off, check
 .PHONY: top-ci
 top-ci: top-synth top-equiv top-place $(TOP_DIR)/gate/func.pass $(TOP_DIR)/gate/shift.pass top-early check-floorplan-top \
-    top-route top-gate-route
+    top-route top-gate-route top-equiv-route
