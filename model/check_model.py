@@ -65,10 +65,55 @@ check("chain three parts", m.chain_sum(three, weights), (0, -2 ** 30))
 check("sample three parts", m.layer_sample(three, weights, 10),
       m.pack_sample(0, -32768))
 
+# Saturating partial sums of the late change
+check("add lands on max", m.psum_add(m.PSUM_MAX - 5, 5, m.SATURATE),
+      m.PSUM_MAX)
+check("add one past max", m.psum_add(m.PSUM_MAX - 5, 6, m.SATURATE),
+      m.PSUM_MAX)
+check("add one past max wraps", m.psum_add(m.PSUM_MAX - 5, 6), m.PSUM_MIN)
+check("add lands on min", m.psum_add(m.PSUM_MIN + 7, -7, m.SATURATE),
+      m.PSUM_MIN)
+check("add one past min", m.psum_add(m.PSUM_MIN, -1, m.SATURATE), m.PSUM_MIN)
+check("add one past min wraps", m.psum_add(m.PSUM_MIN, -1), m.PSUM_MAX)
+samples = [m.pack_sample(-32768, -32768)] * 64
+weights = [m.pack_weight(-2048, -2048)] * 64
+check("chain full scale saturates",
+      m.chain_sum(samples, weights, m.SATURATE), (0, m.PSUM_MAX))
+check("full scale first overflow",
+      m.first_overflow(m.own_sums(samples, weights)), (None, (1, 1)))
+
+# The order example: three partitions at +2^30 in Q and the last at its most
+# negative own sum. Saturation at u_part1 and u_part2, then the last add.
+order = [m.pack_sample(-32768, -32768)] * 48 + [m.pack_sample(32767, 32767)] * 16
+owns = m.own_sums(order, weights)
+check("order owns", [own[1] for own in owns],
+      [2 ** 30, 2 ** 30, 2 ** 30, -1073709056])
+check("order stages", [stage[1] for stage in m.chain_stages(owns, m.SATURATE)],
+      [2 ** 30, m.PSUM_MAX, m.PSUM_MAX, 1073774591])
+check("order wraps", m.chain_sum(order, weights), (0, -2147450880))
+check("order sample", m.layer_sample(order, weights, 16, m.SATURATE),
+      m.pack_sample(0, 16384))
+check("order sample wraps", m.layer_sample(order, weights, 16),
+      m.pack_sample(0, -32767))
+
+# What the layer stream shows for a partial sum at either limit
+for shift, high, low in ((0, 32767, -32768), (15, 32767, -32768),
+                         (16, 32767, -32768), (17, 16384, -16384),
+                         (24, 128, -128), (31, 1, -1)):
+    check("limit shift %d" % shift,
+          (m.format_value(m.PSUM_MAX, shift), m.format_value(m.PSUM_MIN, shift)),
+          (high, low))
+
 # Halving floors each partition, not the total
 samples = [m.pack_sample(1, 0)] + [0] * 15 + [m.pack_sample(1, 0)] + [0] * 47
 weights = [m.pack_weight(3, 0)] * 64
 check("floor per partition", m.chain_sum(samples, weights), (2, 0))
+
+try:
+    m.psum_add(0, 0, "clip")
+    check("unknown rule refused", False, True)
+except ValueError:
+    check("unknown rule refused", True, True)
 
 # Unknown weights only matter under nonzero samples
 weights = [None] + [m.pack_weight(1, 1)] * 63

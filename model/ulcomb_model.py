@@ -369,17 +369,69 @@ def partition_sum(samples, weights, partition):
     return total_i >> 1, total_q >> 1
 
 
-def chain_sum(samples, weights):
-    """Partial sum after the last partition, 32-bit halves that wrap."""
-    psum_i = 0
-    psum_q = 0
+# Partial-sum rules. The frozen design wraps each 32-bit half; the late
+# change saturates each half at every partition, west to east.
+WRAP = "wrap"
+SATURATE = "saturate"
+PSUM_RULES = (WRAP, SATURATE)
+PSUM_MAX = (1 << 31) - 1
+PSUM_MIN = -(1 << 31)
+
+
+def psum_add(partial, own, rule=WRAP):
+    if rule == SATURATE:
+        return clamp(partial + own, PSUM_MIN, PSUM_MAX)
+    if rule == WRAP:
+        return wrap(partial + own, 32)
+    raise ValueError("unknown partial-sum rule %r" % rule)
+
+
+def own_sums(samples, weights):
+    """Own sums of the four partitions, or None where a weight is unknown."""
+    owns = []
     for partition in range(ANTENNAS // PART_ANTENNAS):
         own = partition_sum(samples, weights, partition)
         if own is None:
             return None
-        psum_i = wrap(psum_i + own[0], 32)
-        psum_q = wrap(psum_q + own[1], 32)
-    return psum_i, psum_q
+        owns.append(own)
+    return owns
+
+
+def chain_stages(owns, rule=WRAP):
+    """Partial sum leaving each partition, u_part0 first."""
+    psum_i = 0
+    psum_q = 0
+    stages = []
+    for own_i, own_q in owns:
+        psum_i = psum_add(psum_i, own_i, rule)
+        psum_q = psum_add(psum_q, own_q, rule)
+        stages.append((psum_i, psum_q))
+    return stages
+
+
+def first_overflow(owns):
+    """For I and Q, the first partition whose add leaves the 32-bit range,
+    as (partition, +1 or -1), or None. Both rules agree up to that add."""
+    found = []
+    for half in range(2):
+        psum = 0
+        hit = None
+        for partition, own in enumerate(owns):
+            total = psum + own[half]
+            if total > PSUM_MAX or total < PSUM_MIN:
+                hit = (partition, 1 if total > PSUM_MAX else -1)
+                break
+            psum = total
+        found.append(hit)
+    return tuple(found)
+
+
+def chain_sum(samples, weights, rule=WRAP):
+    """Partial sum after the last partition."""
+    owns = own_sums(samples, weights)
+    if owns is None:
+        return None
+    return chain_stages(owns, rule)[-1]
 
 
 def format_value(value, shift):
@@ -388,8 +440,8 @@ def format_value(value, shift):
     return clamp(value, -32768, 32767)
 
 
-def layer_sample(samples, weights, shift):
-    psum = chain_sum(samples, weights)
+def layer_sample(samples, weights, shift, rule=WRAP):
+    psum = chain_sum(samples, weights, rule)
     if psum is None:
         return None
     return pack_sample(format_value(psum[0], shift),
@@ -400,8 +452,9 @@ def layer_weights(banks, layer, group):
     return [banks.weight(antenna, layer, group) for antenna in range(ANTENNAS)]
 
 
-def vector_layers(samples, banks, group, shift):
-    return [layer_sample(samples, layer_weights(banks, layer, group), shift)
+def vector_layers(samples, banks, group, shift, rule=WRAP):
+    return [layer_sample(samples, layer_weights(banks, layer, group), shift,
+                         rule)
             for layer in range(LAYERS)]
 
 
