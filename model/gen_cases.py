@@ -840,6 +840,20 @@ def case_malformed(case):
     case.load_wait()
     case.check_status()
     readout(case, 12, source=lambda index: case.random_samples(3000))
+
+    # Oversize behind a waiting section: the first 2,048 beats wait for rows,
+    # and from the 2,049th beat on tready stays high.
+    case.send([case.section(0, 0, 64, 0, 12)])
+    case.op(OP_STALLS, b=0)
+    first = len(case.beats)
+    case.send([m.to_beats(payload)])
+    case.op(OP_WAIT_BEAT, b=first + 2048)
+    case.op(OP_READY_HIGH, b=1)
+    case.op(OP_AXI_WAIT)
+    case.op(OP_READY_HIGH, b=0)
+    case.op(OP_STALLS, b=1)
+    case.send([good()])
+    case.load_wait()
     finish(case)
 
 
@@ -1089,6 +1103,17 @@ def case_backpressure(case):
     case.op(OP_STALLS, b=1)
     case.check_status()
     readout(case, 12)
+
+    # Behind a section of 65 beats, three one-beat packets fill the table of
+    # section ends with 12 of the 256 rows used. The fourth packet and one
+    # more beat are taken, and the port then holds until the long section
+    # has been parsed, which takes about 4,100 cycles.
+    case.op(OP_STALLS, b=0)
+    case.send([case.section(2, 0, 64, 0, 8)])
+    case.send([[m.Beat(0x01, 0x01, True)] for _ in range(4)])
+    case.send([case.section(3, 0, 8, 0, 1)])
+    case.load_wait()
+    case.op(OP_STALLS, b=3500)
     finish(case)
 
 
