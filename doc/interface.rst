@@ -199,7 +199,8 @@ sample of antenna ``a`` and ``w[a][l]`` its weight for the vector's group.
    ``a = 16p .. 16p+15`` of the complex product ``s[a] * w[a][l]``, exactly,
    and drops one bit (``floor(sum / 2)``, separately for I and Q).
 2. The partial sum starts at 0 at partition 0. Each partition adds its own sum
-   to the partial sum in 32 bits, wrapping on overflow.
+   to the partial sum in 32 bits, wrapping on overflow. In the changed design
+   the add saturates instead, as given in section Saturating partial sums.
 3. The formatter shifts the final partial sum right by ``SCALE.SHIFT`` bits
    with rounding half up (add ``2^(SHIFT-1)`` when ``SHIFT`` > 0, then shift
    arithmetically, in 33 bits), and saturates the result to -32768..32767.
@@ -250,10 +251,12 @@ and the Q mantissa of ``m`` bits each. For modulation compression there is no
 exponent and each I and Q is an ``m``-bit code. The payload is padded with
 zero bits to a whole byte, and ``length`` is 8 plus the payload bytes.
 
-The method and width ``m`` come from the ``COMP`` register as it stood when
-the section's first beat was accepted at the port (the cycle of
+The method and width ``m`` are the ``COMP`` setting that the core holds in
+the cycle when the section's first beat is accepted at the port (the cycle of
 ``bfw_tvalid`` and ``bfw_tready``), even if the section buffer stores the beat
-later. ``STATUS`` and ``APPLIED`` show the
+later. The core's copy follows a write to ``COMP`` within about 16 ``pclk``
+cycles, and a section whose first beat is accepted before then is parsed
+with the previous setting. ``STATUS.CFG_MATCH`` and ``APPLIED`` show the
 setting in force, so software knows when a new setting takes effect for the
 sections that follow. Block floating point takes ``m`` = 1 to 16 and
 modulation compression ``m`` = 1 to 11.
@@ -276,8 +279,9 @@ writing a weight, when:
 * ``start_antenna + antennas_m1`` or ``start_group + groups_m1`` exceeds 63;
 * a reserved layer bit is set, or ``m`` is out of range for the method;
 * a beat has a ``bfw_tkeep`` that the rules above do not allow;
-* it is longer than 16,384 bytes. Such a section is discarded through its
-  ``bfw_tlast`` while ``bfw_tready`` stays high.
+* it is longer than 16,384 bytes. Its first 2,048 beats are stored like
+  those of any section, and from its 2,049th beat the section is discarded
+  through its ``bfw_tlast`` while ``bfw_tready`` stays high.
 
 A malformed section never affects the sections that follow it.
 
@@ -289,11 +293,26 @@ take a weight at least every ``2m`` cycles; for small ``m`` the write port's
 rate (one weight in flight per partition) bounds the load instead, and
 widths of 1 or 2 bits take about 5 cycles per weight.
 
+The section buffer holds 256 rows of 64 bytes. Every section starts on a new
+row, so a section of ``length`` bytes takes ``ceil(length / 64)`` rows, and
+the rows of a section are freed when the parser has finished it. The buffer
+keeps the ends of at most four sections, the one being parsed included.
+
 ``bfw_tready`` is low while the core is in reset, until the first
-configuration transfer has reached the core after a reset, while the section
-buffer is full, and while the buffer's table of section ends is full. It
-falls up to two beats after the buffer or its table fills. A section of
-16,384 bytes waits until every earlier section has been parsed.
+configuration transfer has reached the core after a reset, while the next
+beat to be stored finds no free row, and while four sections are kept. It
+falls up to two beats after the buffer or its table fills. Beats that are
+being discarded are never held. A section of 16,384 bytes waits until every
+earlier section has been parsed.
+
+Each accepted beat is written into the buffer's single-port memories, and the
+parser reads the buffer back one 8-byte word at a time. A beat write and a
+parser read can need the same memory in one cycle, though never the same
+row. The write then goes first and the read waits, for at most three cycles.
+Beats are never held for the parser, and every section reaches the parser
+whole and in the order of its beats. The parser holds the next word while it
+works through the current one, so only the read of a section's header can
+delay the parse, by those few cycles.
 
 After each core reset the combiner discards every accepted beat up to and
 including the first one with ``bfw_tlast``, because it cannot tell a new
@@ -523,7 +542,8 @@ one so that the next partition finds its antennas in slice 0:
   last values, because the middle stage is clock gated;
 * when ``psum_out_valid(t)`` is high,
   ``psum_out_data(t) = psum_in_data(t-3) + own(t)``, in 32-bit halves that
-  wrap, where ``own(t)`` is the partition's own halved sum for layer
+  wrap (that saturate in the changed design, see section Saturating partial
+  sums), where ``own(t)`` is the partition's own halved sum for layer
   ``psum_out_layer(t)``; otherwise ``psum_out_data`` keeps its last value
   and ``psum_out_layer`` is 0.
 
@@ -558,6 +578,77 @@ word changes. A reset does not change the data outputs, which keep their last
 values until valid data passes again. Data outputs are unknown until the first
 valid data has passed through after reset. The partition registers ``rst_n``
 once before it fans out, so release is seen one cycle later than the pin.
+
+Saturating partial sums
+-----------------------
+
+The late change turns the add into the partial sum in every partition into a
+saturating add. I and Q are each clipped to the 32-bit range, from
+-2,147,483,648 to 2,147,483,647, in place of wrapping. Ports, latency and the
+formatter stay as they are, and the frozen design keeps wrapping. In the
+changed design, step 2 of the layer sample reads as follows: the partial sum
+starts at 0, and partitions 0 to 3 in turn, west to east, each set it to
+``clamp(psum + own, -2^31, 2^31 - 1)``, separately for I and Q. At the
+partition ports, ``psum_out_data(t)`` is ``clamp(psum_in_data(t-3) +
+own(t))`` in each half.
+
+A chain that stays in range gives the same result in both designs, and so
+does a sum that lands exactly on a limit. Once a stage has clipped, the
+result depends on the order of the partial sums, which is ``u_part0`` first
+and then west to east. Take own sums of +1,073,741,824 in Q in ``u_part0`` to
+``u_part2`` and -1,073,709,056 in ``u_part3`` (I is 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Changed design
+     - Frozen design
+   * - ``u_part0``
+     - 1,073,741,824
+     - 1,073,741,824
+   * - ``u_part1``
+     - 2,147,483,647
+     - -2,147,483,648
+   * - ``u_part2``
+     - 2,147,483,647
+     - -1,073,741,824
+   * - ``u_part3``
+     - 1,073,774,591
+     - -2,147,450,880
+   * - ``lyr_data`` Q at ``SHIFT`` 16
+     - 16,384
+     - -32,767
+
+One clip of the true sum, 2,147,516,416, would give 2,147,483,647 instead.
+
+An own sum lies between -1,073,725,440 and +1,073,725,440 in I, and between
+-1,073,709,056 and +1,073,741,824 in Q. So ``u_part0`` never saturates, and
+``u_part1`` saturates only upward in Q, by exactly one, when both own sums are
++1,073,741,824 (every sample and weight of both at the negative limit). Every
+other overflow starts at ``u_part2`` or ``u_part3``.
+
+The formatter still rounds and saturates to 16 bits. A final partial sum at
+either limit shows at ``lyr_data`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SHIFT``
+     - From 2,147,483,647
+     - From -2,147,483,648
+   * - 0 to 16
+     - 32,767
+     - -32,768
+   * - 17 to 31
+     - 2^(31 - ``SHIFT``)
+     - -2^(31 - ``SHIFT``)
+
+With every sample and weight at the negative limit, for example, Q of the
+chain is 2,147,483,647 in the changed design and shows as 32,767 at
+``SHIFT`` 10, where the frozen design wraps to 0 and shows 0. A chain that
+clipped before ``u_part3`` is then moved by the later own sums, as in the
+table above, and need not end at a limit.
 
 Timing
 ------

@@ -144,8 +144,11 @@ Sections
 ~~~~~~~~
 
 ``sect_buf`` joins eight 256 x 64 SRAMs into one FIFO of 256 rows of 512
-bits, 16,384 bytes, written and read a full row at a time. Every section
-starts on a new row. ``bfw_tlast`` flushes a partial row, and a small
+bits, 16,384 bytes. Beat k of a row is written straight into memory k when it
+is accepted, and the parser reads the buffer one 64-bit word at a time. A
+beat write and a read can therefore meet on one memory. The write goes
+first and the read waits a cycle, so the port is never held for the parser.
+Every section starts on a new row. ``bfw_tlast`` flushes a partial row, and a small
 register FIFO of section ends keeps the row and the last valid byte. The
 parser checks the header's length against the stored end. On a mismatch it
 skips to the stored end and counts a malformed section, so a truncated
@@ -398,8 +401,28 @@ order of the partial sums. Take own sums of +1,073,741,824 in ``u_part0`` to
 ``u_part2`` and -1,073,709,056 in ``u_part3``. The chain saturates at
 ``u_part1`` to +2,147,483,647 and ends at +1,073,774,591. The true sum is
 +2,147,516,416, which one saturating add would clip to +2,147,483,647, and
-the frozen design wraps to -2,147,450,880. The specification and the model of
-the change define saturation at every stage.
+the frozen design wraps to -2,147,450,880. At ``SHIFT`` 16 the layer stream
+shows 16,384 in the changed design and -32,767 in the frozen one. The
+specification and the model of the change define saturation at every stage,
+and the *Interface of the uplink combiner*, section Saturating partial sums,
+gives the rule and what the layer stream shows at full scale.
+
+At the top, not every partition can saturate. ``u_part0`` starts from 0 and
+its halved own sum always fits, and ``u_part1`` can only pass the largest
+value in Q, by exactly one, with every sample and weight of both partitions
+at the negative limit. Overflows in I, and downward ones, begin at
+``u_part2``. The top bench therefore drives each overflow where it can
+occur, and the partition bench, which sets ``psum_in`` freely, drives the one
+``psum_add`` onto and one past both limits in I and Q.
+
+The reference model takes the partial-sum rule as a switch, wrapping by
+default, and every file of expected values names the rule that made it. Four
+top runs expect the changed rule and fail on the frozen design: ``sat_pos``
+and ``sat_neg`` pass each limit at each partition where that is possible,
+``sat_wrap`` shows sums that wrap in the frozen design at shifts from 0 to
+31, and ``sat_limits`` lands exactly on each limit and then one step past
+it. The run ``datapath`` expects wrapping, so on the changed design it needs
+its expected values written for the saturating rule.
 
 Estimates
 ---------
