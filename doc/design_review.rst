@@ -108,8 +108,10 @@ Findings
      - minor
      - The specification and model of the late change define saturation at
        every stage.
-     - top testbench, run datapath, on the frozen and on the changed design, and
-       the partition testbench
+     - top testbench, runs sat_pos, sat_neg, sat_wrap and sat_limits on the
+       changed design (they fail on the frozen one) and run datapath on the
+       frozen design, and the partition testbench, run limits with
+       ``+psum=saturate``
    * - R10
      - Gating the forwarded bus would put some port registers one clock gate
        deeper than their free-running neighbours. Gated branches have been
@@ -189,6 +191,153 @@ the plan as first written, and each fix is now in the plan and the
        rounding as well as before.
      - top testbench, run widths
 
+Section buffer against the interface
+------------------------------------
+
+The section buffer changed after the plan was fixed. The plan had
+``sect_buf`` write and read whole 512-bit rows. It now writes each accepted
+beat straight into memory k of its row and reads one 64-bit word at a time
+for the parser, so the writer and the parser share eight single-port
+memories. We read ``sect_buf`` once against the *Interface of the uplink
+combiner*, statement by statement, wherever the interface speaks of the
+section buffer or the ``bfw_`` port.
+
+A stored beat is written one cycle after the writer takes it from the
+three-entry FIFO at the port, and that write is never delayed. The parser's
+next word is read as soon as it has taken the previous one. When the write
+goes to the memory that the read needs, ``sect_buf`` holds the read off
+while the write has the memory and issues it in the first cycle after, so
+the write goes first. The two never
+address the same row, because the parser reads only complete sections from
+the oldest row and the writer stops short of it. A read waits more than one
+cycle only while one-beat sections are written back to back into memory 0,
+and at most three cycles, because the table of four section ends is then
+full. Most meetings are the header read of a section in memory 0 against the
+first beat of a later section. Run backpressure also meets payload reads in
+memory 5 while a long section streams in, and its one-beat packets behind a
+long section make a read wait the full three cycles.
+
+The top testbench may not reach inside the design, so a section buffer probe
+wraps it unchanged and runs on RTL only. The probe counts the cycles in
+which a read is due while the write goes to its memory, checks that the beat
+is written in that cycle and that no read waits more than three cycles, and
+compares every word handed to the parser with the beats accepted at the
+port. It prints ``FIGURE sect_buf_meetings`` and fails a run with fewer
+meetings than ``+meetings_min``. The run that shows the meeting is top run
+backpressure under the probe with ``+meetings_min=1``.
+
+.. list-table:: Meetings seen by the probe on the RTL at freeze
+   :header-rows: 1
+
+   * - Top run
+     - Meetings
+     - Longest wait (cycles)
+     - Words checked
+   * - backpressure
+     - 63
+     - 3
+     - 342
+   * - malformed
+     - 49
+     - 1
+     - 281
+   * - widths
+     - 23
+     - 1
+     - 425
+   * - workload
+     - 6
+     - 1
+     - 456
+   * - each of the other eight
+     - 5 to 7
+     - 1
+     - 132 to 363
+   * - each of sat_pos, sat_neg, sat_wrap and sat_limits
+     - 5
+     - 1
+     - 208
+
+To see the checks fail, two altered copies of ``sect_buf`` were built outside
+the repository. One lets the read through in the cycle of the write, so the
+parser gets the old word of the row being written. The other lets the read
+win, so the beat is lost. The probe failed on both in runs workload and
+backpressure, and each of the twelve top runs failed at ``lyr_data`` on
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The first beat of a section goes into memory 0 in the cycle when the
+       parser asks memory 0 for the header word of the section ahead of it,
+       five or more times in every top run. The plan still described
+       whole-row access, and the interface gave no
+       outcome for the two requests on one memory. With the read first the
+       beat is lost, and with both at once the parser gets the wrong word.
+     - minor
+     - The write goes first and the read waits, at most three cycles. The
+       interface states this and that sections reach the parser whole and
+       in order, and the plan describes the word-wide buffer.
+     - section buffer probe, top run backpressure (63 meetings, longest
+       wait 3 cycles), and all twelve top runs at ``lyr_data``
+   * - B2
+     - The interface said that ``bfw_tready`` falls when the buffer or its
+       table of section ends is full, and gave neither size. With a 65-beat
+       section being parsed and three one-beat packets stored, the fourth
+       packet and one more beat are taken, and ``bfw_tready`` then stays low
+       for about 4,100 cycles while 244 of the 256 rows are free. A testbench
+       written from the interface cannot predict this.
+     - minor
+     - The interface gives 256 rows of 64 bytes, ``ceil(length / 64)`` rows
+       for a section, and at most four sections kept, the one being parsed
+       included.
+     - top run backpressure, which now sends this case and requires at
+       least 3,500 stall cycles (4,122 seen); no run checks the exact beat
+       at which ``bfw_tready`` falls
+   * - B3
+     - The interface said that a section longer than 16,384 bytes is
+       discarded while ``bfw_tready`` stays high. Its first 2,048 beats are
+       stored like any section's and need all 256 rows, so with a 97-beat
+       section ahead of it ``bfw_tready`` falls until that section has been
+       parsed (4,227 cycles in top run malformed).
+     - minor
+     - The interface says that ``bfw_tready`` stays high from the 2,049th
+       beat to the ``bfw_tlast``.
+     - top run malformed, with the buffer empty and, now, with the 97-beat
+       section ahead, where it checks that ``bfw_tready`` stays high from
+       the 2,049th beat
+   * - B4
+     - The interface said that a section is parsed with ``COMP`` as the
+       register stood when its first beat was accepted. The parser takes the
+       core's copy, which follows an APB write by up to about 16 ``pclk``
+       cycles, so a section whose first beat is accepted 3 ``pclk`` cycles
+       after a write of ``COMP`` is parsed with the old width.
+     - minor
+     - The interface names the core's copy, which ``APPLIED`` and
+       ``STATUS.CFG_MATCH`` show, and says that a section accepted before
+       the copy follows keeps the old setting.
+     - top run comp_change, which waits for ``STATUS.CFG_MATCH``; the race
+       itself is not run
+
+We read ``sect_buf`` in full, the section and word handshake of
+``bfw_parser`` and their connections in ``ulcomb_top``. Of the interface we
+read the ``bfw_`` ports, the section Beamforming-weight sections, the core
+reset in section Resets, and ``STATUS.SYNC_WAIT``, ``STATUS.LOAD_BUSY`` and
+``APPLIED`` where they concern the buffer. The following were not read or not
+checked: ``bfw_decomp``, ``wr_dist`` and the partitions' write port, so the
+end of ``STATUS.LOAD_BUSY`` at the last weight's acceptance; the parser's
+field walk, so the parse rate of one payload bit a cycle; and the netlists,
+which the probe does not run on.
+The bound of two beats on the fall of ``bfw_tready`` was checked by reading
+alone.
+
 Corrections without a failure
 -----------------------------
 
@@ -207,3 +356,11 @@ which covers R10 (port register skew 9.6 ps). At the top, R5 is covered by
 the shift-mode timing and the scan shift simulation, and R7 by the IR drop
 check, which the top does not meet yet; the README's status carries those
 results.
+
+The four top runs sat_pos, sat_neg, sat_wrap and sat_limits and the partition
+runs with ``+psum=saturate`` expect the changed design. Each fails on the
+frozen RTL at its first layer sample or partial sum that passes a limit, and
+each passes with the partial-sum patch of the late change applied to a copy
+of the RTL. On that copy the top run datapath fails, as it should, because
+its expected values wrap. The section buffer probe runs outside the sign-off
+command, on RTL only.
