@@ -53,3 +53,13 @@ bench-part:
 	    grep -v '^- ' $(SIM_BUILD)/run.log | tail -n 2; \
 	    grep -v '^- ' $(SIM_BUILD)/run.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
 	  done
+
+# section buffer probe around the top bench: a beat write and a word read that meet
+# on one memory, in the run that shows most of them
+.PHONY: probe-sect-buf
+probe-sect-buf:
+	@mkdir -p $(SIM_BUILD)
+	$(POPPY_SIM) $(SIM_TOP_RTL) $(SIM_MODELS) tb/ulcomb_top_tb.sv tb/sect_buf_probe_tb.sv --top sect_buf_probe_tb \
+	  +test=backpressure +meetings_min=1 > $(SIM_BUILD)/probe_sect_buf.log 2>&1; \
+	  status=$$?; grep -E '^PROBE|meetings' $(SIM_BUILD)/probe_sect_buf.log | tail -n 3; \
+	  test $$status -eq 0 && grep -q '^PROBE PASS' $(SIM_BUILD)/probe_sect_buf.log
