@@ -51,6 +51,7 @@ step scan make scan
 step scan_selftest make scan-selftest
 step xprop make xprop
 step xprop_selftest make xprop-selftest
+step sect_buf_probe make probe-sect-buf
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
