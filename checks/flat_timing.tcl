@@ -1,4 +1,4 @@
-# Setup and hold of one mode and corner, flat across both levels or of one level alone
+# Setup and hold of one mode and corner, flat across both levels, on the sign-off outputs
 
 source flow/common/setup.tcl
 
@@ -13,111 +13,63 @@ proc readable {path} {
 }
 
 # Inputs
-set scope [flow_env TIMING_SCOPE]
 set mode [flow_env TIMING_MODE]
 set corner [flow_env TIMING_CORNER]
 set sdc [readable [flow_env TIMING_SDC]]
 set out [flow_env TIMING_OUT]
+set instances [flow_env TIMING_INSTANCES]
+set part_out [flow_env TIMING_PART_OUT]
+set top_out [flow_env TIMING_TOP_OUT]
 file mkdir $out
 set name ${mode}_[string tolower $corner]
 file delete -force $out/$name.summary
 
-set top_stage route
-set instances {}
-switch $scope {
-    flat {
-        set design ulcomb_top
-        set top_stage [flow_env TIMING_TOP_STAGE]
-        set instances [flow_env TIMING_INSTANCES]
-        set netlists [list [readable [flow_env TIMING_PART_NETLIST]] [readable [flow_env TIMING_TOP_NETLIST]]]
-        set spefs [list {} [readable [flow_env TIMING_TOP_SPEF]]]
-        foreach instance $instances { lappend spefs $instance [readable [flow_env TIMING_PART_SPEF]] }
-        set libs [flow_env LIBS_$corner]
-    }
-    ulcomb_top {
-        set design ulcomb_top
-        set top_stage [flow_env TIMING_TOP_STAGE]
-        set netlists [list [readable [flow_env TIMING_TOP_NETLIST]]]
-        set spefs [list {} [readable [flow_env TIMING_TOP_SPEF]]]
-        set libs [concat [flow_env LIBS_$corner] [readable [flow_env TIMING_PART_LIB]]]
-    }
-    ulcomb_part {
-        set design ulcomb_part
-        set netlists [list [readable [flow_env TIMING_PART_NETLIST]]]
-        set spefs [list {} [readable [flow_env TIMING_PART_SPEF]]]
-        set libs [flow_env LIBS_$corner]
-    }
-    default { fail_input "scope $scope is none of flat, ulcomb_top, ulcomb_part" }
-}
-if {$top_stage ni {place route}} { fail_input "top stage $top_stage is neither place nor route" }
+set netlists [list [readable $part_out/layout/final.v] [readable $top_out/layout/final.v]]
+set top_spef [readable $top_out/parasitics/$corner.spef]
+set part_spef [readable $part_out/parasitics/$corner.spef]
+set libs [flow_env LIBS_$corner]
 
-# Design and parasitics
+# Design
 define_corners $corner
 foreach lib $libs { read_liberty -corner $corner [readable $lib] }
 foreach netlist $netlists { read_verilog $netlist }
-if {![link_design $design]} { fail_input "$design does not link" }
-foreach {path spef} $spefs {
-    if {$path eq ""} {
-        read_spef $spef
-    } else {
-        read_spef -path $path $spef
-    }
+if {[catch {link_design ulcomb_top} message]} { fail_input "ulcomb_top does not link: $message" }
+foreach instance $instances {
+    if {[get_cells -quiet $instance] eq ""} { fail_input "no instance $instance in [lindex $netlists 1]" }
 }
+load_timer_hooks
 
-# Clock trees
-# Each partition brings its own built tree. A top without one is timed with ideal
-# clocks, as its own placement is, and every clock pin inside a partition takes the
-# latency that the partition alone gives it (rising edge, early and late), so the
-# partitions' skew still counts against the top's registers.
-set ::clock_tree_built [expr {$top_stage eq "route"}]
-if {[catch {read_sdc $sdc} message]} { fail_input "$sdc: $message" }
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-} elseif {$scope eq "flat"} {
-    set latencies [readable [flow_env TIMING_PART_LATENCY]]
-    set channel [open $latencies]
-    set rows [split [string trim [read $channel]] \n]
-    close $channel
-    foreach instance $instances {
-        foreach row $rows {
-            if {[llength $row] != 3 || ![string is double [lindex $row 1]] || ![string is double [lindex $row 2]]} {
-                fail_input "unparsed latency line in $latencies: $row"
-            }
-            lassign $row pin early late
-            set pin [sta::find_pin $instance/$pin]
-            if {$pin in {"" NULL}} { fail_input "$instance/[lindex $row 0] of $latencies is no pin" }
-            set_clock_latency -min $early $pin
-            set_clock_latency -max $late $pin
+# Parasitics. They are read again after the constraints, as sign-off does, because a
+# load that the SDC sets reaches a net only when its parasitics are read after it. Any
+# warning of the reader means that some of a file found no place in the netlist.
+proc read_parasitics {} {
+    set files [list {} $::top_spef]
+    foreach instance $::instances { lappend files $instance $::part_spef }
+    foreach {path spef} $files {
+        set options [expr {$path eq "" ? {} : [list -path $path]}]
+        if {[catch {with_output_to_variable text { read_spef {*}$options $spef }} message]} {
+            puts "FAIL parasitics: $spef [string trim "$options"]: $message"
+            exit 1
+        }
+        if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
+            puts "FAIL parasitics: $spef [string trim "$options"] does not load fully: $line"
+            exit 1
         }
     }
-    puts "INFO clock: the top has no tree, so its clocks are ideal and [expr {[llength $rows] * [llength $instances]}] partition clock pins take the latency of the partition alone"
 }
+read_parasitics
+
+# Both levels are routed with their trees, so every clock is propagated.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} { fail_input "$sdc: $message" }
+set_propagated_clock [all_clocks]
+read_parasitics
 
 # Port budgets count from the mean arrival at a level's own registers, which the
 # partitions' registers would move in a flat run. The flat run therefore judges the
-# paths between registers, and the top's port paths stay with the top alone.
-if {$scope eq "flat"} {
-    set_false_path -from [all_inputs -no_clocks]
-    set_false_path -to [all_outputs]
-}
-
-# A partition alone hands the latency of each clock pin to the flat run of a top
-# without a tree.
-if {$scope eq "ulcomb_part"} {
-    set channel [open $out/$name.latency w]
-    set pins 0
-    foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk]] {
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            fail_input "no clock arrival at [get_full_name $pin]"
-        }
-        puts $channel [list [get_full_name $pin] $early $late]
-        incr pins
-    }
-    close $channel
-    if {!$pins} { fail_input "no register clock pin in the partition" }
-}
+# paths between registers, and the top's port paths stay with the top's sign-off.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
 
 # Annotation: every net with a load must have parasitics.
 # A driver of a net without loads, such as an unused memory output, is not counted.
@@ -150,7 +102,7 @@ foreach line [lrange $lines 1 end] {
 }
 
 # The timer counts a net that crosses into a partition as annotated once the top's
-# piece is read, so every port of a block's SPEF must carry a piece of its own.
+# piece is read, so every port of the partition's SPEF must carry a piece of its own.
 proc ports_without_net {spef} {
     set channel [open $spef]
     set text [read $channel]
@@ -175,13 +127,9 @@ proc ports_without_net {spef} {
     if {![llength $ports]} { lappend missing "every port (none listed)" }
     return $missing
 }
-set checked {}
-foreach {path spef} $spefs {
-    if {$path eq ""} continue
-    if {![dict exists $checked $spef]} { dict set checked $spef [ports_without_net $spef] }
-    foreach port [dict get $checked $spef] { lappend loaded "$path/$port" }
+foreach port [ports_without_net $part_spef] {
+    foreach instance $instances { lappend loaded "$instance/$port" }
 }
-
 set unannotated [expr {[llength $loaded] + $partial}]
 
 # Slack
@@ -202,40 +150,55 @@ foreach report [list $out/$name.setup.rpt $out/$name.hold.rpt] {
     if {![file exists $report] || [file size $report] == 0} { fail_input "no path report $report" }
 }
 
-# Paths that cross a partition's edge, which neither level alone sees whole
+# Paths through each edge of the partitions, which neither level alone sees whole
+set edges {
+    west  {smp_in_* psum_in_*}
+    east  {smp_out_* psum_out_*}
+    north {wr_*}
+    scan  {scan_in* scan_out*}
+}
 set crossing {}
-if {$scope eq "flat"} {
-    set edge_pins [get_pins -of_objects [get_cells $instances]]
+foreach {edge patterns} $edges {
+    set pins {}
+    foreach instance $instances {
+        foreach pattern $patterns { lappend pins {*}[get_pins -quiet $instance/$pattern] }
+    }
+    if {![llength $pins]} { fail_input "no pin of the $edge edge matches $patterns" }
     foreach delay {max min} {
         set worst ""
-        foreach end [find_timing_paths -through $edge_pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        foreach end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
             set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+            }
         }
-        if {$worst eq ""} { fail_input "no timed path crosses a partition edge" }
-        dict set crossing $delay $worst
+        if {$worst eq ""} { fail_input "no timed $delay path crosses the $edge edge in $mode at $corner" }
+        dict set crossing $edge $delay $worst
+        report_checks -through $pins -path_delay $delay -format full_clock_expanded -digits 1 > $out/$name.$edge.$delay.rpt
     }
-    puts [format "INFO crossing: %s %s paths through a partition edge, setup WNS %.1f ps, hold WNS %.1f ps" \
-        $mode [string tolower $corner] [dict get $crossing max] [dict get $crossing min]]
+    set setup [dict get $crossing $edge max]
+    set hold [dict get $crossing $edge min]
+    puts [format "INFO %s %s %s edge: setup %.1f ps (%s to %s), hold %.1f ps (%s to %s)" $mode [string tolower $corner] $edge \
+        [lindex $setup 0] [lindex $setup 1] [lindex $setup 2] [lindex $hold 0] [lindex $hold 1] [lindex $hold 2]]
 }
 
 set summary [open $out/$name.summary w]
-puts $summary "scope $scope"
-puts $summary "top_stage $top_stage"
-puts $summary "clock_tree_built $::clock_tree_built"
+puts $summary "part_out $part_out"
+puts $summary "top_out $top_out"
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps %.1f" $hold_wns]
 puts $summary [format "hold_tns_ps %.1f" $hold_tns]
 puts $summary "unannotated_nets $unannotated"
-if {[dict size $crossing]} {
-    puts $summary [format "crossing_setup_wns_ps %.1f" [dict get $crossing max]]
-    puts $summary [format "crossing_hold_wns_ps %.1f" [dict get $crossing min]]
+dict for {edge delays} $crossing {
+    foreach {delay kind} {max setup min hold} {
+        lassign [dict get $delays $delay] slack from to
+        puts $summary [format "%s_%s_ps %.1f %s %s" $edge $kind $slack $from $to]
+    }
 }
 close $summary
 
 # Verdict
-# Only the flat run judges slack; each level alone is the sign-off command's.
 # A miss passes while signoff/pending lists its key.
 proc pending {key} {
     set file signoff/pending
@@ -250,7 +213,7 @@ proc pending {key} {
 }
 
 set failures 0
-set label "$scope $mode [string tolower $corner]"
+set label "flat $mode [string tolower $corner]"
 if {$unannotated} {
     puts "FAIL annotation: $label has $unannotated loaded nets without parasitics, such as [lindex $loaded 0]"
     incr failures
@@ -259,10 +222,6 @@ if {$unannotated} {
 }
 foreach {kind wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
     set text [format "%s %s WNS %.1f ps, TNS %.1f ps" $label $kind $wns $tns]
-    if {$scope ne "flat"} {
-        puts "INFO $kind: $text"
-        continue
-    }
     set key flat_timing_${kind}_${name}
     if {$wns >= 0} {
         puts "PASS $key: $text"

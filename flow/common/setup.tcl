@@ -71,6 +71,12 @@ proc free_scan_enable {port clock} {
     set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
 }
 
+# Timer settings that the tool layer offers as a hook, where it does
+proc load_timer_hooks {} {
+    if {[info exists ::env(LAYOUT_HOOKS)]} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
+    if {[info commands timer_settings] ne ""} { timer_settings }
+}
+
 # Settings and steps that the tool layer offers as hooks, where it does
 proc load_layout_hooks {} {
     if {[info exists ::env(LAYOUT_HOOKS)]} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
