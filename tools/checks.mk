@@ -4,98 +4,80 @@ CHECKS_TIMING := $(BUILD)/checks-timing
 CHECKS_THREADS ?= 2
 OPENROAD_EXE ?= openroad
 
-# Levels as the checks read them. The top is taken routed once its flow writes
-# route/, and placed until then.
-TIMING_PART_DIR := $(BUILD)/ulcomb_part/route
-TIMING_TOP_STAGE := $(if $(wildcard $(BUILD)/ulcomb_top/route/ulcomb_top.def),route,place)
-TIMING_TOP_DIR := $(BUILD)/ulcomb_top/$(TIMING_TOP_STAGE)
+# Sign-off outputs of each level that the flat timing and port clock checks read: the
+# final netlist and the parasitics of each corner
+PART_SIGNOFF_OUT ?= $(BUILD)/signoff/ulcomb_part
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/ulcomb_top
 TIMING_INSTANCES := u_part0 u_part1 u_part2 u_part3
 TIMING_PART_ABSTRACT := $(BUILD)/ulcomb_part/abstract
 
-# Parasitics of a level: the router extracts a routed DEF, pricing every net exactly
-# (-exact), and stops on shorts and opens unless TIMING_LAYOUT_FAULTS=keep. For a
-# placed DEF the estimate comes from OpenROAD, because the router's SPEF of its
-# placement estimate names the wrong instances on its nets (seen on the placed top).
-TIMING_LAYOUT_FAULTS ?= stop
-EXTRACT_ARGS := -exact $(if $(filter keep,$(TIMING_LAYOUT_FAULTS)),-allow_connection_faults)
-
-define level_parasitics
-	@mkdir -p $(dir $(4))
-	PARASITICS_DEF=$(1) PARASITICS_STAGE=$(2) PARASITICS_SPEF=$(4) MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-	PARASITICS_EXTRACT_ARGS="$(EXTRACT_ARGS)" \
-	LIBS_SS="$(LIBS_SS) $(wildcard $(TIMING_PART_ABSTRACT)/ulcomb_part_SS.lib)" \
-	$(if $(filter route,$(2)),$(PNR_EXE),$(OPENROAD_EXE)) -threads $(CHECKS_THREADS) -exit -no_init \
-	    checks/level_parasitics.tcl > $(4:.spef=.log) 2>&1 || { tail -20 $(4:.spef=.log); exit 1; }
-endef
-
-FAULTS_TAG := $(if $(filter keep,$(TIMING_LAYOUT_FAULTS)),_faults)
-TIMING_PART_SPEF := $(CHECKS_TIMING)/spef/ulcomb_part$(FAULTS_TAG).spef
-TIMING_TOP_SPEF := $(CHECKS_TIMING)/spef/ulcomb_top_$(TIMING_TOP_STAGE)$(FAULTS_TAG).spef
-
-$(TIMING_PART_SPEF): $(TIMING_PART_DIR)/ulcomb_part.def checks/level_parasitics.tcl
-	$(call level_parasitics,$<,route,,$@)
-
-$(TIMING_TOP_SPEF): $(TIMING_TOP_DIR)/ulcomb_top.def checks/level_parasitics.tcl
-	$(call level_parasitics,$<,$(TIMING_TOP_STAGE),$(TIMING_PART_ABSTRACT)/ulcomb_part.lef,$@)
-TIMING_SPEFS := $(TIMING_PART_SPEF) $(TIMING_TOP_SPEF)
-
-# One timing session: scope (flat, ulcomb_part or ulcomb_top), mode, corner, output
-# folder, SDC, partition SPEF. It prints its verdicts and passes its exit status on.
+# One flat timing session: mode, corner, output folder, SDC, partition and top sign-off
+# outputs. It prints its verdicts and passes its exit status on. The timer hook makes the
+# router's timer take the inputs of a gate one by one, as sign-off's does.
 define timing_session
-TIMING_SCOPE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(4) TIMING_SDC=$(5) \
-TIMING_TOP_STAGE=$(TIMING_TOP_STAGE) TIMING_INSTANCES="$(TIMING_INSTANCES)" \
-TIMING_PART_NETLIST=$(TIMING_PART_DIR)/ulcomb_part.v TIMING_PART_SPEF=$(6) \
-TIMING_TOP_NETLIST=$(TIMING_TOP_DIR)/ulcomb_top.v TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
-TIMING_PART_LIB=$(TIMING_PART_ABSTRACT)/ulcomb_part_$(3).lib \
-TIMING_PART_LATENCY=$(CHECKS_TIMING)/ulcomb_part/$(2)_$$(echo $(3) | tr A-Z a-z).latency \
-$(PNR_EXE) -threads $(CHECKS_THREADS) -exit -no_init checks/flat_timing.tcl > $(4)/$(2)_$(3).log 2>&1; \
-status=$$?; grep -E "^(PASS|FAIL|PENDING|INFO)" $(4)/$(2)_$(3).log || tail -20 $(4)/$(2)_$(3).log; \
-if grep -E "STA-3192|STA-3366" $(4)/$(2)_$(3).log; then echo "FAIL annotation: the timer found nets that its parasitics do not reach"; status=1; fi
+TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(3) TIMING_SDC=$(4) TIMING_INSTANCES="$(TIMING_INSTANCES)" \
+TIMING_PART_OUT=$(5) TIMING_TOP_OUT=$(6) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+$(PNR_EXE) -threads $(CHECKS_THREADS) -exit -no_init checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
+status=$$?; grep -E "^(PASS|FAIL|PENDING|INFO)" $(3)/$(1)_$(2).log || tail -20 $(3)/$(1)_$(2).log
 endef
 
 TIMING_MODES := func shift
 TIMING_CORNERS := SS FF
+FLAT_DIR := $(CHECKS_TIMING)/flat
 
-## flat-timing      setup and hold flat across both levels, and of each level alone for comparison
+## flat-timing      setup and hold flat across both levels, on the sign-off outputs of each
 .PHONY: flat-timing flat-timing-selftest
-flat-timing: $(TIMING_SPEFS)
-	@failed=0; \
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing of $(PART_SIGNOFF_OUT) in $(TOP_SIGNOFF_OUT)"
+	@failed=0; sessions=0; \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
-	    for scope in ulcomb_part ulcomb_top flat; do \
-	        level=$$([ $$scope = flat ] && echo ulcomb_top || echo $$scope); \
-	        mkdir -p $(CHECKS_TIMING)/$$scope; \
-	        start=$$(date +%s); \
-	        $(call timing_session,$${scope},$${mode},$${corner},$(CHECKS_TIMING)/$${scope},constraints/$${level}_$$mode.sdc,$(TIMING_PART_SPEF)); \
-	        echo "time $$scope $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
-	        [ $$status -eq 0 ] || failed=$$((failed + 1)); \
-	    done; \
+	    start=$$(date +%s); \
+	    $(call timing_session,$${mode},$${corner},$(FLAT_DIR),constraints/ulcomb_top_$$mode.sdc,$(PART_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT)); \
+	    echo "time $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
+	    sessions=$$((sessions + 1)); \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	done; done; \
-	echo "flat timing on the $(TIMING_TOP_STAGE) top$(if $(FAULTS_TAG), extracted despite its layout faults): $$failed sessions failed"; \
+	echo "flat timing: $$failed of $$sessions sessions failed"; \
 	exit $$failed
 
-# The check must fail on a halved clock period, a missing partition SPEF and a
-# partition SPEF that has lost some of its nets.
+# The check must fail on a cut clock period, a missing partition SPEF, a partition SPEF
+# that has lost some of its nets and one that names a net that the netlist lacks. Each
+# bad partition case gets a folder that holds the partition's netlist and the bad file.
 SELFTEST_DIR := $(CHECKS_TIMING)/selftest
-flat-timing-selftest: $(TIMING_SPEFS)
-	@mkdir -p $(SELFTEST_DIR)/period $(SELFTEST_DIR)/missing
-	sed 's/-period 678.168/-period 339.084/' constraints/ulcomb_top_func.sdc > $(SELFTEST_DIR)/period/half_period.sdc
-	! grep -q "678.168" $(SELFTEST_DIR)/period/half_period.sdc
-	@$(call timing_session,flat,func,SS,$(SELFTEST_DIR)/period,$(SELFTEST_DIR)/period/half_period.sdc,$(TIMING_PART_SPEF)); \
+define selftest_outputs
+	rm -rf $(1) && mkdir -p $(1)/layout $(1)/parasitics && \
+	ln -s $(abspath $(PART_SIGNOFF_OUT))/layout/final.v $(1)/layout/final.v
+endef
+
+flat-timing-selftest:
+	@mkdir -p $(SELFTEST_DIR)/period
+	sed 's/-period 678.168/-period 600/' constraints/ulcomb_top_func.sdc > $(SELFTEST_DIR)/period/cut_period.sdc
+	! grep -q "678.168" $(SELFTEST_DIR)/period/cut_period.sdc
+	@$(call timing_session,func,SS,$(SELFTEST_DIR)/period,$(SELFTEST_DIR)/period/cut_period.sdc,$(PART_SIGNOFF_OUT),$(TOP_SIGNOFF_OUT)); \
 	[ $$status -ne 0 ] && grep -q "^FAIL flat_timing_setup_func_ss" $(SELFTEST_DIR)/period/func_SS.log \
-	    && echo "selftest period: fails as expected" || { echo "selftest period: the check passed a halved period"; exit 1; }
-	@$(call timing_session,flat,func,SS,$(SELFTEST_DIR)/missing,constraints/ulcomb_top_func.sdc,$(SELFTEST_DIR)/missing/none.spef); \
+	    && echo "selftest period: fails as expected" || { echo "selftest period: the check passed a cut period"; exit 1; }
+	@$(call selftest_outputs,$(SELFTEST_DIR)/missing/part); \
+	$(call timing_session,func,SS,$(SELFTEST_DIR)/missing,constraints/ulcomb_top_func.sdc,$(SELFTEST_DIR)/missing/part,$(TOP_SIGNOFF_OUT)); \
 	[ $$status -ne 0 ] && grep -q "^FAIL input: cannot read" $(SELFTEST_DIR)/missing/func_SS.log \
 	    && echo "selftest missing: fails as expected" || { echo "selftest missing: the check passed without a partition SPEF"; exit 1; }
 	@for range in "1 40" "1001 1040"; do \
 	    set -- $$range; \
-	    dir=$(SELFTEST_DIR)/dropped_$$1; mkdir -p $$dir; \
+	    dir=$(SELFTEST_DIR)/dropped_$$1; \
+	    $(call selftest_outputs,$$dir/part); \
 	    awk -v first=$$1 -v last=$$2 '/^\*D_NET/ { nets++ } nets >= first && nets <= last { next } { print }' \
-	        $(TIMING_PART_SPEF) > $$dir/ulcomb_part.spef; \
-	    $(call timing_session,flat,func,SS,$$dir,constraints/ulcomb_top_func.sdc,$$dir/ulcomb_part.spef); \
+	        $(PART_SIGNOFF_OUT)/parasitics/SS.spef > $$dir/part/parasitics/SS.spef; \
+	    $(call timing_session,func,SS,$$dir,constraints/ulcomb_top_func.sdc,$$dir/part,$(TOP_SIGNOFF_OUT)); \
 	    [ $$status -ne 0 ] && grep -q "^FAIL annotation" $$dir/func_SS.log \
 	        && echo "selftest dropped nets $$1 to $$2: fails as expected" \
 	        || { echo "selftest dropped nets $$1 to $$2: the check passed a SPEF without them"; exit 1; }; \
 	done
+	@dir=$(SELFTEST_DIR)/foreign; \
+	$(call selftest_outputs,$$dir/part); \
+	sed '0,/^\*D_NET \(\S*\) /s//*D_NET no_such_net /' $(PART_SIGNOFF_OUT)/parasitics/SS.spef > $$dir/part/parasitics/SS.spef; \
+	$(call timing_session,func,SS,$$dir,constraints/ulcomb_top_func.sdc,$$dir/part,$(TOP_SIGNOFF_OUT)); \
+	[ $$status -ne 0 ] && grep -q "^FAIL parasitics" $$dir/func_SS.log \
+	    && echo "selftest foreign net: fails as expected" || { echo "selftest foreign net: the check passed a SPEF with a net that the netlist lacks"; exit 1; }
 
 # One port clock session: level, corner, stage, netlist, SPEF, output folder.
 define clock_session
@@ -111,13 +93,13 @@ CLOCKS_DIR := $(CHECKS_TIMING)/port_clocks
 
 ## port-clocks      clock arrival at the port registers of each level, within 30 ps of the mean
 .PHONY: port-clocks port-clocks-selftest
-port-clocks: $(TIMING_SPEFS)
+port-clocks:
 	@mkdir -p $(CLOCKS_DIR)
 	@failed=0; \
 	for corner in $(TIMING_CORNERS); do \
-	    $(call clock_session,ulcomb_part,$${corner},route,$(TIMING_PART_DIR)/ulcomb_part.v,$(TIMING_PART_SPEF),$(CLOCKS_DIR)); \
+	    $(call clock_session,ulcomb_part,$${corner},route,$(PART_SIGNOFF_OUT)/layout/final.v,$(PART_SIGNOFF_OUT)/parasitics/$${corner}.spef,$(CLOCKS_DIR)); \
 	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
-	    $(call clock_session,ulcomb_top,$${corner},$(TIMING_TOP_STAGE),$(TIMING_TOP_DIR)/ulcomb_top.v,$(TIMING_TOP_SPEF),$(CLOCKS_DIR)); \
+	    $(call clock_session,ulcomb_top,$${corner},route,$(TOP_SIGNOFF_OUT)/layout/final.v,$(TOP_SIGNOFF_OUT)/parasitics/$${corner}.spef,$(CLOCKS_DIR)); \
 	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	done; \
 	echo "port clocks: $$failed sessions failed"; \
@@ -125,16 +107,16 @@ port-clocks: $(TIMING_SPEFS)
 
 # The check must fail when the leaf clock net of the partition's farthest port register
 # is made a thousand times more resistive.
-port-clocks-selftest: $(TIMING_SPEFS)
+port-clocks-selftest:
 	@mkdir -p $(CLOCKS_DIR)/selftest
-	@$(call clock_session,ulcomb_part,SS,route,$(TIMING_PART_DIR)/ulcomb_part.v,$(TIMING_PART_SPEF),$(CLOCKS_DIR)/selftest) >/dev/null; \
+	@$(call clock_session,ulcomb_part,SS,route,$(PART_SIGNOFF_OUT)/layout/final.v,$(PART_SIGNOFF_OUT)/parasitics/SS.spef,$(CLOCKS_DIR)/selftest) >/dev/null; \
 	net=$$(awk '$$1 == "clk" {print $$NF}' $(CLOCKS_DIR)/selftest/ulcomb_part_ss.summary); \
 	[ -n "$$net" ] || { echo "selftest: no clock net found"; exit 1; }; \
 	echo "selftest: clock net $$net made resistive"; \
 	awk -v net="$$net" '$$1 ~ /^\*[0-9]+$$/ && $$2 == net { id = $$1 } \
 	    /^\*D_NET/ { inside = ($$2 == id) } /^\*RES/ { res = 1 } /^\*(CAP|END|CONN)/ { res = 0 } \
-	    inside && res && NF == 4 { $$4 = $$4 * 1000 } { print }' $(TIMING_PART_SPEF) > $(CLOCKS_DIR)/selftest/resistive.spef; \
-	$(call clock_session,ulcomb_part,SS,route,$(TIMING_PART_DIR)/ulcomb_part.v,$(CLOCKS_DIR)/selftest/resistive.spef,$(CLOCKS_DIR)/selftest); \
+	    inside && res && NF == 4 { $$4 = $$4 * 1000 } { print }' $(PART_SIGNOFF_OUT)/parasitics/SS.spef > $(CLOCKS_DIR)/selftest/resistive.spef; \
+	$(call clock_session,ulcomb_part,SS,route,$(PART_SIGNOFF_OUT)/layout/final.v,$(CLOCKS_DIR)/selftest/resistive.spef,$(CLOCKS_DIR)/selftest); \
 	[ $$status -ne 0 ] && grep -q "^FAIL port_clocks_ulcomb_part" $(CLOCKS_DIR)/selftest/ulcomb_part_SS.log \
 	    && echo "selftest resistive: fails as expected" || { echo "selftest resistive: the check passed a skewed port register"; exit 1; }
 
@@ -143,7 +125,8 @@ port-clocks-selftest: $(TIMING_SPEFS)
 # they stand, since some of them (utilization with fill) only hold before routing.
 SHARE_DIR := $(CHECKS_TIMING)/share
 SLVT_MAX_PCT := 25
-TIMING_PART_DEF := $(TIMING_PART_DIR)/ulcomb_part.def
+TIMING_PART_DEF := $(BUILD)/ulcomb_part/route/ulcomb_part.def
+TIMING_TOP_DIR := $(BUILD)/ulcomb_top/$(if $(wildcard $(BUILD)/ulcomb_top/route/ulcomb_top.def),route,place)
 
 ## cell-share       SLVT share and utilization of each level and of the whole chip
 .PHONY: cell-share

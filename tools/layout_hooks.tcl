@@ -6,6 +6,12 @@ proc layout_settings {} {
     set_opt_config -keep_logic 1 -keep_reset_gates 1
 }
 
+# The timer takes each input of a gate alone, as sign-off's timer does. Taken as
+# switching together, inputs that carry one signal read up to 15 ps slower on the top.
+proc timer_settings {} {
+    set_joint_inputs 0
+}
+
 # Setup and hold repair on extracted parasitics after detailed routing: the router
 # reroutes what it changes, extracts again and undoes rounds that lose.
 proc repair_after_route {rules} {
