@@ -21,13 +21,9 @@ read_db [flow_env GATE_ODB]
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc [flow_env GATE_SDC]
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
-set_platform_rc
 set block [ord::get_db_block]
-if {$stage eq "route"} {
-    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
-    set_extraction_rules_file $rules
-    extract_parasitics -ext_model_file $rules -for_timing
-} else {
+if {$stage ne "route"} {
+    set_platform_rc
     estimate_parasitics -placement
 }
 
@@ -109,9 +105,35 @@ if {$stage eq "route"} {
 # Slack at the slow and fast corners. A miss passes only while signoff/pending lists it under
 # ulcomb_part_place_slack or ulcomb_part_route_slack, by stage.
 # Hold is repaired with the clock tree, so before it the gate reports hold and judges
-# setup alone.
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+# setup alone. Once routed, both come from the routed timing sessions, which read the
+# open extractor's parasitics as sign-off does.
+if {$stage eq "route"} {
+    set setup {}
+    set hold {}
+    foreach corner {SS FF} {
+        set file [flow_env GATE_TIMING_DIR]/${mode}_$corner.summary
+        set figures {}
+        if {[file readable $file]} {
+            set figures [string trim [read [set channel [open $file]]]]
+            close $channel
+        }
+        if {![dict exists $figures wns_ps] || ![dict exists $figures hold_wns_ps]} {
+            verdict routed_timing 0 "no setup and hold figures in $file"
+            continue
+        }
+        lappend setup [dict get $figures wns_ps]
+        lappend hold [dict get $figures hold_wns_ps]
+    }
+    if {![llength $setup]} {
+        puts "gate $mode: $failures failures"
+        exit 1
+    }
+    set setup [tcl::mathfunc::min {*}$setup]
+    set hold [tcl::mathfunc::min {*}$hold]
+} else {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+}
 set judged [expr {$stage eq "place" ? $setup : min($setup, $hold)}]
 set listed 0
 if {[file exists signoff/pending]} {

@@ -88,7 +88,7 @@ define part_gate
 	@mkdir -p $(@D)
 	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
 	    GATE_ODB=$< GATE_STAGE=$(1) GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(PART_DIR)/route/route.drc.rpt)
+	    GATE_DRC_REPORT=$(PART_DIR)/route/route.drc.rpt GATE_TIMING_DIR=$(PART_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
@@ -99,7 +99,22 @@ endef
 $(PART_DIR)/gate/%.pass: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
 	$(call part_gate,place)
 
-$(PART_DIR)/gate_route/%.pass: $(PART_DIR)/route/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+# Routed timing of the partition in each mode and corner, on the open extractor's parasitics
+PART_TIMING_DIR := $(PART_DIR)/route_timing
+PART_ROUTED_SPEF := $(PART_TIMING_DIR)/$(PART).spef
+
+$(PART_ROUTED_SPEF): $(PART_DIR)/route/$(PART).odb flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(PART_DIR)/route/$(PART).def,$@,)
+
+$(PART_TIMING_DIR)/%.summary: $(PART_ROUTED_SPEF) flow/common/routed_timing.tcl $(PART_SDC_ALL)
+	$(call routed_timing,$(PART_DIR)/route/$(PART).def,$<,$(PART),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),)
+
+## part-route-timing setup and hold of the routed partition in both modes at SS and FF, as sign-off reads it
+.PHONY: part-route-timing
+part-route-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(PART_TIMING_DIR)/$(mode)_$(corner).summary))
+
+$(PART_DIR)/gate_route/%.pass: $(PART_DIR)/route/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL) \
+    $(PART_TIMING_DIR)/%_SS.summary $(PART_TIMING_DIR)/%_FF.summary
 	$(call part_gate,route)
 
 ## part-gate        CI gate of the placed partition in both modes

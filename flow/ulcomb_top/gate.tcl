@@ -18,10 +18,6 @@ if {$stage eq "place"} {
     set ::clock_tree_built 1
     read_sdc [flow_env TOP_SDC]
     set_propagated_clock [all_clocks]
-    set_platform_rc
-    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
-    set_extraction_rules_file $rules
-    extract_parasitics -ext_model_file $rules -for_timing
 }
 
 set mode [flow_env GATE_MODE]
@@ -113,15 +109,46 @@ if {$stage eq "route"} {
     }
 }
 
-# Slack: setup at the slow corner on a placement; setup and hold at both corners once routed
-set wns [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
+# Slack: setup at the slow corner on a placement. Once routed, setup and hold at both
+# corners come from the routed timing sessions, which read the open extractor's
+# parasitics as sign-off does. The router's own extraction and timer had read the top's
+# worst setup 16 ps below sign-off.
+if {$stage eq "route"} {
+    set wns {}
+    set tns {}
+    set hold {}
+    foreach corner {SS FF} {
+        set file [flow_env GATE_TIMING_DIR]/${mode}_$corner.summary
+        set figures {}
+        if {[file readable $file]} {
+            set figures [string trim [read [set channel [open $file]]]]
+            close $channel
+        }
+        if {![dict exists $figures wns_ps] || ![dict exists $figures tns_ps] || ![dict exists $figures hold_wns_ps]} {
+            lappend faults "no routed timing figures in $file"
+            continue
+        }
+        lappend wns [dict get $figures wns_ps]
+        lappend tns [dict get $figures tns_ps]
+        lappend hold [dict get $figures hold_wns_ps]
+    }
+    if {[llength $wns] < 2} {
+        foreach fault $faults { puts "GATE FAULT $fault" }
+        exit 1
+    }
+    set wns [tcl::mathfunc::min {*}$wns]
+    set tns [tcl::mathfunc::min {*}$tns]
+    set hold [tcl::mathfunc::min {*}$hold]
+} else {
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+}
 set out [open $dir/$mode.slack w]
 puts $out "wns_ps [format %.1f $wns]"
 puts $out "tns_ps [format %.1f $tns]"
-if {$stage eq "route"} { puts $out "hold_wns_ps [format %.1f [sta::worst_slack -min]]" }
+if {$stage eq "route"} { puts $out "hold_wns_ps [format %.1f $hold]" }
 close $out
-puts "gate $mode: wns [format %.1f $wns] ps, tns [format %.1f $tns] ps[expr {$stage eq "route" ? [format ", hold %.1f ps" [sta::worst_slack -min]] : ""}]"
+puts "gate $mode: wns [format %.1f $wns] ps, tns [format %.1f $tns] ps[expr {$stage eq "route" ? [format ", hold %.1f ps" $hold] : ""}]"
 
 foreach fault $faults { puts "GATE FAULT $fault" }
 if {[llength $faults]} { exit 1 }

@@ -1,5 +1,5 @@
 # Top routing on M2 to M7: global route, repair on routed estimates, fill, detailed route,
-# repair on extracted parasitics, then extraction and timing at the slow and fast corners
+# repair on extracted parasitics, then the router's own extraction and timing
 
 source flow/common/setup.tcl
 source flow/ulcomb_top/clock_report.tcl
@@ -38,17 +38,19 @@ filler_placement $fillers
 global_connect
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/route.drc.rpt
 
-# Repair on extracted parasitics, where the tool layer offers it as a hook
+# Repair on extracted parasitics, where the tool layer offers it as a hook, with the
+# timer taking the inputs of a gate as sign-off's does
 set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
 set_extraction_rules_file $rules
-if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+load_timer_hooks
 if {[info commands repair_after_route] ne ""} { repair_after_route $rules }
 check_placement
 
 # The database and DEF are written ahead of extraction.
 save_stage $dir ulcomb_top
 
-# extracted timing, functional mode
+# The router's own extracted timing, functional mode. The routed timing step gives the
+# figures that predict sign-off.
 extract_parasitics -ext_model_file $rules -for_timing
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing $dir/reports route

@@ -191,7 +191,7 @@ define top_gate
 	@rm -f $@
 	$(call run_top_layout,flow/ulcomb_top/gate.tcl,$(@D)/$*.log,\
 	    $(TOP_LAYOUT_ENV) TOP_SDC=constraints/$(TOP)_$*.sdc GATE_ODB=$< GATE_STAGE=$(1) GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(TOP_DIR)/route/route.drc.rpt)
+	    GATE_DRC_REPORT=$(TOP_DIR)/route/route.drc.rpt GATE_TIMING_DIR=$(TOP_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-[0-9]+.*(not found|matches no|no match)" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
@@ -205,7 +205,22 @@ endef
 $(TOP_DIR)/gate/%.pass: $(TOP_PLACED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
 	$(call top_gate,place,top_place_slack)
 
-$(TOP_DIR)/gate_route/%.pass: $(TOP_ROUTED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
+# Routed timing of the top in each mode and corner, on the open extractor's parasitics
+TOP_TIMING_DIR := $(TOP_DIR)/route_timing
+TOP_ROUTED_SPEF := $(TOP_TIMING_DIR)/$(TOP).spef
+
+$(TOP_ROUTED_SPEF): $(TOP_ROUTED) flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(TOP_DIR)/route/$(TOP).def,$@,$(TOP_LAYOUT_ENV))
+
+$(TOP_TIMING_DIR)/%.summary: $(TOP_ROUTED_SPEF) flow/common/routed_timing.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	$(call routed_timing,$(TOP_DIR)/route/$(TOP).def,$<,$(TOP),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_LAYOUT_ENV))
+
+## top-route-timing setup and hold of the routed top in both modes at SS and FF, as sign-off reads it
+.PHONY: top-route-timing
+top-route-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_TIMING_DIR)/$(mode)_$(corner).summary))
+
+$(TOP_DIR)/gate_route/%.pass: $(TOP_ROUTED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc \
+    $(TOP_TIMING_DIR)/%_SS.summary $(TOP_TIMING_DIR)/%_FF.summary
 	$(call top_gate,route,top_route_slack)
 
 ## top-gate-route   CI gate of the routed top in both modes
