@@ -8,149 +8,162 @@ the project's own checks of what that leaves open: setup and hold flat across
 both levels, the clock arrival at the port registers of each level, and the
 SLVT share of the whole chip.
 
-The runs read the routed partition of the partition routing record and the top
-of commit a1224a5, first placed and then routed::
+The checks read what the sign-off runs of the two levels wrote for the layouts
+of the top routing record, section Partition LEF with open edges (partition DEF
+``712c5942539e``, top DEF ``74535fd4eb40`` by SHA-256). They ran at commit
+cd15fcf::
 
-    make flat-timing TIMING_TOP_STAGE=place
-    make flat-timing port-clocks cell-share TIMING_LAYOUT_FAULTS=keep
-    make flat-timing-selftest port-clocks-selftest TIMING_LAYOUT_FAULTS=keep
-
-The extractor refuses the routed top as it stands. It finds 25 places where a
-net touches another net's metal.
-``TIMING_LAYOUT_FAULTS=keep`` lets it write parasitics anyway, so every figure
-on the routed top below is an estimate until those shorts are gone, and a
-plain ``make flat-timing`` fails at that step today. The memory has a typical
-view only, so every figure that touches a bank read is an estimate as well.
+    make flat-timing flat-timing-selftest
+    make port-clocks port-clocks-selftest cell-share
 
 How the flat run is built
 -------------------------
 
-We link the top's routed netlist with the partition's, read the top's SPEF
-and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` at
-its instance path, and read the top's SDC of the mode. ASAP7 has one set of
-extraction rules, so one SPEF serves both corners. Every net with a load must
-have parasitics, and every port of the partition's SPEF must carry a piece of
-its own, because the timer counts a net that crosses into a partition as
-annotated as soon as the top's piece is in.
+For each mode and corner we link the top's ``layout/final.v`` with the
+partition's, read the top's ``parasitics/CORNER.spef`` and then the
+partition's once for each of ``u_part0`` to ``u_part3`` at its instance path,
+and read the top's SDC of the mode. Both levels are routed with their trees,
+so every clock is propagated. The make variables ``PART_SIGNOFF_OUT`` and
+``TOP_SIGNOFF_OUT`` name the two sign-off folders (by default
+``build/signoff/ulcomb_part`` and ``build/signoff/ulcomb_top``).
+
+As in sign-off, the parasitics are read once before the constraints and once
+after them, because the port budgets pick their reference register from the
+clock arrivals and a load that the SDC sets reaches a net only when its
+parasitics are read after it. The check fails when a file is missing, when
+the reader warns about any part of a SPEF (a net or pin that the netlist
+lacks), when a net with a load has no parasitics, and when a port of the
+partition's SPEF has no piece of its own, since the timer counts a net that
+crosses into a partition as annotated once the top's piece is in.
 
 The flat run judges the paths between registers. The top's port budgets count
-from the mean clock arrival at the top's own registers. In a flat run the
-23,748 partition registers join that mean and shift every port path with it.
-Before the port paths were left out, the hold of the ``lyr_data`` outputs read
--93.0 ps flat against +2.7 ps at the top alone, with the same wires. Port paths
-are therefore set false in the flat run and stay with the top alone, where the
-sign-off command judges them.
+from the mean clock arrival at the top's own registers, and in a flat run the
+23,748 partition registers would join that mean and shift every port path with
+it. Port paths are therefore set false in the flat run and stay with the top's
+sign-off. Negative slack fails under the key ``flat_timing_KIND_MODE_CORNER``
+unless ``signoff/pending`` lists that key.
 
-A top without a tree is timed with ideal clocks, as its own placement is, and
-each clock pin inside a partition takes the early and late latency that the
-partition alone gives it (199 to 251 ps at SS).
+The router's timer runs the sessions. With the tool layer's timer hook it
+takes each input of a gate alone, as sign-off's timer does, and on these
+inputs it reads the same worst slack as OpenSTA's own ``sta``, which ran the
+func SS session as a cross-check (4.9 ps setup, 24.7 ps hold, and edge paths
+within 0.5 ps, in 2 min 36 s against 10 s). Only the annotation count differs,
+because ``sta`` also counts the 26 APB write-data inputs that no logic reads.
 
 Results
 -------
 
-Setup and hold WNS in ps, TNS in brackets where it is not zero. "Crossing" is
-the worst flat path through a partition's edge.
+Setup and hold in ps, WNS with TNS in brackets where it is not zero. The
+columns for each level alone are the figures of its own sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
      - Partition alone
-     - Top alone, routed
-     - Flat, routed top
-     - Crossing, routed top
-     - Flat, placed top
-   * - func SS setup
-     - 12.5
-     - -29.1 (-171.6)
-     - 8.5
-     - 45.8
-     - -135.5 (-1,209.5)
-   * - func SS hold
-     - 26.9
-     - 2.7
-     - 26.9
-     - 54.7
-     - -19.5 (-34.6)
-   * - func FF setup
-     - 108.3
-     - 127.6
-     - 253.6
-     - 328.1
-     - 200.0
-   * - func FF hold
-     - 10.7
-     - 3.3
-     - 4.5
-     - 4.5
-     - -42.2 (-2,025.2)
-   * - shift SS setup
-     - 4,445.8
-     - 4,160.9
-     - 4,781.3
-     - 4,781.3
-     - 4,550.5
-   * - shift SS hold
-     - 26.9
-     - -156.9 (-2,102.4)
-     - -156.9 (-2,102.4)
-     - 54.7
-     - -19.5 (-35.1)
-   * - shift FF setup
-     - 4,672.8
-     - 4,560.0
-     - 4,911.1
-     - 4,911.1
-     - 4,753.1
-   * - shift FF hold
-     - 10.7
-     - -123.9 (-1,837.4)
-     - -123.9 (-1,837.4)
-     - 4.5
-     - -42.2 (-2,025.2)
+     - Top alone
+     - Flat setup
+     - Flat hold
+   * - func SS
+     - 7.1 / 17.2
+     - 4.9 / 24.7
+     - 4.9
+     - 24.7
+   * - func FF
+     - 110.2 / 9.5
+     - 157.9 / 10.6
+     - 248.7
+     - 9.8
+   * - shift SS
+     - 4,447.1 / 17.2
+     - 4,399.8 / 10.4
+     - 4,432.9
+     - 10.4
+   * - shift FF
+     - 4,687.3 / 9.5
+     - 4,696.7 / -2.6
+     - 4,722.3
+     - -2.6 (-2.6)
 
-Against the placed top, the flat run missed setup by 135.5 ps and hold by up
-to 42.2 ps on paths between the partitions and the top (``u_part3/wr_ready``
-into ``u_wr_dist.wr_valid[3]``, ``u_smp_framer.pin_data`` into a lane of
-``u_part0``), where the top alone passed. The cause is the partition's own
-tree. Timed with ideal clocks, the partition model's arcs start 216 ps early
-("clock network delay (ideal) -216.0" at ``u_part3/clk``), so the top alone
-treats every partition register as if it were clocked with the top's own.
-In the flat run the partition registers are 199 to 251 ps later than the top's,
-which is what the top's tree has to make up for.
+Every figure flat is the same as, or better than, the worse of the two levels
+alone. That is what we expect, because the flat run leaves the top's port
+paths out and the partition's port budgets are tighter than the crossings
+they stand for. The worst flat setup at func SS is the top's own
+path from ``u_sect_buf.write_bank[1]`` into ``ce_in`` of the memory
+``u_sect_buf.g_bank[2].u_sram``, the same path and slack as the top alone.
 
-The tree of commit a1224a5 does this: its H-tree reaches the partition clock
-pins about 165 ps ahead of the top's registers. With it, every path that
-crosses a partition edge meets setup and hold at both corners in both modes
-(crossing column). The closest is hold at FF, 4.5 ps on
-``u_smp_framer.smp_data[116]`` into ``u_part0/smp_west_data[116]``.
+The one miss is hold at FF in shift, -2.6 ps from
+``u_cfg_sync.config_toggle`` into ``u_cfg_sync.u_config_sync.meta``. It is the
+top's own path and the figure of the top's sign-off run. In shift one tester
+clock drives ``clk`` and ``pclk``, and the ``clk`` tree reaches the
+synchronizer later than the ``pclk`` tree reaches the toggle flop. It is
+listed in ``signoff/pending`` as ``flat_timing_hold_shift_ff``, beside the
+top's own row, so ``make flat-timing`` reports it as pending and passes.
 
-Two misses remain on the routed top, both inside the top and the same flat as
-alone:
+Paths through the partition edges
+---------------------------------
 
-- func SS setup, -29.1 ps at the top alone, is on port paths
-  (``bfw_tdata`` into ``u_sect_buf.entry_data``, 305 ps input budget). The
-  flat run leaves port paths out, and its worst path between registers,
-  ``u_sect_buf.write_row[0]`` into ``u_sect_buf.entry_count[0]``, has 8.5 ps.
-- shift hold, -156.9 ps at SS and -123.9 ps at FF, is on the ``pclk`` flops of
-  ``u_cfg_sync`` that the ``clk`` flops sample
-  (``u_cfg_sync.config_toggle`` into ``u_cfg_sync.u_config_sync.meta``,
-  ``config_hold`` into ``core_config``). In shift the two clocks are one tester
-  clock, and the ``clk`` tree reaches these flops at 365 ps against 114 ps on
-  the ``pclk`` tree.
+Worst setup and hold, in ps, of the paths through each edge of any partition.
+West is ``smp_in_*`` and ``psum_in_*``, east is ``smp_out_*`` and
+``psum_out_*``, north is the write port ``wr_*``, and scan is ``scan_in`` and
+``scan_out``. A path between two partitions crosses an east and a west edge,
+so it can be the worst of both.
 
-As a cross-check, OpenSTA's own ``sta`` ran the same script on the flat func
-SS case. It read setup 9.4 ps, hold 26.9 ps and crossing paths of 45.9 and
-54.8 ps, within 1 ps of the router's timer, in 2 min 53 s on one thread
-against 9 s on two.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - func SS setup
+     - func SS hold
+     - func FF setup
+     - func FF hold
+     - shift SS hold
+     - shift FF hold
+   * - west
+     - 135.1
+     - 93.5
+     - 385.6
+     - 35.7
+     - 93.5
+     - 35.7
+   * - east
+     - 102.5
+     - 93.5
+     - 352.8
+     - 40.9
+     - 93.5
+     - 40.9
+   * - north
+     - 57.5
+     - 122.4
+     - 330.6
+     - 48.1
+     - 122.4
+     - 48.1
+   * - scan
+     - 146.8
+     - 102.7
+     - 377.3
+     - 26.3
+     - 102.7
+     - 26.3
+
+Setup in shift has more than 4.4 ns on every edge. The closest paths are the
+write port at func SS, ``u_wr_dist.wr_weight[4]`` into
+``u_part3/write_weight[4]`` (57.5 ps), and hold at func FF through the scan
+edge, ``u_smp_framer.pin_data[97]`` into a lane register's scan input in
+``u_part0`` (26.3 ps). The east edge's worst setup leaves ``u_part3`` at
+``psum_out_valid`` for the enable of the output formatter's clock gate
+(102.5 ps).
 
 Port register clocks
 --------------------
 
-Arrival is taken midway between the early and late latency of each register,
-and the mean is that of all registers of the level's own tree (memories, clock
-gates and partition models left out). Limit: 30 ps from the mean, at every
-corner.
+The port register check now reads the same sign-off outputs, each level
+alone. Arrival is taken midway between the early and late latency of each
+register, and the mean is that of all registers of the level's own tree
+(memories, clock gates and partition models left out). Limit: 30 ps from the
+mean, at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -162,50 +175,50 @@ corner.
      - Skew (ps)
      - Farthest from mean (ps)
    * - ulcomb_part clk SS
-     - 223.7
-     - 472
-     - 215.9 to 226.6
-     - 10.7
-     - 7.8
+     - 247.8
+     - 471
+     - 243.6 to 253.6
+     - 10.0
+     - 5.8
    * - ulcomb_part clk FF
-     - 130.1
-     - 472
-     - 125.9 to 133.7
-     - 7.8
-     - 4.2
+     - 144.1
+     - 471
+     - 139.9 to 149.2
+     - 9.3
+     - 5.0
    * - ulcomb_top clk SS
-     - 352.7
-     - 405
-     - 336.1 to 381.2
-     - 45.1
-     - 28.4
+     - 435.3
+     - 406
+     - 424.9 to 452.0
+     - 27.1
+     - 16.7
    * - ulcomb_top clk FF
-     - 219.1
-     - 405
-     - 206.5 to 232.4
-     - 25.9
-     - 13.3
+     - 257.5
+     - 406
+     - 248.7 to 268.0
+     - 19.3
+     - 10.5
    * - ulcomb_top pclk SS
-     - 124.0
+     - 419.3
      - 51
-     - 122.0 to 126.4
-     - 4.4
-     - 2.4
+     - 415.6 to 420.9
+     - 5.3
+     - 3.7
    * - ulcomb_top pclk FF
-     - 72.8
+     - 249.8
      - 51
-     - 71.2 to 74.6
-     - 3.4
-     - 1.8
+     - 247.5 to 250.8
+     - 3.2
+     - 2.2
 
-All pass. The top at SS is within 1.6 ps of the limit, at
-``u_smp_framer.pin_data[95]`` on leaf net ``clknet_leaf_54_clk``. The placed
-top has no tree, and the check fails on it as it should.
+All pass. The top at SS is farthest at ``u_smp_framer.pin_data[9]`` on leaf
+net ``clknet_leaf_55_clk``.
 
 SLVT share and utilization
 --------------------------
 
-The floorplan check counts both on each level's latest DEF.
+The floorplan check counts both on each level's routed DEF, the same files
+that sign-off judged.
 
 .. list-table::
    :header-rows: 1
@@ -214,58 +227,59 @@ The floorplan check counts both on each level's latest DEF.
      - SLVT cells
      - Share
      - Utilization
-   * - ulcomb_part, routed
-     - 8,140 of 39,178
-     - 20.8%
-     - 68% (router's area report), 66.1% placed
-   * - ulcomb_top, routed
-     - 1,400 of 11,470
-     - 12.2%
-     - 69% (router's area report)
+   * - ulcomb_part
+     - 8,817 of 39,971
+     - 22.1%
+     - 68.0% (listed as ``floorplan_utilization_ulcomb_part``)
+   * - ulcomb_top
+     - 1,569 of 11,949
+     - 13.1%
+     - 67.6%
    * - chip, four partitions and the top
-     - 33,960 of 168,182
-     - 20.2%
+     - 36,837 of 171,833
+     - 21.4%
      -
 
-The specification's limit of 25% holds. Routing repair raised the partition's
-share from 16.9% when placed. On a routed DEF the floorplan check's own
-utilization counts the decap fill (93.9% for the partition, 92.0% for the
-top), so the table takes the router's area report there.
+The specification's limit of 25% holds.
 
 Run times and self-tests
 ------------------------
 
-On two threads a whole ``make flat-timing`` (12 sessions) took 44 s with the
-routed top. A flat session takes 7 to 9 s, a level alone 1 to 3 s, and
-extracting the partition 4 s. ``make port-clocks`` took 8 s.
+On two threads each flat session took 8 to 10 s, and the whole
+``make flat-timing`` 36 s. The self-test takes the func SS session and
+changes one input at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - Bad input
      - Result
-   * - Top SDC with the period halved
-     - FAIL flat_timing_setup_func_ss, WNS -330.6 ps
+   * - Top SDC with the period cut from 678.168 to 600 ps
+     - FAIL flat_timing_setup_func_ss, WNS -73.3 ps, TNS -85,006.6 ps
    * - Partition SPEF missing
-     - FAIL input, cannot read the file
+     - FAIL input, cannot read ``parasitics/SS.spef``
    * - Partition SPEF without its first 40 nets (port nets)
-     - FAIL annotation, 160 nets (40 in each instance)
+     - FAIL annotation, 160 nets (40 in each instance), such as
+       ``u_part0/clk``
    * - Partition SPEF without nets 1,001 to 1,040 (inner nets)
      - FAIL annotation, 160 nets
-   * - Leaf clock net of the farthest port register 1,000 times as resistive
-     - FAIL port_clocks_ulcomb_part, 1,336.3 ps from the mean
+   * - Partition SPEF whose first net is renamed ``no_such_net``
+     - FAIL parasitics, "there is no net no_such_net"
+   * - Leaf clock net of the partition's farthest port register 1,000 times
+       as resistive
+     - FAIL port_clocks_ulcomb_part, 729.7 ps from the mean
 
 What is not checked
 -------------------
 
-- The routed top's parasitics were extracted despite its 25 shorts.
-- No whole sign-off run had written its own extraction yet, so the checks
-  read the project's extraction and not the sign-off command's.
 - The flat run does not judge port paths, and the port register check judges
   each level against its own mean only. The partitions' port registers against
-  the top's tree are covered by the crossing paths' slack, not by the 30 ps
-  rule.
+  the top's tree are covered by the edge paths' slack, not by the 30 ps rule.
+- Sign-off's timer reads the cells' Liberty with the clock arcs of the clock
+  gates freed of their ``when`` conditions, and the flat run reads the kit's
+  files as they are. On these layouts that moves no flat figure, but it moves
+  the top's mean clock arrival in shift at FF by 2.6 ps (see *Routed timing
+  against sign-off*).
 - No bad input was found that makes the timer's annotation report unreadable,
   so the check's failure on an unparsed line has not been seen.
-- The two shift hold misses and the top's func SS setup miss are not listed in
-  ``signoff/pending``, so ``make flat-timing`` fails on them.
+- The self-tests ran on func SS only.
