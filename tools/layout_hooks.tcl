@@ -15,6 +15,7 @@ proc timer_settings {} {
 # Setup and hold repair on extracted parasitics after detailed routing: the router
 # reroutes what it changes, extracts again and undoes rounds that lose.
 proc repair_after_route {rules} {
+    set_extraction_rules_file $rules
     repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 2 \
         -extract_args [list -ext_model_file $rules]
 }
@@ -24,4 +25,10 @@ proc repair_after_route {rules} {
 # layers gave about 450 shorts at the partitions' pins in the top's routing.
 proc write_block_lef {path} {
     write_abstract_lef -edge_detail 1.0 $path
+}
+
+# The router's extraction of a routed database, with its timing model of the rules
+proc routed_extraction {rules} {
+    set_extraction_rules_file $rules
+    extract_parasitics -ext_model_file $rules -for_timing
 }
