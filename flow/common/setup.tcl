@@ -77,6 +77,15 @@ proc load_timer_hooks {} {
     if {[info commands timer_settings] ne ""} { timer_settings }
 }
 
+# Extraction of a routed database, by the tool layer's own step where it offers one
+proc extract_routed {rules} {
+    if {[info commands routed_extraction] ne ""} {
+        routed_extraction $rules
+    } else {
+        extract_parasitics -ext_model_file $rules
+    }
+}
+
 # Settings and steps that the tool layer offers as hooks, where it does
 proc load_layout_hooks {} {
     if {[info exists ::env(LAYOUT_HOOKS)]} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }

@@ -17,9 +17,8 @@ read_sdc [flow_env PART_SDC]
 set_platform_rc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 if {$stage eq "route"} {
-    set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
-    set_extraction_rules_file $rules
-    extract_parasitics -ext_model_file $rules -for_timing
+    load_layout_hooks
+    extract_routed [flow_env PLATFORM_DIR]/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -40,7 +40,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 # Repair on extracted parasitics, where the tool layer offers it as a hook, with the
 # timer taking the inputs of a gate as sign-off's does
 set rules $platform/rcx_patterns.rules
-set_extraction_rules_file $rules
 load_timer_hooks
 if {[info commands repair_after_route] ne ""} { repair_after_route $rules }
 check_placement
@@ -50,7 +49,7 @@ save_stage [flow_env STAGE_DIR] $part_top
 
 # The router's own extracted timing, functional mode. The routed timing step gives the
 # figures that predict sign-off.
-extract_parasitics -ext_model_file $rules -for_timing
+extract_routed $rules
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing [flow_env STAGE_DIR] route
 report_design_area

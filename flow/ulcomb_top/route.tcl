@@ -42,7 +42,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/r
 # Repair on extracted parasitics, where the tool layer offers it as a hook, with the
 # timer taking the inputs of a gate as sign-off's does
 set rules [flow_env PLATFORM_DIR]/rcx_patterns.rules
-set_extraction_rules_file $rules
 load_timer_hooks
 if {[info commands repair_after_route] ne ""} { repair_after_route $rules }
 check_placement
@@ -52,7 +51,7 @@ save_stage $dir ulcomb_top
 
 # The router's own extracted timing, functional mode. The routed timing step gives the
 # figures that predict sign-off.
-extract_parasitics -ext_model_file $rules -for_timing
+extract_routed $rules
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing $dir/reports route
 report_clock_balance $dir/reports/route.balance.rpt
