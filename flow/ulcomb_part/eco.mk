@@ -1,0 +1,128 @@
+# The late change on the frozen routed partition: patched RTL, its synthesis, the ECO
+# stage, views, GDS and the count of frozen cells left in place
+
+ECO_DIR := $(BUILD)/ulcomb_part_eco
+ECO_PATCHES := eco/psum_add_saturate.patch
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(PART_RTL))
+ECO_INC = $(addprefix $(ECO_SOURCE)/,$(PART_INC))
+ECO_NETLIST := $(ECO_DIR)/synth/ulcomb_part.v
+ECO_FROZEN := $(BUILD)/ulcomb_part/route/ulcomb_part
+ECO_ROUTED := $(ECO_DIR)/route/ulcomb_part
+ECO_FINAL := $(ECO_DIR)/final/ulcomb_part
+ECO_VIEWS := $(ECO_DIR)/abstract
+ECO_MIN_UNMOVED := 95
+
+## part-eco         the late change from the frozen routed partition to DEF, GDS and views
+.PHONY: part-eco
+part-eco: $(ECO_FINAL).gds $(ECO_DIR)/unmoved.pass $(ECO_VIEWS)/ulcomb_part.lef \
+    $(ECO_VIEWS)/ulcomb_part_TT.lib $(ECO_VIEWS)/ulcomb_part_FF.lib
+
+## part-eco-source  copy of the RTL, bench and model with the ECO patches applied
+.PHONY: part-eco-source
+part-eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call content_stamp,$(shell find rtl tb model -type f | sort) $(ECO_PATCHES),)
+
+# The frozen tree stays as it is; the patches land in a fresh copy each time.
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+## part-eco-synth   synthesis of the patched partition, psum_add keeping its borders
+.PHONY: part-eco-synth
+part-eco-synth: $(ECO_NETLIST)
+
+$(ECO_DIR)/synth/inputs.sha: FORCE | $(ECO_SOURCE)/applied
+	$(call content_stamp,$(ECO_RTL) $(PART_JSON) $(PART_SDC_ALL) tools/synth.tcl,$(VT_LIST) $(DONT_USE) $(PART_KEEP_MODULES) $(SYNTH_LEAK_PRICE))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
+	$(call run_synthesis,ulcomb_part,$(ECO_RTL),$(or $(ECO_INC),none),$(PART_SDC_FUNC),none,$(ECO_DIR)/synth,$(PART_KEEP_MODULES))
+
+# The changed module's cells and the register pins at its border, as data for the stage
+ECO_CONE := $(ECO_DIR)/cone/psum_add.tcl
+
+$(ECO_CONE): $(ECO_NETLIST) flow/ulcomb_part/eco_cone.tcl flow/ulcomb_part/config.tcl
+	$(call run_layout,flow/ulcomb_part/eco_cone.tcl,$(@D)/cone.log,ECO_NETLIST=$(ECO_NETLIST) ECO_CONE=$@)
+	@grep -h "^eco cone" $(@D)/cone.log
+
+## part-eco-route   the ECO stage: new cone in the fence, incremental routing, timing
+.PHONY: part-eco-route
+part-eco-route: $(ECO_ROUTED).odb
+
+$(ECO_ROUTED).odb: $(ECO_FROZEN).odb $(ECO_CONE) flow/ulcomb_part/eco.tcl flow/ulcomb_part/config.tcl $(PART_SDC_ALL)
+	$(call run_layout,flow/ulcomb_part/eco.tcl,$(@D)/eco.log,\
+	    ECO_FROZEN_ODB=$< ECO_CONE=$(ECO_CONE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+	@grep -h "^eco:" $(@D)/eco.log
+	@cat $(@D)/eco.summary
+
+# Frozen standard cells left where they were, against the specification's 95%
+$(ECO_DIR)/unmoved.pass: $(ECO_ROUTED).odb eco/compare_def.py
+	@rm -f $@
+	$(PYTHON) eco/compare_def.py $(ECO_FROZEN).def $(ECO_ROUTED).def --min-unmoved $(ECO_MIN_UNMOVED) \
+	    | tee $(ECO_DIR)/unmoved.txt
+	@grep -q "^PASS" $(ECO_DIR)/unmoved.txt
+	@touch $@
+
+## part-eco-unmoved-selftest  the count of unmoved cells fails on a DEF with every tenth cell shifted
+.PHONY: part-eco-unmoved-selftest
+part-eco-unmoved-selftest: $(ECO_ROUTED).odb eco/compare_def.py
+	@mkdir -p $(ECO_DIR)/selftest
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && /PLACED \(/ && !/FILLER|DECAP/ && ++count % 10 == 0 { sub(/PLACED \( [0-9]+/, "PLACED ( 0") } { print }' \
+	    $(ECO_ROUTED).def > $(ECO_DIR)/selftest/shifted.def
+	@if $(PYTHON) eco/compare_def.py $(ECO_FROZEN).def $(ECO_DIR)/selftest/shifted.def \
+	    --min-unmoved $(ECO_MIN_UNMOVED) > $(ECO_DIR)/selftest/unmoved.txt; then \
+	    cat $(ECO_DIR)/selftest/unmoved.txt; echo "selftest: the count passed a DEF with every tenth cell moved"; exit 1; fi
+	@grep "^FAIL\|^unmoved_pct" $(ECO_DIR)/selftest/unmoved.txt
+	@echo "selftest: the count fails as it should"
+
+## part-eco-final   routed DEF and GDS of the changed partition
+.PHONY: part-eco-final
+part-eco-final: $(ECO_FINAL).gds
+
+$(ECO_FINAL).gds: $(ECO_ROUTED).odb flow/common/gds.py
+	@mkdir -p $(@D)
+	cp $(ECO_ROUTED).def $(ECO_FINAL).def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(ECO_FINAL).def -rd out=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+
+## part-eco-abstract  LEF and per-corner Liberty of the changed partition, a session each
+.PHONY: part-eco-abstract
+part-eco-abstract: $(ECO_VIEWS)/ulcomb_part.lef $(ECO_VIEWS)/ulcomb_part_TT.lib $(ECO_VIEWS)/ulcomb_part_FF.lib
+
+$(ECO_VIEWS)/ulcomb_part.lef: $(ECO_VIEWS)/ulcomb_part_SS.lib
+
+$(ECO_VIEWS)/ulcomb_part_%.lib: $(ECO_ROUTED).odb flow/ulcomb_part/abstract.tcl tools/layout_hooks.tcl $(PART_SDC_ALL)
+	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
+	    VIEW_ODB=$< VIEW_STAGE=route STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
+
+## part-eco-equiv   prove the changed routed netlist equal to the patched RTL
+.PHONY: part-eco-equiv
+part-eco-equiv: $(ECO_DIR)/equiv_route/pass
+
+$(ECO_DIR)/equiv_route/pass: $(ECO_ROUTED).odb
+	@echo "equivalence: $(ECO_ROUTED).v"
+	@tools/equiv.sh ulcomb_part $(ECO_DIR)/equiv_route $(ECO_ROUTED).v $(ECO_DIR)/synth/stages \
+	    "$(LIBS_SS)" "$(ECO_RTL)" "$(or $(ECO_INC),none)" none scan_out
+
+## part-eco-gate    CI gate of the changed routed partition in both modes
+.PHONY: part-eco-gate
+part-eco-gate: $(ECO_DIR)/gate/func.pass $(ECO_DIR)/gate/shift.pass
+
+$(ECO_DIR)/gate/%.pass: $(ECO_ROUTED).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+	@rm -f $@
+	@mkdir -p $(@D)
+	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
+	    GATE_ODB=$< GATE_STAGE=route GATE_SDC=constraints/ulcomb_part_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
+	    GATE_DRC_REPORT=$(ECO_DIR)/route/eco.drc.rpt)
+	@grep -h "^gate" $(@D)/$*.log
+	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
+	    echo "gate $*: a constraint matches nothing"; exit 1; fi
+	@grep -q "^gate $*: 0 failures" $(@D)/$*.log
+	@touch $@
