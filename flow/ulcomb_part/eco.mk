@@ -126,3 +126,8 @@ $(ECO_DIR)/gate/%.pass: $(ECO_ROUTED).odb flow/ulcomb_part/gate.tcl $(PART_SDC_A
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
 	@grep -q "^gate $*: 0 failures" $(@D)/$*.log
 	@touch $@
+
+## part-eco-netlist-diff  eco/netlist_changes.txt from the frozen and the changed routed netlists
+.PHONY: part-eco-netlist-diff
+part-eco-netlist-diff: $(ECO_ROUTED).odb eco/netlist_diff.py
+	$(PYTHON) eco/netlist_diff.py $(ECO_FROZEN).v $(ECO_ROUTED).v eco/netlist_changes.txt
