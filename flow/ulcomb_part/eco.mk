@@ -127,7 +127,25 @@ $(ECO_DIR)/gate/%.pass: $(ECO_ROUTED).odb flow/ulcomb_part/gate.tcl $(PART_SDC_A
 	@grep -q "^gate $*: 0 failures" $(@D)/$*.log
 	@touch $@
 
-## part-eco-netlist-diff  eco/netlist_changes.txt from the frozen and the changed routed netlists
+## part-eco-netlist-diff  eco/netlist_changes.txt and the removed cells for [frozen], from both routed netlists
 .PHONY: part-eco-netlist-diff
 part-eco-netlist-diff: $(ECO_ROUTED).odb eco/netlist_diff.py
-	$(PYTHON) eco/netlist_diff.py $(ECO_FROZEN).v $(ECO_ROUTED).v eco/netlist_changes.txt
+	$(PYTHON) eco/netlist_diff.py $(ECO_FROZEN).v $(ECO_ROUTED).v eco/netlist_changes.txt \
+	    --except-toml eco/frozen_except.toml
+
+## top-eco-final    the frozen top's own layout with the changed partition's GDS merged in
+ECO_TOP := $(BUILD)/ulcomb_top_eco/final/ulcomb_top
+
+.PHONY: top-eco-final
+top-eco-final: $(ECO_TOP).gds
+
+$(ECO_TOP).gds: $(BUILD)/ulcomb_top/final/ulcomb_top.def $(ECO_FINAL).gds $(ECO_VIEWS)/ulcomb_part.lef \
+    flow/common/gds.py flow/ulcomb_top/gds_merge.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$< -rd out=$(ECO_TOP).cells.gds \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(ECO_VIEWS)/ulcomb_part.lef)" \
+	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64 ulcomb_part" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd top=$(ECO_TOP).cells.gds -rd block=$(ECO_FINAL).gds -rd out=$@ \
+	    -r flow/ulcomb_top/gds_merge.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	rm -f $(ECO_TOP).cells.gds
