@@ -18,10 +18,14 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set region [$block findRegion psum_add]
-set group [$block findGroup psum_add]
-if {$region eq "NULL" || $group eq "NULL"} { error "eco: the database has no psum_add region" }
-set fence [lindex [$region getBoundaries] 0]
+
+# the fence of the changed module, from the group of its cells
+set group NULL
+foreach inst [$block getInsts] {
+    if {[string match $psum_add_pattern [$inst getName]] && [$inst getGroup] ne "NULL"} { set group [$inst getGroup] ; break }
+}
+if {$group eq "NULL"} { error "eco: no cell of $psum_add_pattern stands in a fence" }
+set fence [lindex [[$group getRegion] getBoundaries] 0]
 source [flow_env ECO_CONE]
 
 # Placement status of every frozen cell, put back after the new cells are legal
