@@ -15,7 +15,7 @@ ECO_MIN_UNMOVED := 95
 
 ## part-eco         the late change from the frozen routed partition to DEF, GDS and views
 .PHONY: part-eco
-part-eco: $(ECO_FINAL).gds $(ECO_DIR)/unmoved.pass $(ECO_VIEWS)/ulcomb_part.lef \
+part-eco: $(ECO_FINAL).gds $(ECO_DIR)/unmoved.pass $(ECO_DIR)/timing.txt $(ECO_VIEWS)/ulcomb_part.lef \
     $(ECO_VIEWS)/ulcomb_part_TT.lib $(ECO_VIEWS)/ulcomb_part_FF.lib
 
 ## part-eco-source  copy of the RTL, bench and model with the ECO patches applied
@@ -58,6 +58,14 @@ $(ECO_ROUTED).odb: $(ECO_FROZEN).odb $(ECO_CONE) flow/ulcomb_part/eco.tcl flow/u
 	    ECO_FROZEN_ODB=$< ECO_CONE=$(ECO_CONE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 	@grep -h "^eco:" $(@D)/eco.log
 	@cat $(@D)/eco.summary
+
+# Worst setup and hold of the partition and into the module's registers, before and after
+$(ECO_DIR)/timing.txt: $(ECO_ROUTED).odb $(ECO_FROZEN).odb $(ECO_CONE) flow/ulcomb_part/eco_timing.tcl
+	$(call run_layout,flow/ulcomb_part/eco_timing.tcl,$(ECO_DIR)/timing_frozen.log,\
+	    TIMING_ODB=$(ECO_FROZEN).odb TIMING_LABEL=frozen ECO_CONE=$(ECO_CONE) PART_SDC=$(PART_SDC_FUNC))
+	$(call run_layout,flow/ulcomb_part/eco_timing.tcl,$(ECO_DIR)/timing_changed.log,\
+	    TIMING_ODB=$(ECO_ROUTED).odb TIMING_LABEL=changed ECO_CONE=$(ECO_CONE) PART_SDC=$(PART_SDC_FUNC))
+	@grep -h "^timing" $(ECO_DIR)/timing_frozen.log $(ECO_DIR)/timing_changed.log | tee $@
 
 # Frozen standard cells left where they were, against the specification's 95%
 $(ECO_DIR)/unmoved.pass: $(ECO_ROUTED).odb eco/compare_def.py
