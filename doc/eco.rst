@@ -1,0 +1,221 @@
+The late change: a saturating partial-sum add
+=============================================
+
+After sign-off the add into the partial sum in each partition saturates I and Q
+separately to the 32-bit two's-complement range, where the frozen design wraps.
+The add stays in one cycle, in the middle stage of the partition, so forwarded
+samples and partial sums still cross a partition in exactly 3 cycles. Outline,
+pins and their order are unchanged, and all four instances take the same
+changed partition.
+
+Behaviour
+---------
+
+When ``psum_out_valid(t)`` is high, each 32-bit half of ``psum_out_data(t)`` is
+``psum_in_data(t-3) + own(t)`` of that half, taken as signed numbers and
+clipped to -2,147,483,648 .. +2,147,483,647. Every other rule of the partition
+interface is unchanged. The chain saturates in every partition, so the result
+depends on the order of the partial sums. With own sums of +1,073,741,824 in
+``u_part0`` to ``u_part2`` and -1,073,709,056 in ``u_part3``, the chain reaches
++2,147,483,647 in ``u_part1`` and ends at +1,073,774,591, where the frozen
+design wraps to -2,147,450,880.
+
+The RTL change is ``eco/psum_add_saturate.patch``. It touches only
+``psum_add``, which sums each half in 33 bits and takes the limit of the sign
+when the two top bits differ. The frozen ``rtl/`` stays as it is, so make still
+rebuilds the frozen database, and ``make part-eco-source`` applies the patch
+to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/ulcomb_part_eco/source``.
+The design descriptions of the change (``designs/ulcomb_part_eco.json`` and
+``designs/ulcomb_top_eco.json``) read that copy.
+
+How the ECO is made
+-------------------
+
+``psum_add`` keeps its module border through synthesis, and the floorplan
+fences its cells at mid-width at half density, with spare cells beside them
+(64 AO22, 16 NAND2, 16 NOR2, 8 XNOR2 and 8 inverters, all x1 RVT, inputs tied
+low). No tool computes the functional patch, so we synthesize the whole patched
+partition the same way as the frozen one and copy the new module in.
+
+#. Synthesis of the patched partition (``make part-eco-synth``). Registers keep
+   their names, so the new netlist and the frozen database name the same
+   registers around the module.
+#. ``flow/ulcomb_part/eco_cone.tcl`` reads the new netlist and writes the
+   module's cells with their connections, and for each net at its border the
+   register pin behind it (through any buffers and inverters) with the
+   polarity.
+#. ``flow/ulcomb_part/eco.tcl`` starts from the frozen routed database. It finds
+   the fence through the group of the module's cells, and the free spares as
+   the fence's cells whose inputs all sit on the spare tie cell. It connects
+   the module's inputs to the frozen nets of those registers at the right
+   polarity and rebuilds the module. A new cell whose master a free spare has
+   takes that spare, which keeps its place, and every other cell is created in
+   the fence. The module's outputs go to the D pins of the 64 middle-stage
+   registers, and the old cone is swept from there back to the registers,
+   together with the repair buffers that drove only it.
+#. With every frozen cell LOCKED, global placement places the new cells inside
+   the fence and the legalizer finds their sites. Repair then sizes and buffers
+   the new logic alone, because every frozen cell, and every net that reaches
+   no new cell, is held with dont_touch. The legalizer runs once more, and each
+   frozen cell gets its own placement status back.
+#. Fill goes back in (its names follow its sites, so untouched rows get the
+   same fill), the touched nets lose their wires, and global and detailed
+   routing run incrementally. If the router stops on a pin of an untouched net
+   without an access point, the nets that its message names lose their wires
+   too and the route runs once more. That has not happened on this database.
+#. The stage writes the database, DEF and netlist into
+   ``build/ulcomb_part_eco/route``, and reports extracted timing at SS and FF.
+   GDS and DEF go to ``build/ulcomb_part_eco/final``, and the LEF and one
+   Liberty a corner, each corner in a session of its own, to
+   ``build/ulcomb_part_eco/abstract``.
+
+The stage types in no coordinate or instance name, so it runs again unchanged
+on the final frozen database. After such a run, ``make part-eco-netlist-diff``
+renews ``eco/netlist_changes.txt`` and ``eco/frozen_except.toml``, which then
+have to be committed.
+
+Make targets
+------------
+
+=============================  ==================================================
+Target                         What it does
+=============================  ==================================================
+``part-eco``                   the whole change: stage, final DEF and GDS, views,
+                               and the count of unmoved cells, which fails below
+                               95%
+``part-eco-source``            patched copy of the sources
+``part-eco-synth``             synthesis of the patched partition
+``part-eco-route``             the ECO stage alone
+``part-eco-final``             DEF and GDS of the changed partition
+``part-eco-abstract``          LEF and Liberty at SS, TT and FF
+``part-eco-equiv``             equivalence of the changed routed netlist with the
+                               patched RTL
+``part-eco-gate``              the CI gate of the changed database in both modes
+``part-eco-netlist-diff``      ``eco/netlist_changes.txt`` and
+                               ``eco/frozen_except.toml``
+``part-eco-unmoved-selftest``  the count of unmoved cells on a DEF with every
+                               tenth cell moved, which must fail
+``top-eco-final``              the frozen top's layout with the changed
+                               partition's GDS merged in
+=============================  ==================================================
+
+Results
+-------
+
+The figures come from these runs:
+
+* frozen database: ``make part-route part-final`` at commit 160a409;
+* ECO run: ``make part-eco`` at commit f30c9eb, with the count by
+  ``eco/compare_def.py``, the netlist changes by ``eco/netlist_diff.py`` and the
+  timing by ``flow/ulcomb_part/eco_timing.tcl``;
+* sign-off try: ``signoff run signoff/ulcomb_part_eco.toml --only frozen,slack``
+  at commit 640d9f5, on a database equal to the ECO run's (the stage gave the
+  same cells, nets and slack at both commits).
+
+=======================================  ====================  ==============
+Figure                                   Value                 Run
+=======================================  ====================  ==============
+Frozen standard cells (fill and banks    43,325                ECO run
+left out)
+Cells removed                            316                   ECO run,
+                                                               sign-off try
+Cells added                              357                   ECO run,
+                                                               sign-off try
+Cells resized                            0                     ECO run,
+                                                               sign-off try
+Cells moved                              0                     ECO run,
+                                                               sign-off try
+Frozen cells left in place               43,009 (99.27%)       ECO run
+Spare cells taken                        14 of 112             ECO run
+Nets rerouted                            911                   ECO run,
+                                                               sign-off try
+Layers touched                           M1 to M6, V1 to V5    ECO run
+Router violations                        0                     ECO run
+=======================================  ====================  ==============
+
+The 316 removed cells are the 249 cells of the wrapping ``psum_add``, 66 repair
+buffers that drove only them and one inverter that did too. Of the 357 added
+cells, 301 are the new module's cells placed in the fence (the other 14 of its
+315 cells are spares) and 56 are repair buffers. Eight of those sit in the
+fence, and 48 lie along the long nets from the fence to the middle-stage
+registers and from the west port and accumulator registers to the fence. The
+14 spares are 8 INVx1, 3 NAND2x1 and 3 NOR2x1. Each cell of the change is
+listed in ``eco/netlist_changes.txt``.
+
+Timing of the ECO run (``build/ulcomb_part_eco/timing.txt``), with the flow's
+own extraction of both databases at SS (setup) and FF (hold) in ``func``:
+
+===========================================  ==========  ==========
+Path                                         Frozen      ECO run
+===========================================  ==========  ==========
+Worst setup, whole partition                 +11.4 ps    +11.6 ps
+Worst setup into the middle-stage registers  +43.3 ps    +34.6 ps
+Worst hold, whole partition                  +7.0 ps     +6.9 ps
+Worst hold into the middle-stage registers   +35.4 ps    +45.7 ps
+===========================================  ==========  ==========
+
+The worst setup path of both databases is a write-port input, which the change
+does not touch. The sign-off try measured +8.7 ps of setup and +9.5 ps of hold
+over every mode and corner, and passed all 7 frozen items and all 36 slack
+items.
+
+On the database of the ECO run, ``make part-eco-equiv`` proved the changed
+routed netlist equal to the patched RTL (scan enable held at 0), the CI gate
+(``make part-eco-gate``) passed it in both modes, and
+``make part-eco-unmoved-selftest`` moved every tenth cell of its DEF, upon
+which the count failed at 90.12%. As a check of the proof, the same
+equivalence job on the frozen routed netlist against the patched RTL found
+them not equivalent, at the partial-sum outputs.
+
+By a count of the DEF components (not the project's share check), SLVT cells
+went from 22.06% to 22.21% of the logic cells.
+
+Why the change is not metal-only
+--------------------------------
+
+A metal-only change would keep every base layer, so every new gate would have
+to be a spare. The synthesized module has 315 cells, mostly full adders, AO21,
+AO32 and OA22 gates of the sizes and flavours that synthesis chose, and the
+spare set offers only five masters. Only 14 of the module's cells have a master
+that a spare has, so 301 new cells and the repair buffers change the base
+layers inside the fence, and the routing reaches M1 to M6.
+
+The spares were sized for a select between the old sum and a limit, which
+would keep the old adder and add, for each half, 32 AO22, two XNOR2, one NOR2
+and three inverters. That is a hand-made patch of the old gates. Each select
+net would drive 32 x1 AO22 inputs from one x1 gate, after the carry out of
+bit 31, on a path that had 43.3 ps of setup slack in the frozen database. This
+version was not built or timed.
+
+Sign-off of the change
+----------------------
+
+``signoff/ulcomb_part_eco.toml`` and ``signoff/ulcomb_top_eco.toml`` include the
+same locked limits as the frozen configurations. The partition's ``[frozen]``
+table keeps ports, pins, pin order, outline, clock tree and placement against
+the frozen routed DEF. Its placement item passes by the removed cells listed in
+``eco/frozen_except.toml``, with the reason for each group. The top keeps all
+of its own layout, wires included, and takes the changed partition's views,
+GDS and sign-off report. The frozen and changed partition LEFs are identical,
+so the top's routing is unchanged. The partition's bench list adds the runs
+``sat_pos``, ``sat_neg``, ``sat_wrap`` and ``sat_limits`` to the frozen list.
+
+Open items
+----------
+
+* Neither configuration of the change has had a whole sign-off run. Only the
+  frozen and slack checks of the partition were run.
+* The four saturation runs belong to the partition bench, which is not part of
+  this change yet. With them the bench has 15 runs, and the sign-off command
+  takes twelve at most, so the list must be shortened or split before the
+  bench check can pass.
+* The frozen benches expect the wrapping sum. The partition bench's run
+  ``+test=random +seed=7`` passes on the frozen RTL and fails on the patched
+  copy at its first saturated sum (``psum_out_data d258eaeb80000000``, expected
+  ``d258eaeb7cd12db6``). The top bench reads cases that the wrapping model
+  wrote, and its datapath case wraps the partial sum. Both follow the change
+  only once the bench, the model and the cases do, as further patches in
+  ``eco/`` that ``ECO_PATCHES`` in ``flow/ulcomb_part/eco.mk`` names.
+* The Liberty views of the changed partition differ in their figures from the
+  frozen ones. Timing of the top with them, flat timing across both levels,
+  power and drop were not run.
