@@ -220,10 +220,7 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $removed] cells of the old module swept"
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
+# new cells into the fence's group
 foreach inst $new_cells {
     $inst setPlacementStatus PLACED
     $group addInst $inst
@@ -263,6 +260,10 @@ repair_timing -hold -hold_margin 10
 foreach object $held { $object setDoNotTouch 0 }
 
 # Repair buffers in the fence join its group; those on the way to it stay outside.
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
 set repair_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $before_repair [$inst getName]]} continue
