@@ -17,15 +17,43 @@ set block [ord::get_db_block]
 
 free_scan_enable scan_en clk
 
+# Write-data registers, found from each bank's wd_in pins back through at most one
+# inverter or buffer
+set write_data_flops {}
+foreach bank [get_cells -filter "ref_name == $bank_master" *] {
+    foreach pin [get_pins -of_objects $bank -filter "direction == input && name =~ wd_in*"] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            set cell [get_cells -of_objects $driver]
+        }
+        if {[string match SDF* [get_property $cell ref_name]]} { dict set write_data_flops [get_full_name $cell] $cell }
+    }
+}
+set write_data_bits [expr {16 * 48}]
+if {[dict size $write_data_flops] != $write_data_bits} {
+    error "clock: [dict size $write_data_flops] write-data registers found, $write_data_bits expected"
+}
+
+# The memory model asks 50 ps of hold on wd_in at every corner, and a write-data register
+# reaches its bank through one inverter. On a balanced tree each bit then needed a chain
+# of about three hold buffers. Their clock is built 80 ps late at the slow corner
+# instead (about 45 ps at the fast corner), and wd_in keeps over 200 ps of setup slack.
+set write_data_lag 80
+set_clock_latency $write_data_lag [get_pins -of_objects [dict values $write_data_flops] -filter "name == CLK"]
+
 # Clock tree, in LVT to keep the insertion delay short, so that the 5% derates cost
 # little. Skew is bounded because every port register must sit within 30 ps of the
 # mean arrival; the slew aim leaves room under the 60 ps limit at the typical corner.
+# The tree builds the write-data registers' lag and then drops the latency.
 set clock_root_cell BUFx12f_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 45
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -latency_as_skew
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
@@ -35,8 +63,9 @@ set_propagated_clock [all_clocks]
 free_scan_enable scan_en clk
 estimate_parasitics -placement
 
-# setup, then hold at both corners
+# setup, then hold at both corners, with the delay cells open to hold repair alone
 repair_timing -setup -skip_pin_swap -setup_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

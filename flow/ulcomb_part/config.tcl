@@ -36,6 +36,11 @@ set pin_depth 0.48
 set place_density 0.60
 set scan_chains 16
 
+# Hold repair may use the delay cells, which the platform's list of unused cells bars
+# with the other small sizes. One HB4xp67 gives about 40 ps at the fast corner, where a
+# chain of three buffers was needed before.
+set hold_cells {*/HB*xp67_ASAP7_75t_R}
+
 # Power grid: M1 and M2 rails, M5 straps over the banks' M4 pins, M6 straps as supply
 # pins. At a 5.4 um M5 pitch the routed partition dropped 0.96% of the supply at the
 # port registers of the west edge, against the partition's share of 1.0%; at 2.7 um it
