@@ -17,19 +17,13 @@ set block [ord::get_db_block]
 
 free_scan_enable scan_en clk
 
-# Write-data registers, found from each bank's wd_in pins back through at most one
-# inverter or buffer
+# Write-data registers, found from each bank's wd_in pins
 set write_data_flops {}
 foreach bank [get_cells -filter "ref_name == $bank_master" *] {
     foreach pin [get_pins -of_objects $bank -filter "direction == input && name =~ wd_in*"] {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        if {[regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
-            set input [get_pins -of_objects $cell -filter "direction == input"]
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-            set cell [get_cells -of_objects $driver]
+        foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+            if {[string match SDF* [get_property $cell ref_name]]} { dict set write_data_flops [get_full_name $cell] $cell }
         }
-        if {[string match SDF* [get_property $cell ref_name]]} { dict set write_data_flops [get_full_name $cell] $cell }
     }
 }
 set write_data_bits [expr {16 * 48}]

@@ -2,10 +2,10 @@
 
 set part_top ulcomb_part
 
-# Outline, fixed from the first synthesis: 4,404 um2 of cells and 11,236 um2 of banks
-# at 62% utilization and 1.7:1, snapped to whole sites and rows
-set die_width 207.09
-set die_height 121.77
+# Outline: the banks (11,236 um2) and the routed standard cells (about 5,600 um2) at 62%
+# utilization and 1.7:1, on whole sites and rows
+set die_width 215.73
+set die_height 126.90
 
 # banks: two rows of eight, in facing pairs across a pin channel
 set bank_master fakeram_256x64
