@@ -7,7 +7,10 @@ set part_top ulcomb_part
 set die_width 215.73
 set die_height 126.90
 
-# banks: two rows of eight, in facing pairs across a pin channel
+# Banks: two rows of eight, in facing pairs across a pin channel. The arrangement is
+# facing_rows, lane_pairs or north_block (see floorplan.tcl); facing_rows had the best
+# routed timing of the three.
+set bank_arrangement facing_rows
 set bank_master fakeram_256x64
 set bank_index_regexp {^g_bank\[(\d+)\]}
 set bank_channel 18.0

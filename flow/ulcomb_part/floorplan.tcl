@@ -19,10 +19,17 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list 0 0 $die_width $die_height]
 source [flow_env PLATFORM_DIR]/openRoad/make_tracks.tcl
 
-# Banks. Bank 2i stands in the north row and bank 2i+1 in the south row, both in column i
-# above and below lane i. Columns pair up across a pin channel, so each pair's pins face
-# each other, and the south row is flipped so that every bank has its read data pins
-# toward the middle band.
+# Banks, in facing pairs across a pin channel: the west bank of a pair is mirrored so
+# that its pins face east. The rows and the bank in each place follow the arrangement.
+#   facing_rows  bank 2i in the north row and bank 2i+1 in the south row, both in column
+#                i above and below lane i; the band between the rows holds the lanes and
+#                the bundle
+#   lane_pairs   the same rows, with the two banks of lane i facing each other across one
+#                channel, lanes 0 to 3 in the north row and 4 to 7 in the south row
+#   north_block  both rows along the north edge, bank 2i above bank 2i+1 in column i; the
+#                lanes and the bundle take the band below them
+# South-row banks are flipped in y, so that every bank has its read data pins toward the
+# band.
 set banks {}
 set bank_ties {}
 foreach inst [$block getInsts] {
@@ -37,21 +44,50 @@ set pair_width [expr {2 * $bank_width + $bank_channel}]
 set side_margin [expr {($die_width - 4 * $pair_width) / 2}]
 if {$side_margin < 0} { error "floorplan: four bank pairs need [expr {4 * $pair_width}] um" }
 
+set row_gap [expr {2 * $bank_halo}]
+set row_y [dict create \
+    north [expr {$die_height - $bank_height}] \
+    south 0.0 \
+    lower [expr {$die_height - 2 * $bank_height - $row_gap}]]
+switch $bank_arrangement {
+    facing_rows - lane_pairs {
+        set band [list [expr {$bank_height + $bank_halo + 1.0}] [expr {$die_height - $bank_height - $bank_halo - 1.0}]]
+    }
+    north_block {
+        set band [list 1.0 [expr {[dict get $row_y lower] - $bank_halo - 1.0}]]
+    }
+    default { error "floorplan: no bank arrangement $bank_arrangement" }
+}
+lassign $band band_low band_high
+puts "floorplan: banks as $bank_arrangement, band from [format %.2f $band_low] to [format %.2f $band_high] um"
+
 foreach inst $banks {
     set name [string map {\\ ""} [$inst getName]]
     if {![regexp $bank_index_regexp $name -> index]} { error "floorplan: no bank index in $name" }
-    set column [expr {$index / 2}]
-    set north [expr {$index % 2 == 0}]
+    set lane [expr {$index / 2}]
+    switch $bank_arrangement {
+        facing_rows {
+            set column $lane
+            set row [expr {$index % 2 ? "south" : "north"}]
+        }
+        lane_pairs {
+            set column [expr {2 * ($lane % 4) + $index % 2}]
+            set row [expr {$lane < 4 ? "north" : "south"}]
+        }
+        north_block {
+            set column $lane
+            set row [expr {$index % 2 ? "lower" : "north"}]
+        }
+    }
     set west_of_pair [expr {$column % 2 == 0}]
     set x [expr {$side_margin + ($column / 2) * $pair_width}]
     if {!$west_of_pair} { set x [expr {$x + $bank_width + $bank_channel}] }
-    set y [expr {$north ? $die_height - $bank_height : 0}]
-    if {$north} {
-        set orient [expr {$west_of_pair ? "MY" : "R0"}]
-    } else {
+    if {$row eq "south"} {
         set orient [expr {$west_of_pair ? "R180" : "MX"}]
+    } else {
+        set orient [expr {$west_of_pair ? "MY" : "R0"}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list $x [dict get $row_y $row]] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -141,7 +177,7 @@ proc bus_bits {name} {
     }]
 }
 
-# The bundle runs straight along the middle band. Partner pins on the west and east edges
+# The bundle runs straight along the band. Partner pins on the west and east edges
 # share a height, so the wires between abutting copies are straight. Partial sums take the
 # middle of the band, next to the add at mid-width, and the sample slices lie above and below.
 set slots {}
@@ -153,8 +189,6 @@ lappend slots [list "" psum_out_valid]
 foreach bit [bus_bits psum_out_layer] { lappend slots [list "" psum_out_layer\[$bit\]] }
 foreach bit [bus_bits smp_in_data] { if {$bit < 64} { lappend slots [list smp_in_data\[$bit\] smp_out_data\[$bit\]] } }
 
-set band_low [expr {$bank_height + $bank_halo + 1.0}]
-set band_high [expr {$die_height - $bank_height - $bank_halo - 1.0}]
 set step [expr {($band_high - $band_low) / [llength $slots]}]
 set slot 0
 foreach pair $slots {
@@ -205,8 +239,9 @@ foreach cell $psum_cells { set psum_area [expr {$psum_area + [get_property [get_
 set fence_area [expr {$psum_area / ($psum_density / 100.0)}]
 set fence_height [expr {min($band_high - $band_low - 4.0, sqrt($fence_area / 2.0))}]
 set fence_width [expr {$fence_area / $fence_height}]
-set fence [list [expr {$middle - $fence_width / 2}] [expr {$die_height / 2 - $fence_height / 2}] \
-               [expr {$middle + $fence_width / 2}] [expr {$die_height / 2 + $fence_height / 2}]]
+set band_middle [expr {($band_low + $band_high) / 2}]
+set fence [list [expr {$middle - $fence_width / 2}] [expr {$band_middle - $fence_height / 2}] \
+               [expr {$middle + $fence_width / 2}] [expr {$band_middle + $fence_height / 2}]]
 set region [odb::dbRegion_create $block psum_add]
 odb::dbBox_create $region {*}[lmap v $fence { um $v }]
 $region setRegionType EXCLUSIVE
