@@ -3,7 +3,7 @@
 # Targets by level
 set targets {
     ulcomb_part {
-        utilization_pct 62 utilization_band 5
+        utilization_pct 62 utilization_band 2
         routing_top M6
         chains 16 chain_end port
         sides {
