@@ -293,23 +293,47 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is fixed from the first synthesis. The specification's
-estimate of 74,000 cells at about 0.14 um2 each (10,400 um2) with the 16
-banks of 16.72 x 42 um (11,236 um2) would need about 34,800 um2 at 62%
-utilization, or about 244 x 143 um at 1.7:1. The first synthesis gave 30,902
-cells of 4,404 um2 (see the partition synthesis record in runs/), so the banks
-and cells at 62% need 25,226 um2, and the outline is 207.09 x 121.77 um
-(25,217 um2) on whole sites and rows. It is routed on M1 to M6, with signal
+The specification sizes the partition at 62% utilization, and we read that
+as the finished partition: the banks, the routed standard cells and the tap
+cells, which sign-off counts too, against the core, which is the whole die.
+The specification's estimate of 74,000 cells at about 0.14 um2 each
+(10,400 um2) with the 16 banks of 16.72 x 42 um (11,236 um2) would need about
+34,800 um2 at 62%, or about 244 x 143 um at 1.7:1, but the design is far
+smaller. The first outline was sized at 62% of the first synthesis (30,902
+cells of 4,404 um2, see the partition synthesis record in runs/), which gave
+207.09 x 121.77 um. Scan, port buffers, the Booth-coded lanes and about 3,900
+hold buffers came after, and the routed partition ended at 68.0%.
+
+The outline is now sized on the routed partition. After the hold change
+below, the routed partition holds 5,614 um2 of standard cells beside the
+11,236 um2 of banks, and about 138 um2 of taps at the larger size, so 62%
+needs about 27,400 um2, or 215.8 x 126.9 um at 1.7:1. On whole rows and sites
+the outline is 215.73 x 126.90 um (3,995 sites by 470 rows, 27,376 um2), and
+the routed partition sits at 62.1% (61.6% without the taps), inside the band
+of 2 points that the floorplan check holds it to. The run that gave it is the
+partition outline record in runs/. It is routed on M1 to M6, with signal
 wires on M2 and above.
 
 The banks stand in two rows of eight along the north and south edges, with
 their 42 um sides upright. Their pins are on one 42 um edge, so we group them
-in pairs that face each other (one MY, one R0) across a pin channel about
-18 um wide. The channel holds both banks' read registers and write
-schedulers. Four pairs take 4 x (2 x 16.72 + 18) = 205.76 um of the 207.09 um
-width, and the two rows take 84 um of the height, which leaves a middle band
-of 37.77 um. Lane ``i`` sits in that band between its two banks, one in
-each row.
+in pairs that face each other (one MY, one R0) across a pin channel 18 um
+wide. The channel holds both banks' read registers and write schedulers. Four
+pairs take 4 x (2 x 16.72 + 18) = 205.76 um of the 215.73 um width, and the
+two rows take 84 um of the height, which leaves a middle band of 42.90 um.
+Bank 2i stands in the north row and bank 2i+1 in the south row, and lane
+``i`` sits in the band between them.
+
+We kept this arrangement after routing it against two others at the new
+outline, each three times: the two banks of a lane facing each other across
+one channel, and both rows along the north edge with the lanes and the bundle
+in a band below them (the bank placement record in runs/). This one was the
+only arrangement with positive routed setup slack in every run, with a mean
+of +10.3 ps against -0.4 and +0.4 ps. Wirelength ranked it last, 1.6% to
+2.4% longer than the others after routing, because the wire the others save
+is on the read registers' words to the lanes, which keep 90 ps of slack or
+more, while every run's worst paths are the input ports.
+``bank_arrangement`` in the partition's layout settings selects each of the
+three.
 
 The bundle of 192 data bits and 8 to 12 sideband bits runs straight along the
 middle band from the west pins to the east pins on M4 and M6, with the port
@@ -319,6 +343,16 @@ the partition, which is why the read registers stand in the pin channels
 rather than beside the lanes. ``psum_add`` and its spare cells sit at
 mid-width, where placement density is held to 50% for the late change. The
 write port pins are on the north edge.
+
+The memory model asks 50 ps of hold on its inputs at every corner, and a
+write-data bit reaches its bank from the merge register through one inverter.
+On a balanced clock tree that took about three hold buffers a bit, 2,110 of
+the 3,880 in the partition. The tree now builds the clock of the 768
+write-data registers 80 ps late at the slow corner, which the 200 ps of setup
+slack on the write data pays for, and hold repair may use the delay cells
+that the platform's list of unused cells bars. The routed partition then
+holds 1,593 hold cells (107.5 um2) against 3,880 (343.3 um2), 68 of them on
+the write data (the partition hold record in runs/).
 
 Top
 ~~~
@@ -348,14 +382,14 @@ cell inside a partition, and the drops of the two levels add. We give 1.0%
 to the partition and 2.0% to the top. The top's grid carries the current of
 all four partitions and the strip from the bumps to the partition pins, so it
 gets the larger share, while a partition only spreads its own current over
-244 x 143 um.
+215.73 x 126.90 um.
 
 Each SRAM is counted as 3 mW at the core clock, and the IR analysis never
 counts one at less. The memory's Liberty charges about 2.7 pJ a cycle
 whether it is accessed or not, which is 4.0 mW at 1474.56 MHz, so every SRAM
 clock is gated to its access cycles. With gating, the 16 banks of a partition
-draw about 48 mW, or 1.4 W/mm2 over its core. Ungated they would reach
-1.9 W/mm2 before any logic draws current. The eight ``sect_buf`` SRAMs are
+draw about 48 mW, or 1.8 W/mm2 over its core. Ungated they would reach
+2.3 W/mm2 before any logic draws current. The eight ``sect_buf`` SRAMs are
 spread along the strip in two groups of four rather than one block. The
 logic's power is not known before the first workload run, so the split is
 checked at the first routed pass and the grid is sized to it.
@@ -407,7 +441,7 @@ Estimates
 The memory has a typical view only (0.7 V, 25 C), so every figure that rests
 on it is an estimate: the 218 ps access time, the bank read path and the
 read register's placement that follows from it, the 2.7 pJ a cycle and the
-4.0 mW ungated figure, the 48 mW and 1.4 W/mm2 of the banks, and the IR
+4.0 mW ungated figure, the 48 mW and 1.8 W/mm2 of the banks, and the IR
 split that is sized from them. Timing and drop figures that include the
 memories must be marked as estimates wherever they are reported.
 
@@ -437,4 +471,6 @@ database, not in this RTL.
 
 Both outlines follow from 62% utilization of the first synthesis. The
 partition reached 68.0% after routing (see the partition's sign-off run in
-runs/).
+runs/). Its outline has since been sized again on the routed partition, to
+215.73 x 126.90 um (27,376 um2), where it routes at 62.1% (section Floorplan
+and the partition outline record in runs/), and the top's die follows it.

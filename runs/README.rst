@@ -102,3 +102,30 @@ after.
      - n/a
      - n/a
      - 16 chains a level, 371 to 372 flops (partition), 1,591 to 1,615 (top)
+   * - ulcomb_part-hold
+     - c9f6115
+     - routing in the first outline, write-data registers clocked late
+     - +3.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,696 hold cells (109.1 um2), against 3,880 (343.3 um2)
+   * - bank-placement
+     - c9f6115
+     - routing of three bank arrangements, three draws each
+     - +5.8 (kept arrangement; -8.2 to +17.2 over all runs)
+     - 0 (down to -68.6 over all runs)
+     - +4.9
+     - 0
+     - 0
+     - 1,593 to 2,425 hold cells
+   * - ulcomb_part-outline
+     - c9f6115
+     - routing, sign-off slack and placement
+     - +1.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 37,927 cells, 62.1%; outline 215.73 x 126.90 um
