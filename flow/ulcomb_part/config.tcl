@@ -2,12 +2,15 @@
 
 set part_top ulcomb_part
 
-# Outline, fixed from the first synthesis: 4,404 um2 of cells and 11,236 um2 of banks
-# at 62% utilization and 1.7:1, snapped to whole sites and rows
-set die_width 207.09
-set die_height 121.77
+# Outline: the banks (11,236 um2) and the routed standard cells (about 5,600 um2) at 62%
+# utilization and 1.7:1, on whole sites and rows
+set die_width 215.73
+set die_height 126.90
 
-# banks: two rows of eight, in facing pairs across a pin channel
+# Banks: two rows of eight, in facing pairs across a pin channel. The arrangement is
+# facing_rows, lane_pairs or north_block (see floorplan.tcl); facing_rows had the best
+# routed timing of the three.
+set bank_arrangement facing_rows
 set bank_master fakeram_256x64
 set bank_index_regexp {^g_bank\[(\d+)\]}
 set bank_channel 18.0
@@ -35,6 +38,11 @@ set pin_depth 0.48
 # placement
 set place_density 0.60
 set scan_chains 16
+
+# Hold repair may use the delay cells, which the platform's list of unused cells bars
+# with the other small sizes. One HB4xp67 gives about 40 ps at the fast corner, where a
+# chain of three buffers was needed before.
+set hold_cells {*/HB*xp67_ASAP7_75t_R}
 
 # Power grid: M1 and M2 rails, M5 straps over the banks' M4 pins, M6 straps as supply
 # pins. At a 5.4 um M5 pitch the routed partition dropped 0.96% of the supply at the
