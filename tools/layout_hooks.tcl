@@ -32,3 +32,9 @@ proc routed_extraction {rules} {
     set_extraction_rules_file $rules
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# The tree builder takes the latencies set on sink pins as offsets to build into the
+# tree, and drops them once it is built.
+proc clock_tree_latency_options {} {
+    return {-latency_as_skew}
+}
