@@ -46,8 +46,10 @@ set clock_root_cell BUFx12f_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 45
+set tree_options {}
+if {[info commands clock_tree_latency_options] ne ""} { set tree_options [clock_tree_latency_options] }
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -latency_as_skew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
@@ -59,6 +61,17 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners, with the delay cells open to hold repair alone
 repair_timing -setup -skip_pin_swap -setup_margin 10
+
+# The output port buffers drive the top's long nets, so they keep the drive that setup
+# repair gave them, and hold repair works ahead of them. Left free, hold repair swapped
+# them for delay cells, and u_part3's psum_out_valid reached the top with a 540 ps slew.
+set output_buffers {}
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        lappend output_buffers [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $output_buffers
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10
 detailed_placement
