@@ -59,21 +59,13 @@ set_propagated_clock [all_clocks]
 free_scan_enable scan_en clk
 estimate_parasitics -placement
 
-# setup, then hold at both corners, with the delay cells open to hold repair alone
+# setup, then hold at both corners, with the delay cells open to hold repair alone.
+# Hold repair keeps 10 ps of setup in hand: the delay cells come in coarse steps, and
+# without it an input port took an HB4 cell and missed setup by 3.8 ps once routed.
 repair_timing -setup -skip_pin_swap -setup_margin 10
 
-# The output port buffers drive the top's long nets, so they keep the drive that setup
-# repair gave them, and hold repair works ahead of them. Left free, hold repair swapped
-# them for delay cells, and u_part3's psum_out_valid reached the top with a 540 ps slew.
-set output_buffers {}
-foreach port [get_ports -filter "direction == output"] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
-        lappend output_buffers [get_cells -of_objects $pin]
-    }
-}
-set_dont_touch $output_buffers
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -146,7 +146,19 @@ if {$moved} {
 
 # electrical repair, then legal sites
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+# The outputs drive the top's nets across the channel into its strip, about 20 fF, so
+# their buffers keep this size through every later repair. Left free, hold repair
+# swapped them for delay cells, and u_part3's psum_out_valid reached the top with a
+# 540 ps slew.
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+set output_buffers {}
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        lappend output_buffers [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $output_buffers
 repair_design
 detailed_placement
 estimate_parasitics -placement

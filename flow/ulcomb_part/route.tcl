@@ -23,7 +23,7 @@ global_route -congestion_iterations 50 -congestion_report_file [flow_env STAGE_D
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 10
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
