@@ -1,17 +1,17 @@
 name,figure,value
 ulcomb_part,bench_vector_cycles,16
-ulcomb_part,cell_area_um2,5812.38
-ulcomb_part,core_area_um2,25217.3
-ulcomb_part,die_area_um2,25217.3
+ulcomb_part,cell_area_um2,5658.34
+ulcomb_part,core_area_um2,27376.1
+ulcomb_part,die_area_um2,27376.1
 ulcomb_part,excepted_endpoints,0
 ulcomb_part,exceptions,1
-ulcomb_part,hold_slack_ns,0.009509
+ulcomb_part,hold_slack_ns,0.009868
 ulcomb_part,period_ns,0.678168
-ulcomb_part,power_mw,91.7262
-ulcomb_part,setup_slack_ns,0.007088
+ulcomb_part,power_mw,92.8734
+ulcomb_part,setup_slack_ns,0.005386
 ulcomb_part,synth_cells,33049
 ulcomb_part,timed_endpoints,32229
-ulcomb_part,wire_length_um,268324
+ulcomb_part,wire_length_um,267935
 ulcomb_top,bench_lanes,8
 ulcomb_top,bench_vector_cycles,16
 ulcomb_top,cell_area_um2,1597.9
