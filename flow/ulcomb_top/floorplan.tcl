@@ -21,8 +21,8 @@ proc masters_of {name} {
 }
 
 # Main sizes
-# The die is the partition row plus 15 um margins, 10 um channels and the
-# strip above it. The core is inset by four rows so that the pins keep clear
+# The die is the partition row plus 15 um margins, channels of 10 to 12 um and
+# the strip above it. The core is inset by four rows so that the pins keep clear
 # of the rails.
 set site_width 0.054
 set row_height 0.270
@@ -37,6 +37,12 @@ set part_master [[lindex $partitions 0] getMaster]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
 
+# Where the channel can stay within 12 um, it is widened so that the partitions
+# repeat every whole number of 5.4 um. Every partition edge then has the same
+# place between the M7 supply straps, which the grid needs to run them at 5.4 um.
+set aligned [expr {ceil(($part_width + $channel) / 5.4 - 1e-6) * 5.4 - $part_width}]
+if {$aligned <= 12.0} { set channel $aligned }
+
 set die_width [expr {2 * $margin + 4 * $part_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / (4 * $site_width)) * 4 * $site_width}]
 set core_height [expr {ceil(($part_height + $strip_height) / $row_height) * $row_height}]
@@ -48,7 +54,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $inset $inset $core_right $core_top]
 source [flow_env PLATFORM_DIR]/openRoad/make_tracks.tcl
-puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um" $die_width $die_height $part_width $part_height]
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, channels %.3f um" $die_width $die_height $part_width $part_height $channel]
 
 # Partition row
 # West to east in instance order, R0, flush with the south edge of the core.
@@ -134,7 +140,8 @@ foreach {unit box} $ends {
 # edge beside the formatter, and the rest sits on the north edge at mid-width
 # above the parser. Scan inputs sit above u_part0, where the chains enter the
 # partitions, and scan outputs above u_part3, where they leave them for the
-# top's own segment.
+# top's own segment. Chain 0 ends on the APB flops, so its output sits with the
+# APB pins.
 set part0 [[lindex $partitions 0] getBBox]
 set part3 [[lindex $partitions 3] getBBox]
 set north_left [expr {$middle - 120}]
@@ -142,11 +149,11 @@ set north_right [expr {$middle + 120}]
 set_io_pin_constraint -pin_names [get_ports fft_*] -region left:$strip_bottom-$core_top
 set_io_pin_constraint -pin_names [get_ports lyr_*] -region right:$strip_bottom-$core_top
 set_io_pin_constraint -pin_names [get_ports {clk pclk}] -region top:[expr {$middle - 3}]-[expr {$middle + 3}]
-set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {bfw_* apb_* rst_n presetn scan_en test_mode scan_out[0]}] \
     -region top:$north_left-$north_right
 set_io_pin_constraint -pin_names [get_ports scan_in*] \
     -region top:[expr {[$part0 xMin] / double($dbu)}]-[expr {[$part0 xMax] / double($dbu)}]
-set_io_pin_constraint -pin_names [get_ports scan_out*] \
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [get_ports scan_out*] [get_ports {scan_out[0]}]] \
     -region top:[expr {[$part3 xMin] / double($dbu)}]-[expr {[$part3 xMax] / double($dbu)}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 

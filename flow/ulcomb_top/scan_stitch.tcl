@@ -27,25 +27,29 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $apb_flops} { lappend core_flops $inst }
 }
 
-# Runs of the strip
-# The chains leave u_part3 at the east end and return to scan_out above it, so
-# each chain takes one run of the strip by x, east first, and chain 0 takes
-# fewer core flops to make up for the APB flops.
-set total [expr {[llength $core_flops] + [llength $apb_flops]}]
-set share [expr {double($total) / $chains}]
-set quotas [list [expr {max(1, round($share) - [llength $apb_flops])}]]
-set left [expr {[llength $core_flops] - [lindex $quotas 0]}]
-for {set k 1} {$k < $chains} {incr k} {
-    set quota [expr {$left / ($chains - $k)}]
-    lappend quotas $quota
-    set left [expr {$left - $quota}]
-}
+# Shares of the chains
+# Each chain's segment starts at u_part3's scan output at the east end and must end
+# near its scan_out pin, also at the east end, because in func mode that last flop
+# drives the port within half a cycle. So the flops are dealt out east to west to the
+# shortest chain so far, and each chain runs west over every other one of its flops
+# and back east over the rest. Chain 0 carries the APB flops, and ends at its own
+# pin beside them at mid-width.
 set by_x [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $core_flops { list [lindex [inst_center $inst] 0] $inst }]] {
     lindex $entry 1
 }]
+set members [lrepeat $chains {}]
+set lengths [lrepeat $chains 0]
+lset lengths 0 [llength $apb_flops]
+lset members 0 [list [lindex $by_x 0]]
+foreach inst [lrange $by_x 1 end] {
+    set shortest 0
+    for {set k 1} {$k < $chains} {incr k} {
+        if {[lindex $lengths $k] < [lindex $lengths $shortest]} { set shortest $k }
+    }
+    lset members $shortest end+1 $inst
+    lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
+}
 
-# Out along one half of the run and back along the other, so the chain ends near
-# where it started.
 proc out_and_back {run} {
     set out {}
     set back {}
@@ -55,8 +59,20 @@ proc out_and_back {run} {
     concat $out [lreverse $back]
 }
 
-# A synchronizer's first stage may not end a segment, since its output would then
-# leave for another clock or the port.
+# The flop that drives a port is a port register, so it must be on an ungated branch
+# near the mean clock arrival, and not a synchronizer's first stage.
+proc port_flop_last {segment} {
+    for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $segment $i]
+        if {![is_gated $inst] && ![string match *meta* [$inst getName]]} {
+            return [concat [lreplace $segment $i $i] [list $inst]]
+        }
+    }
+    error "scan stitch: no ungated flop to end a chain"
+}
+
+# A synchronizer's first stage may not end a segment either, since its output would
+# then leave for another clock.
 proc keep_meta_off_end {segment} {
     if {[llength $segment] > 1 && [string match *meta* [[lindex $segment end] getName]]} {
         return [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
@@ -75,13 +91,14 @@ proc output_net {inst pin} {
 }
 
 # Stitching
-set start 0
 set latch_count 0
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
-    set quota [lindex $quotas $k]
-    set core [keep_meta_off_end [out_and_back [lrange $by_x $start [expr {$start + $quota - 1}]]]]
-    incr start $quota
+    if {$k == 0} {
+        set core [keep_meta_off_end [lindex $members 0]]
+    } else {
+        set core [port_flop_last [out_and_back [lindex $members $k]]]
+    }
 
     # The port keeps its net, and u_part3's output moves to a net of its own.
     set out_term [$block findBTerm "scan_out\[$k\]"]
@@ -113,7 +130,7 @@ for {set k 0} {$k < $chains} {incr k} {
         set apb_order [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $apb_flops { list [lindex [inst_center $inst] 0] $inst }]] {
             lindex $entry 1
         }]
-        foreach inst [keep_meta_off_end $apb_order] {
+        foreach inst [port_flop_last $apb_order] {
             [$inst findITerm SI] connect $previous
             set previous [output_net $inst QN]
         }
@@ -129,4 +146,4 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend lengths $length
 }
 
-puts "scan stitch: $total flops of the top in $chains segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latch"
+puts "scan stitch: [expr {[llength $core_flops] + [llength $apb_flops]}] flops of the top in $chains segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latch"
