@@ -31,10 +31,10 @@ and are estimates.
 | Cells per partition | about 74,000 (estimate) | 33,049 synthesized, 39,971 placed and routed | partition sign-off |
 | Cells of the top's own | about 25,000 (estimate) | 6,624 synthesized, 11,949 placed with taps and buffers | top sign-off (`runs/signoff.csv`) |
 | SRAMs | 72 | 72 (16 per partition, 8 in the top) | floorplan check |
-| Partition outline | about 1.7:1, 62% utilization | 207.09 x 121.77 um (1.70:1), sized at 62% from the first synthesis; 68.0% after routing | ulcomb_part-synth, partition sign-off |
+| Partition outline | about 1.7:1, 62% utilization | 215.73 x 126.90 um (1.70:1), 62.1% after routing | partition sign-off at 101cb2b |
 | Channel between partitions | at most 12 um | 10 um, one row, R0 | floorplan check |
 | Routing layers | partition M1 to M6, top to M7 | as required | sign-off routing check |
-| Partition setup / hold at 1474.56 MHz | closed | +7.1 / +9.5 ps, every mode and corner | partition sign-off (SIGNOFF PASS) |
+| Partition setup / hold at 1474.56 MHz | closed | +5.4 / +9.9 ps, every mode and corner | partition sign-off at 101cb2b (SIGNOFF PASS) |
 | Top setup / hold | closed | setup +4.9 ps; hold +10.4 ps except -2.6 ps in `shift` at FF (configuration handshake) | top sign-off, open |
 | Flat setup / hold across both levels | closed | hold met in both modes at SS and FF (+1.9 ps worst); setup -7.4 ps at SS in func on a top path in the project's own extraction, met in sign-off's | flat-timing, open |
 | Port register clock skew | within 30 ps of the mean | partition 6.1 ps, top 18.4 ps (SS) | port-clocks check, sign-off clock checks |
@@ -68,22 +68,23 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's whole sign-off run fails on four checks: hold in `shift` at FF
-  (-2.6 ps, configuration handshake), `equiv` and `rtl` (the stitched chains
-  feed `u_part0`'s scan inputs from the top's own segment, which the
-  configuration cannot declare), and `levels` (the partition GDS was streamed
-  again after its passing run). Routing, DRC and LVS of the top are clean
-  since the partition's LEF keeps its edges open.
-- The top's IR drop meets its 2.0% share only without the partitions'
-  power; with it, 3.49%.
-- Flat timing across both levels misses setup by 7.4 ps on one top path in
-  the project's own extraction.
-- Partition utilization is 68.0% after routing against the 62% at which the
-  outline was sized, because the lanes grew after the first synthesis and
-  scan, repair and about 3,900 hold buffers were added.
-- The late ECO (saturating partial-sum add) has not been started.
-- The locked limits state twice the specification's cell estimates as the
-  planned size (listed, see `signoff/pending`).
+- The top's whole sign-off run on the partition GDS that passed at commit
+  0e83c7f has not been made. The routed top of commit 34f031b meets the
+  flow's routed gate (func SS setup +20.4 ps, FF hold +3.1 ps; shift FF hold
+  +4.9 ps), and its scan order (scan_in, u_part0 to u_part3, the top's own
+  segment, scan_out) lets equivalence prove the routed top with no exception.
+- The top's IR drop with the partitions counted: the reworked grid of commit
+  34f031b is estimated at VDD 1.29%, VSS 1.60% by the sign-off drop script,
+  not yet by a sign-off run; the last signed figure is 3.49% on VSS.
+- Flat timing across both levels has not been rerun on the present top.
+- The late ECO (saturating partial-sum add): its stage, configurations and
+  bench runs are committed (doc/eco.rst); their runs on the final frozen
+  database, the hand-off views and release 1.0 are not done.
+
+Latest partition figures (whole sign-off, SIGNOFF PASS, at commit 101cb2b,
+recorded in commit 0e83c7f): outline 215.73 x 126.90 um (27,376 um2), 62.1%
+routed, setup +5.4 ps, hold +9.9 ps, 92.9 mW. The table above still shows
+earlier figures where no newer run exists.
 
 ## Building
 
