@@ -69,10 +69,12 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - The top's whole sign-off run on the partition GDS that passed at commit
-  0e83c7f has not been made. The routed top of commit 34f031b meets the
-  flow's routed gate (func SS setup +20.4 ps, FF hold +3.1 ps; shift FF hold
-  +4.9 ps), and its scan order (scan_in, u_part0 to u_part3, the top's own
-  segment, scan_out) lets equivalence prove the routed top with no exception.
+  0e83c7f (top layout of 34f031b, recorded in f4c6845): SIGNOFF FAIL on
+  crossings (chain 0 ends on a pclk flop into the clk output scan_out[0]),
+  exceptions (the scan_in-to-pclk bound matches no path now), ir (the
+  configuration's feed points are the old grid's) and drc (18 M4.S.2
+  markers). Levels, setup and hold in every mode and corner, equiv, rtl, lvs
+  and routing pass.
 - The top's IR drop with the partitions counted: the reworked grid of commit
   34f031b is estimated at VDD 1.29%, VSS 1.60% by the sign-off drop script,
   not yet by a sign-off run; the last signed figure is 3.49% on VSS.
