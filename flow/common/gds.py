@@ -37,5 +37,9 @@ unexpected = [name for name in missing if not name.startswith("VIA") and "_VIA" 
 if unexpected:
     raise RuntimeError("gds: no layout for %d cells, such as %s" % (len(unexpected), sorted(unexpected)[0]))
 
-layout.write(out)
+# No write time in the header, so that the same layout always gives the same file
+# and its checksum can name it.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds: wrote %s" % out)

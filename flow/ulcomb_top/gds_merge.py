@@ -69,5 +69,8 @@ for index in block_layout.each_cell_bottom_up():
             destination.insert(array)
     mapped[index] = destination.cell_index()
 
-layout.write(out)
+# No write time in the header, as in the blocks' own streams.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds_merge: %s from %s: %d cells shared, %d added, %d renamed; wrote %s" % (name, block, kept, added, renamed, out))
