@@ -490,6 +490,11 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
         lappend chain_faults "chain $k ends on the synchronizer stage [$previous getName]"
     }
     if {$ended ne "scan_out\[$k\]"} { lappend chain_faults "chain $k ends at $ended, not scan_out\[$k\]" }
+    # scan_out is timed on clk, so in func mode a chain's last element drives a clk
+    # port and must itself be on clk.
+    if {$previous_clock ni {"" clk}} {
+        lappend chain_faults "chain $k ends on a $previous_clock element, but scan_out\[$k\] is a clk port"
+    }
     if {$entered != [llength $partitions]} {
         lappend chain_faults "chain $k passes through $entered of [llength $partitions] partitions"
     }

@@ -66,12 +66,6 @@ set_input_delay {*}$core -max 339 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# Chain 0 starts at the APB flops. With scan_en low their scan inputs are never
-# sampled, and the core crossing bound below, counted from the mean arrival
-# that the input delay carries, would charge the whole clk tree to that path.
-# It keeps a bound of one pclk period instead; shift mode times it in full.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
 
 # Asynchronous resets
 # rst_n and presetn only reach the first stage of their own reset

@@ -13,5 +13,5 @@ foreach {from to} {clk pclk pclk clk} {
 # buffer tree and shift paths get hold repair. Both sign-off modes hold scan_en
 # constant, so its paths to the pclk flops are never timed there; under the crossing
 # bound of one clk period they read 113 ps short and steer every setup repair. They
-# keep a bound of one pclk period here, as the scan inputs do.
+# keep a bound of one pclk period here.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

@@ -2,7 +2,9 @@
 # The netlist already runs chain k from scan_in[k] through u_part0 to u_part3 and
 # out of u_part3 to scan_out[k]. The top's own segment goes in between u_part3 and
 # scan_out[k], so only the scan_out ports change driver. Chain 0 also takes the
-# APB flops last, behind one lockup latch on clk.
+# APB flops, behind a lockup latch on clk, and then, behind a lockup latch on pclk,
+# one last clk flop: scan_out[0] is timed on clk, and in func mode a pclk flop on
+# that port would be a crossing with no scheme.
 
 source flow/common/scan.tcl
 
@@ -27,6 +29,25 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $apb_flops} { lappend core_flops $inst }
 }
 
+# The clk flop that ends chain 0: the ungated one nearest to scan_out[0], not a
+# synchronizer's first stage, since it drives the port in func mode.
+set port_box [[$block findBTerm "scan_out\[0\]"] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set chain0_end ""
+set best 0
+foreach inst $core_flops {
+    if {[is_gated $inst] || [string match *meta* [$inst getName]]} continue
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$chain0_end eq "" || $distance < $best} {
+        set chain0_end $inst
+        set best $distance
+    }
+}
+if {$chain0_end eq ""} { error "scan stitch: no ungated clk flop to end chain 0" }
+set core_flops [lsearch -all -inline -not -exact $core_flops $chain0_end]
+
 # Shares of the chains
 # Each chain's segment starts at u_part3's scan output at the east end and must end
 # near its scan_out pin, also at the east end, because in func mode that last flop
@@ -39,7 +60,7 @@ set by_x [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $core_flops
 }]
 set members [lrepeat $chains {}]
 set lengths [lrepeat $chains 0]
-lset lengths 0 [llength $apb_flops]
+lset lengths 0 [expr {[llength $apb_flops] + 1}]
 lset members 0 [list [lindex $by_x 0]]
 foreach inst [lrange $by_x 1 end] {
     set shortest 0
@@ -80,6 +101,14 @@ proc keep_meta_off_end {segment} {
     return $segment
 }
 
+proc lockup_latch {name clock_of at} {
+    set latch [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+    [$latch findITerm CLK] connect [[$clock_of findITerm CLK] getNet]
+    $latch setLocation {*}[inst_center $at]
+    $latch setPlacementStatus PLACED
+    return $latch
+}
+
 proc output_net {inst pin} {
     set term [$inst findITerm $pin]
     set net [$term getNet]
@@ -117,24 +146,30 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     set length [llength $core]
 
-    # APB flops behind a latch that holds the last clk flop's bit through the high phase
+    # APB flops behind a latch that holds the last clk flop's bit through the high
+    # phase, then the port flop on clk behind a latch on pclk that does the same for
+    # the last APB flop's bit.
     if {$k == 0 && [llength $apb_flops]} {
-        set last [lindex $core end]
-        set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_$k]
-        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        set latch [lockup_latch scan_lockup_$k [lindex $core end] [lindex $core end]]
         [$latch findITerm D] connect $previous
-        $latch setLocation {*}[inst_center $last]
-        $latch setPlacementStatus PLACED
         set previous [output_net $latch Q]
         incr latch_count
         set apb_order [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $apb_flops { list [lindex [inst_center $inst] 0] $inst }]] {
             lindex $entry 1
         }]
-        foreach inst [port_flop_last $apb_order] {
+        set apb_order [port_flop_last $apb_order]
+        foreach inst $apb_order {
             [$inst findITerm SI] connect $previous
             set previous [output_net $inst QN]
         }
         incr length [llength $apb_flops]
+        set latch [lockup_latch scan_lockup_${k}_pclk [lindex $apb_order end] $chain0_end]
+        [$latch findITerm D] connect $previous
+        set previous [output_net $latch Q]
+        incr latch_count
+        [$chain0_end findITerm SI] connect $previous
+        set previous [output_net $chain0_end QN]
+        incr length
     }
 
     # The last output's loads join the port's net, which keeps the port's name.
@@ -146,4 +181,4 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend lengths $length
 }
 
-puts "scan stitch: [expr {[llength $core_flops] + [llength $apb_flops]}] flops of the top in $chains segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latch"
+puts "scan stitch: [expr {[llength $core_flops] + [llength $apb_flops]}] flops of the top in $chains segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_count lockup latches"
