@@ -41,7 +41,7 @@ PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_par
 
 $(PART_DIR)/floorplan/inputs.sha: FORCE | $(PART_NETLIST)
 	$(call content_stamp,$(PART_NETLIST) $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
-	    flow/ulcomb_part/floorplan.tcl flow/ulcomb_part/pdn.tcl,$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_part/floorplan.tcl flow/ulcomb_part/pdn.tcl flow/common/memory_vias.tcl,$(VT_LIST) $(DONT_USE))
 
 $(PART_DIR)/floorplan/$(PART).odb: $(PART_DIR)/floorplan/inputs.sha
 	$(call run_layout,flow/ulcomb_part/floorplan.tcl,$(@D)/floorplan.log,\

@@ -21,3 +21,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# no supply via at a stripe end beside a memory signal pin (M4.S.2, 40 nm)
+source flow/common/memory_vias.tcl
+clear_vias_at_memory_pins [list $bank_master] 0.040

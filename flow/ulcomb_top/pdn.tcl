@@ -81,3 +81,7 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# no supply via at a stripe end beside a memory signal pin (M4.S.2, 40 nm)
+source flow/common/memory_vias.tcl
+clear_vias_at_memory_pins [list fakeram_256x64] 0.040

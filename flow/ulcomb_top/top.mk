@@ -59,7 +59,7 @@ top-floorplan: $(TOP_FLOORPLAN)
 
 $(TOP_DIR)/floorplan/inputs.sha: FORCE | $(TOP_NETLIST)
 	$(call content_stamp,$(TOP_NETLIST) $(PART_LEF) $(TOP_LAYOUT_COMMON) \
-	    flow/ulcomb_top/floorplan.tcl flow/ulcomb_top/pdn.tcl,$(VT_LIST) $(DONT_USE))
+	    flow/ulcomb_top/floorplan.tcl flow/ulcomb_top/pdn.tcl flow/common/memory_vias.tcl,$(VT_LIST) $(DONT_USE))
 
 $(TOP_FLOORPLAN): $(TOP_DIR)/floorplan/inputs.sha
 	$(call run_top_layout,flow/ulcomb_top/floorplan.tcl,$(@D)/floorplan.log,\
