@@ -123,12 +123,23 @@ $(ECO_DIR)/equiv_route/pass: $(ECO_ROUTED).odb
 .PHONY: part-eco-gate
 part-eco-gate: $(ECO_DIR)/gate/func.pass $(ECO_DIR)/gate/shift.pass
 
-$(ECO_DIR)/gate/%.pass: $(ECO_ROUTED).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL)
+# Routed timing of the changed partition, read as for the frozen one
+ECO_TIMING_DIR := $(ECO_DIR)/route_timing
+ECO_ROUTED_SPEF := $(ECO_TIMING_DIR)/ulcomb_part.spef
+
+$(ECO_ROUTED_SPEF): $(ECO_ROUTED).odb flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(ECO_ROUTED).def,$@,)
+
+$(ECO_TIMING_DIR)/%.summary: $(ECO_ROUTED_SPEF) flow/common/routed_timing.tcl $(PART_SDC_ALL)
+	$(call routed_timing,$(ECO_ROUTED).def,$<,ulcomb_part,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),)
+
+$(ECO_DIR)/gate/%.pass: $(ECO_ROUTED).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL) \
+    $(ECO_TIMING_DIR)/%_SS.summary $(ECO_TIMING_DIR)/%_FF.summary
 	@rm -f $@
 	@mkdir -p $(@D)
 	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
 	    GATE_ODB=$< GATE_STAGE=route GATE_SDC=constraints/ulcomb_part_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(ECO_DIR)/route/eco.drc.rpt)
+	    GATE_DRC_REPORT=$(ECO_DIR)/route/eco.drc.rpt GATE_TIMING_DIR=$(ECO_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi

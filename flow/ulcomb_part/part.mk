@@ -59,6 +59,13 @@ $(PART_DIR)/place/$(PART).odb: $(PART_DIR)/place/inputs.sha
 	$(call run_layout,flow/ulcomb_part/place.tcl,$(@D)/place.log,\
 	    FLOORPLAN_ODB=$(PART_DIR)/floorplan/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 
+## part-picture-route picture of the routed partition from its GDS
+.PHONY: part-picture-route
+part-picture-route: $(PART_DIR)/final/$(PART)-route.png
+
+$(PART_DIR)/final/$(PART)-route.png: $(PART_DIR)/final/$(PART).gds flow/common/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd png=$@ -rd width=1600 -r flow/common/gds_picture.py
+
 ## part-picture     picture of the placed partition
 .PHONY: part-picture
 part-picture: $(PART_DIR)/place/$(PART).png

@@ -126,6 +126,13 @@ $(TOP_FINAL)/bumps.toml: $(TOP_FINAL)/$(TOP).gds flow/ulcomb_top/bumps.tcl
 	openroad -exit -no_init flow/ulcomb_top/bumps.tcl > $(TOP_FINAL)/bumps.log 2>&1 || { tail -20 $(TOP_FINAL)/bumps.log; exit 1; }
 	@grep "^bumps:" $(TOP_FINAL)/bumps.log
 
+## top-picture-route picture of the routed top with its partitions, from the merged GDS, M1 to M6
+.PHONY: top-picture-route
+top-picture-route: $(TOP_FINAL)/$(TOP)-route.png
+
+$(TOP_FINAL)/$(TOP)-route.png: $(TOP_FINAL)/$(TOP).gds flow/common/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd png=$@ -rd width=2400 -rd layers="19 20 30 40 50 60" -r flow/common/gds_picture.py
+
 ## top-picture      picture of the placed top
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/place/$(TOP).png
