@@ -6,7 +6,9 @@ SHELL := /bin/bash
 
 include flow/common/design.mk flow/common/platform.mk
 include $(wildcard tools/*.mk)
-include $(filter-out flow/common/%,$(wildcard flow/*/*.mk))
+include $(filter-out flow/common/% flow/handoff/%,$(wildcard flow/*/*.mk))
+# hand-off reads the names that both levels' includes define
+include flow/handoff/handoff.mk
 include signoff/signoff.mk
 
 .PHONY: help
