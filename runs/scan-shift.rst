@@ -1,14 +1,13 @@
 Scan shift through every chain
 ==============================
 
-Both levels were shifted with ``make scan-part scan-top scan-selftest``. The
-partition was the routed netlist (``build/ulcomb_part/route/ulcomb_part.v``,
-sha256 ``f4446dcd5e54``). The top was the placed netlist, because the top is
-not routed yet (``build/ulcomb_top/place/ulcomb_top.v``, sha256
-``9895d26bbdf3``), with the routed partition netlist in all four instances.
-Each target copies its netlists into its own folder under ``build/scan``
-first, so a flow that rewrites them during the run cannot split the trace
-from the simulation.
+Both levels were shifted with ``make scan scan-selftest`` on the routed
+netlists of commit d8cbf48: the partition's
+(``build/ulcomb_part/route/ulcomb_part.v``, sha256 ``a4176b34b4aa``) and the
+top's (``build/ulcomb_top/route/ulcomb_top.v``, sha256 ``6180e8f23881``),
+with the routed partition netlist in all four instances. Each target copies
+its netlists into its own folder under ``build/scan`` first, so a flow that
+rewrites them during the run cannot split the trace from the simulation.
 
 How the check works
 -------------------
@@ -42,7 +41,7 @@ Results
 Chain  Partition   Partition     Top: own    Top: total     Top parity
        length      parity        flops       length
 =====  ==========  ============  ==========  =============  ============
-0      371         inverting     131         1,615          inverting
+0      371         inverting     133         1,617          inverting
 1      371         inverting     107         1,591          inverting
 2      371         inverting     107         1,591          inverting
 3      371         inverting     107         1,591          inverting
@@ -55,8 +54,8 @@ Chain  Partition   Partition     Top: own    Top: total     Top parity
 10     371         inverting     107         1,591          inverting
 11     371         inverting     107         1,591          inverting
 12     371         inverting     107         1,591          inverting
-13     371         inverting     107         1,591          inverting
-14     371         inverting     107         1,591          inverting
+13     371         inverting     106         1,590          non-inverting
+14     371         inverting     106         1,590          non-inverting
 15     372         non-inverting 106         1,594          non-inverting
 =====  ==========  ============  ==========  =============  ============
 
@@ -64,15 +63,17 @@ The partition has 5,937 scan flops and the top 1,735 of its own, all on a
 chain. Each partition chain has an even number of inverters on it (4 to 64),
 so its parity follows its flop count. At the top the four partition chains
 cancel, and the top's own segments have no inverters, so the parity follows
-the top's own flop count. Chain 0 holds 131 flops of its own and then the
-lockup latch ``scan_lockup_0``, just ahead of ``u_part0``. The benches
-report::
+the top's own flop count. Every top chain runs through chain ``k`` of
+``u_part0`` to ``u_part3`` first and then through the top's own segment.
+Chain 0's segment holds one ``clk`` flop, the lockup latch ``scan_lockup_0``
+on ``clk``, the 131 ``pclk`` flops of the APB side, the lockup latch
+``scan_lockup_0_pclk`` on ``pclk`` and one last ``clk`` flop, which drives
+``scan_out[0]``. The benches report::
 
     SCAN PASS: ulcomb_part, 16 chains, 628 shift cycles
-    SCAN PASS: ulcomb_top, 16 chains, 1871 shift cycles
+    SCAN PASS: ulcomb_top, 16 chains, 1873 shift cycles
 
-``scan-part`` took 4.7 s, ``scan-top`` 6.9 s and ``scan-selftest`` 20 s of
-wall time, each on one simulation thread.
+The run times of the targets were not measured on this run.
 
 Bad inputs
 ----------
@@ -87,8 +88,8 @@ skip-trace      SI of a flop halfway along partition chain  ``SCAN TRACE FAIL: 1
                 5 moved to its predecessor's SI net         chain``
 skip-shift      the same netlist against the good trace     ``chain 5: FAIL traced length 371 inverting,
                                                             observed 370 non-inverting``
-enable-shift    SE of a flop halfway along partition chain  ``chain 9: FAIL ... observed no match, 125
-                9 tied low                                  wrong and 8 unknown bits``
+enable-shift    SE of a flop halfway along partition chain  ``chain 9: FAIL ... observed no match, 124
+                9 tied low                                  wrong and 0 unknown bits``
 cross-trace     ``scan_in[3]`` and ``scan_in[4]`` of        ``SCAN TRACE FAIL: chain 3 passes chain 4 of
                 ``u_part2`` swapped at the top              u_part1``
 cross-shift     the same netlist against the good trace     ``chain 3: FAIL ... observed no match``
@@ -103,8 +104,8 @@ Not checked
 -----------
 
 The simulation has no cell or wire delays, so it says nothing about shift
-timing. Setup and hold in ``shift``, including the ``pclk`` to ``clk``
-junction that the lockup latch protects, are left to static timing in that
+timing. Setup and hold in ``shift``, including the junctions between ``clk``
+and ``pclk`` that the two lockup latches protect, are left to static timing in that
 mode. A missing lockup latch or one of the wrong phase would pass this
 simulation. Capture cycles (``scan_en`` low with ``test_mode`` high) and the
 memories' contents are not exercised. The top is checked on its placed

@@ -1,0 +1,107 @@
+Hand-off views
+==============
+
+The uplink combiner goes to chip integration as the hard block ``ulcomb_top``,
+which holds four copies of the hard partition ``ulcomb_part``. ``make handoff``
+writes the views of both levels into ``build/handoff``, once for the frozen
+design and once for the design with the late change (the saturating
+partial-sum add), from the committed files and the build and sign-off runs
+that they make. It lists every file with its size, checksum, origin and the
+commit in ``runs/handoff-manifest.csv``. The GDS streams carry no write time,
+so one layout always gives the same checksum.
+
+Views
+-----
+
+Each folder ``build/handoff/DESIGN/LEVEL`` (``DESIGN`` is ``frozen`` or
+``changed``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``) holds these files.
+
+==================  =================================  ================================================
+View                File                               Made by
+==================  =================================  ================================================
+GDS                 ``LEVEL.gds``                      the flow's final stage: the routed DEF streamed
+                                                       with the kit's cell layouts; the top's has the
+                                                       partition's own GDS merged in
+LEF                 ``LEVEL.lef``                      an abstract of the routed database, every used
+                                                       layer blocked inside a 1 um border, pins exact
+Liberty             ``LEVEL_SS.lib``, ``_TT``, ``_FF``  a timing model of the routed database with its
+                                                       extracted wires and built clock tree, one corner
+                                                       a session
+Netlist             ``LEVEL.v``                        the sign-off run's final netlist, scan stitched,
+                                                       no supply pins
+SPEF                ``LEVEL_SS.spef``, ``_TT``,        the sign-off run's extraction of the final
+                    ``_FF``                            layout, one corner each
+SDC                 ``LEVEL_func.sdc``,                the mode's constraints, read on the routed
+                    ``LEVEL_shift.sdc``                database at SS and written back
+==================  =================================  ================================================
+
+The top's netlist and SPEF cover the top's own cells and nets, with the
+partitions as instances. Timing of the whole block reads the top's files and,
+for each of ``u_part0`` to ``u_part3``, the partition's netlist and SPEF, as
+the flat timing check of the project does.
+
+The project's SDC counts port budgets from the mean clock arrival at the port
+registers, which a procedure of the sign-off installation finds on the built
+tree. The SDC in the hand-off has those budgets written against the register
+clock pin that the procedure chose, so it reads without that procedure.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 1474.56 MHz (678.168 ps) and ``pclk`` at 100 MHz. In
+``func`` they are unrelated, and every path between them is bounded by one
+core period, because the configuration and status words cross by a toggle
+handshake. In ``shift`` one 100 MHz tester clock drives both pins.
+
+=============  ===========  ==============================
+Ports          Direction    Budget in ``func``
+=============  ===========  ==============================
+``fft_*``      in           270 ps
+``lyr_*``      out          340 ps
+``bfw_*``      in and out   305 ps
+``apb_*``      in and out   5 ns on ``pclk``
+``scan_*``     in and out   339 ps (no data in ``func``)
+=============  ===========  ==============================
+
+Inputs have minimum delays of 0. ``rst_n`` and ``presetn`` are asynchronous
+and reach only their synchronizers. The derivation is in the *Plan of the
+uplink combiner*, section Port budgets, and the partition's own budgets (450
+ps on the sample and partial-sum ports, 400 ps on the write port) hold inside
+the block.
+
+Scan and test mode
+------------------
+
+``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``shift``. In
+``shift`` every clock gate is open through its test enable, and the reset
+synchronizers are bypassed. There are 16 chains, ``scan_in[k]`` to
+``scan_out[k]``. Chain ``k`` runs through chain ``k`` of ``u_part0``,
+``u_part1``, ``u_part2`` and ``u_part3`` in that order, and then through the
+top's own segment of ``clk`` flops. Chain 0 also passes a lockup latch on
+``clk`` into the ``pclk`` flops of the APB side, and a lockup latch on
+``pclk`` into one last ``clk`` flop, so that every ``scan_out`` pin is driven
+from a ``clk`` flop. Only shift is timed; capture is not a timed mode.
+
+Power and IR drop
+-----------------
+
+One always-on domain, ``VDD`` and ``VSS``. The top's supply pins are its M9
+straps, and the chip places 16 um bumps in rows 50 um apart, rails
+alternating every 25 um along a row, over the block. The static drop limit is
+3% a rail from the bumps: 1.0% inside a partition and 2.0% at the top, with
+the partitions' current counted. Each SRAM is counted at 3 mW on top of what
+its Liberty gives. The sign-off figures are in the README.
+
+Limits of the views
+-------------------
+
+* The SRAM has a typical-corner view only. Its timing at SS and FF is the
+  typical figure with a 10% derate each way, so every figure that touches a
+  memory, in the Liberty models too, is an estimate.
+* Timing was signed off at SS and FF in both modes. The TT Liberty and SPEF
+  are given for power and for the integrator's own analysis; TT was not
+  signed off.
+* The Liberty models leave out path exceptions given with ``-through`` or
+  ``-to``, so they can be tighter than the block.
+* The power figures come from a run without cell delays and leave glitch
+  power out.
