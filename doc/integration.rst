@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The uplink combiner is delivered as one hard block, ``ulcomb_top``, of about
-1,040 x 215 um in ASAP7. It contains four copies of the hardened partition
+The uplink combiner is delivered as one hard block, ``ulcomb_top``, of
+926.208 x 185.220 um in ASAP7. It contains four copies of the hardened partition
 ``ulcomb_part`` in a row along its south side and a strip of top logic and
 SRAMs along its north side. The FFT block connects on the west edge, the
 fronthaul framer on the east edge, and the weight stream, APB, clocks, resets
@@ -92,46 +92,28 @@ in the planned build with 8 lanes, whose low byte gives the lane count.
 Hand-off views
 --------------
 
-The sign-off configurations fix the following paths, relative to the root of
-the repository.
-
-================================  ================================================
-View                              Path
-================================  ================================================
-GDS, top                          ``build/ulcomb_top/final/ulcomb_top.gds``
-GDS, partition                    ``build/ulcomb_part/final/ulcomb_part.gds``
-DEF, each level                   ``build/NAME/final/NAME.def``
-Netlist after synthesis           ``build/NAME/synth/NAME.v``
-LEF, partition                    ``build/ulcomb_part/abstract/ulcomb_part.lef``
-Liberty, partition, per corner    ``build/ulcomb_part/abstract/ulcomb_part_SS.lib``
-                                  (and ``_TT``, ``_FF``)
-SDC, per mode                     ``constraints/NAME_func.sdc`` and
-                                  ``constraints/NAME_shift.sdc``
-================================  ================================================
-
-``NAME`` is ``ulcomb_top`` or ``ulcomb_part``.
+``make handoff`` writes the GDS, LEF, Liberty of each corner, final netlist,
+SPEF of each corner and SDC of each mode of both levels into
+``build/handoff``, for the frozen design and for the design with the late
+change, with a manifest of checksums in ``runs/handoff-manifest.csv``. The
+*Hand-off views* note says what each file is, how it was made and what its
+limits are.
 
 Port budgets are set in the SDC of each mode and derived in the *Plan of the
 uplink combiner*, section Port budgets. Every top input and output is
 registered next to its pin. The budgets count from the mean clock arrival at
-the port registers, with minimum delays of 0.
-
-``make part-final part-abstract top-final`` builds the partition's and the
-top's GDS and DEF and the partition's LEF and Liberty. A single target for
-the whole hand-off set, with the top's own LEF and Liberty and the SPEF of
-each corner, is not in the repository yet; the sign-off run writes the final
-netlist and the SPEF of each level under ``build/signoff/NAME/``. The SDC files source a Tcl procedure of the sign-off
-installation to place the budgets at the mean clock arrival, so a copy for
-use outside this repository still has to be made self-contained.
+the port registers, with minimum delays of 0. The SDC files of the repository
+source a procedure of the sign-off installation to find that arrival; the
+hand-off copies have it resolved and read without it.
 
 Power
 -----
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``, always on.
 The top carries power on M8 and M9, and M9 is its supply pin layer. The chip
-must place bumps for each rail at a 50 um pitch on 16 um pads over the block,
-because the top's drop analysis takes the M9 strap points under each pad as
-its sources.
+must place 16 um bumps over the block in rows 50 um apart, with the rails
+alternating every 25 um along a row, because the top's drop analysis takes
+the M9 strap points under each pad as its sources.
 
 The static IR-drop limit is 3% per rail, counted from the bumps, and the
 block shares it as 1.0% inside a partition and 2.0% at the top. Drop in the
@@ -139,9 +121,8 @@ bumps and the package comes on top of it and belongs to the chip's own
 budget. Each SRAM is counted at 3 mW at the core clock,
 which gives about 192 mW for the 64 banks and 24 mW for the 8 section-buffer
 SRAMs. These rest on the memory's typical-only model and are estimates. The
-partition's sign-off run measured 91.7 mW a copy with 3 mW added for each
-bank, and a static drop of 0.31%. The top's drop is not within its 2.0% share
-yet (see the README's status).
+partition's sign-off run measured 92.9 mW a copy with 3 mW added for each
+bank. The drop figures of both levels' sign-off runs are in the README.
 
 Partition placement
 -------------------
@@ -152,7 +133,7 @@ again in another floorplan.
 * The four copies sit in one row, all in R0, so their west and east pins
   line up.
 * Each east edge faces the next copy's west edge across a channel of at most
-  12 um (10 um in the plan). The top's west and east margins are 15 um.
+  12 um (11.07 um). The top's west and east margins are 15 um.
 * Channels and margins are hard placement blockages that carry only wires,
   because rows narrower than 14 um get no tap cells. The tie cells for
   ``u_part0``'s partial-sum input stand in the strip.
@@ -164,10 +145,12 @@ Test
 ----
 
 The block has full scan with clock gating. It has 16 chains on
-``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain runs through the top's
-own segment and then through the matching chain of ``u_part0``, ``u_part1``,
-``u_part2`` and ``u_part3``. A partition chain holds 371 or 372 flops, and a
-top chain 1,591 to 1,615 (see the scan shift record in runs/).
+``scan_in[15:0]`` and ``scan_out[15:0]``. Chain ``k`` runs through chain ``k``
+of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in that order and then
+through the top's own segment. A partition chain holds 371 or 372 flops, and a
+top chain 1,590 to 1,617 (see the scan shift record in runs/). Chain 0 passes
+from ``clk`` to ``pclk`` flops and back through two lockup latches, so every
+``scan_out`` pin is driven from a ``clk`` flop.
 
 ==================  ===========  ================================================
 Pin                 Functional   Scan shift

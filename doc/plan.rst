@@ -276,7 +276,7 @@ Ports                   Level  Direction      Budget
 ======================  =====  =============  ==========
 
 The partition budgets come from the crossing of the channel between two
-copies. From the launching port register to the capturing one across a 10 um
+copies. From the launching port register to the capturing one across an 11 um
 channel we expect about 210 ps at the slow corner, with the 5% derate
 included. Roughly 140 ps of it falls on the launching side (about 110 ps of
 scan flop clock to output, then the output buffer) and 70 to 75 ps on the
@@ -360,11 +360,12 @@ the write data (the partition hold record in runs/).
 Top
 ~~~
 
-The four partitions sit in one row in R0 along the south side, 10 um apart
+The four partitions sit in one row in R0 along the south side, 11.07 um apart
 (the specification allows up to 12 um), with 15 um margins at the west and
-east ends. The width is 4 x 207.09 + 3 x 10 + 2 x 15 = 888.36 um, which is
-888.408 um on whole sites (the estimate-based outline would have given about
-1,040 um).
+east ends. The channel is a whole number of M6 strap pitches, so the top's
+straps fall in the same place over every copy. The width is
+4 x 215.73 + 3 x 11.07 + 2 x 15 = 926.13 um, which is 926.208 um on whole
+sites (the estimate-based outline would have given about 1,040 um).
 Rows under 14 um wide get no tap cells, so the channels and margins are hard
 placement blockages that carry only wires, and the tie cells for
 ``u_part0``'s partial-sum input are placed in the strip.
@@ -374,8 +375,8 @@ SRAMs plus rows, and it holds the top's own cells (6,561 at the first
 synthesis, against the specification's estimate of 25,000) and its 8 SRAMs. The parser, the decompressor and the two halves of ``sect_buf`` stand
 around mid-width below the ``bfw_`` and ``apb_`` pins, ``smp_framer`` at the
 west end beside the ``fft_`` pins, and ``out_fmt`` at the east end beside the
-``lyr_`` pins. With the 121.77 um partition row and the strip the die is
-888.408 x 180.090 um. The top routes on M2 to M7, with M7 over the partitions.
+``lyr_`` pins. With the 126.90 um partition row and the strip the die is
+926.208 x 185.220 um (171,552 um2, against the goal of at most 175,000 um2). The top routes on M2 to M7, with M7 over the partitions.
 
 Power
 -----
@@ -496,4 +497,6 @@ Both outlines follow from 62% utilization of the first synthesis. The
 partition reached 68.0% after routing (see the partition's sign-off run in
 runs/). Its outline has since been sized again on the routed partition, to
 215.73 x 126.90 um (27,376 um2), where it routes at 62.1% (section Floorplan
-and the partition outline record in runs/), and the top's die follows it.
+and the partition outline record in runs/), and the top's die follows it at
+926.208 x 185.220 um (171,552 um2). The README gives the sign-off status of
+both levels.
