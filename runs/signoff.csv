@@ -14,18 +14,18 @@ ulcomb_part,timed_endpoints,32229
 ulcomb_part,wire_length_um,267935
 ulcomb_top,bench_lanes,8
 ulcomb_top,bench_vector_cycles,16
-ulcomb_top,cell_area_um2,1564.74
+ulcomb_top,cell_area_um2,1560.83
 ulcomb_top,core_area_um2,49898.6
 ulcomb_top,die_area_um2,171552
 ulcomb_top,excepted_endpoints,852
-ulcomb_top,exceptions,18
-ulcomb_top,hold_slack_ns,0.003081
+ulcomb_top,exceptions,16
+ulcomb_top,hold_slack_ns,0.005321
 ulcomb_top,max_delays_ns,10.678
 ulcomb_top,period_ns,0.678168
-ulcomb_top,power_mw,402.247
-ulcomb_top,setup_slack_ns,0.020385
+ulcomb_top,power_mw,402.263
+ulcomb_top,setup_slack_ns,0.033745
 ulcomb_top,synth_cells,6617
 ulcomb_top,throughput_mvectors_per_s,92.16
-ulcomb_top,timed_endpoints,10232
+ulcomb_top,timed_endpoints,10234
 ulcomb_top,vector_cycles_times_lanes,128
-ulcomb_top,wire_length_um,260942
+ulcomb_top,wire_length_um,260227
