@@ -8,13 +8,12 @@ the project's own checks of what that leaves open: setup and hold flat across
 both levels, the clock arrival at the port registers of each level, and the
 SLVT share of the whole chip.
 
-The checks read what the sign-off runs of the two levels wrote for the layouts
-of the top routing record, section Partition LEF with open edges (partition DEF
-``712c5942539e``, top DEF ``74535fd4eb40`` by SHA-256). They ran at commit
-cd15fcf::
+The checks read what the whole sign-off runs of the two levels wrote for the
+layouts of commit d8cbf48, the runs that gave SIGNOFF PASS at both levels (the
+top sign-off record). They ran at commit d51d499::
 
-    make flat-timing flat-timing-selftest
-    make port-clocks port-clocks-selftest cell-share
+    make flat-timing port-clocks cell-share
+    make flat-timing-selftest port-clocks-selftest
 
 How the flat run is built
 -------------------------
@@ -53,8 +52,8 @@ because ``sta`` also counts the 26 APB write-data inputs that no logic reads.
 Results
 -------
 
-Setup and hold in ps, WNS with TNS in brackets where it is not zero. The
-columns for each level alone are the figures of its own sign-off run.
+Setup and hold in ps, WNS, with TNS 0 everywhere. The columns for each level
+alone are the figures of its own sign-off run (setup / hold).
 
 .. list-table::
    :header-rows: 1
@@ -65,40 +64,36 @@ columns for each level alone are the figures of its own sign-off run.
      - Flat setup
      - Flat hold
    * - func SS
-     - 7.1 / 17.2
-     - 4.9 / 24.7
-     - 4.9
-     - 24.7
+     - 5.4 / 27.9
+     - 33.7 / 30.5
+     - 22.9
+     - 28.0
    * - func FF
-     - 110.2 / 9.5
-     - 157.9 / 10.6
-     - 248.7
-     - 9.8
+     - 111.8 / 9.9
+     - 177.3 / 5.3
+     - 170.5
+     - 9.9
    * - shift SS
-     - 4,447.1 / 17.2
-     - 4,399.8 / 10.4
-     - 4,432.9
-     - 10.4
+     - 4,381.5 / 27.9
+     - 4,399.3 / 30.5
+     - 4,517.8
+     - 28.0
    * - shift FF
-     - 4,687.3 / 9.5
-     - 4,696.7 / -2.6
-     - 4,722.3
-     - -2.6 (-2.6)
+     - 4,659.0 / 9.9
+     - 4,700.9 / 5.3
+     - 4,789.5
+     - 9.9
 
-Every figure flat is the same as, or better than, the worse of the two levels
-alone. That is what we expect, because the flat run leaves the top's port
-paths out and the partition's port budgets are tighter than the crossings
-they stand for. The worst flat setup at func SS is the top's own
-path from ``u_sect_buf.write_bank[1]`` into ``ce_in`` of the memory
-``u_sect_buf.g_bank[2].u_sram``, the same path and slack as the top alone.
-
-The one miss is hold at FF in shift, -2.6 ps from
-``u_cfg_sync.config_toggle`` into ``u_cfg_sync.u_config_sync.meta``. It is the
-top's own path and the figure of the top's sign-off run. In shift one tester
-clock drives ``clk`` and ``pclk``, and the ``clk`` tree reaches the
-synchronizer later than the ``pclk`` tree reaches the toggle flop. It is
-listed in ``signoff/pending`` as ``flat_timing_hold_shift_ff``, beside the
-top's own row, so ``make flat-timing`` reports it as pending and passes.
+Setup and hold are met flat at SS and FF in both modes. The flat run leaves
+the port paths of both levels out, because their budgets count from the mean
+clock arrival of each level alone and stay with each level's sign-off; that is
+why the flat setup at func SS (22.9 ps) is above the partition's 5.4 ps,
+which is a port path of the partition (``smp_in_data[102]``), and why the flat
+hold at FF (9.9 ps) is above the top's 5.3 ps, a port path too
+(``scan_in[15]``). The earlier miss, hold at FF in shift from
+``u_cfg_sync.config_toggle`` into its synchronizer, is gone since the top's
+routed tree of commit 34f031b, so ``flat_timing_hold_shift_ff`` has left
+``signoff/pending``.
 
 Paths through the partition edges
 ---------------------------------
@@ -120,41 +115,40 @@ so it can be the worst of both.
      - shift SS hold
      - shift FF hold
    * - west
-     - 135.1
-     - 93.5
-     - 385.6
-     - 35.7
-     - 93.5
-     - 35.7
+     - 141.0
+     - 111.7
+     - 380.0
+     - 49.9
+     - 111.7
+     - 49.9
    * - east
-     - 102.5
-     - 93.5
-     - 352.8
-     - 40.9
-     - 93.5
-     - 40.9
+     - 91.3
+     - 111.7
+     - 333.9
+     - 50.5
+     - 111.7
+     - 50.5
    * - north
-     - 57.5
-     - 122.4
-     - 330.6
-     - 48.1
-     - 122.4
-     - 48.1
+     - 99.5
+     - 145.6
+     - 354.2
+     - 67.1
+     - 145.6
+     - 67.1
    * - scan
-     - 146.8
-     - 102.7
-     - 377.3
-     - 26.3
-     - 102.7
-     - 26.3
+     - 151.3
+     - 159.9
+     - 381.5
+     - 80.1
+     - 159.9
+     - 80.1
 
-Setup in shift has more than 4.4 ns on every edge. The closest paths are the
-write port at func SS, ``u_wr_dist.wr_weight[4]`` into
-``u_part3/write_weight[4]`` (57.5 ps), and hold at func FF through the scan
-edge, ``u_smp_framer.pin_data[97]`` into a lane register's scan input in
-``u_part0`` (26.3 ps). The east edge's worst setup leaves ``u_part3`` at
-``psum_out_valid`` for the enable of the output formatter's clock gate
-(102.5 ps).
+Setup in shift has more than 9.4 ns on every edge. The closest path through
+an edge is the east edge's setup at func SS, ``u_part3/psum_out_valid`` into
+the enable of the output formatter's clock gate (91.3 ps), then the write
+port's ``u_part0/wr_ready`` into ``u_wr_dist.wr_valid[0]`` (99.5 ps). The
+closest hold is at func FF on the west edge, ``u_smp_framer.smp_data[115]``
+into ``u_part0/smp_west_data[115]`` (49.9 ps).
 
 Port register clocks
 --------------------
@@ -175,44 +169,46 @@ mean, at every corner.
      - Skew (ps)
      - Farthest from mean (ps)
    * - ulcomb_part clk SS
-     - 247.8
-     - 471
-     - 243.6 to 253.6
-     - 10.0
-     - 5.8
+     - 245.2
+     - 472
+     - 226.7 to 241.4
+     - 14.7
+     - 18.4
    * - ulcomb_part clk FF
-     - 144.1
-     - 471
-     - 139.9 to 149.2
-     - 9.3
-     - 5.0
+     - 142.7
+     - 472
+     - 132.7 to 142.2
+     - 9.6
+     - 10.0
    * - ulcomb_top clk SS
-     - 435.3
-     - 406
-     - 424.9 to 452.0
-     - 27.1
-     - 16.7
+     - 452.4
+     - 405
+     - 439.1 to 474.4
+     - 35.2
+     - 22.0
    * - ulcomb_top clk FF
-     - 257.5
-     - 406
-     - 248.7 to 268.0
-     - 19.3
-     - 10.5
+     - 274.6
+     - 405
+     - 266.4 to 283.7
+     - 17.3
+     - 9.1
    * - ulcomb_top pclk SS
-     - 419.3
-     - 51
-     - 415.6 to 420.9
-     - 5.3
-     - 3.7
+     - 447.3
+     - 50
+     - 445.2 to 450.0
+     - 4.8
+     - 2.7
    * - ulcomb_top pclk FF
-     - 249.8
-     - 51
-     - 247.5 to 250.8
-     - 3.2
-     - 2.2
+     - 261.1
+     - 50
+     - 258.4 to 262.7
+     - 4.3
+     - 2.7
 
-All pass. The top at SS is farthest at ``u_smp_framer.pin_data[9]`` on leaf
-net ``clknet_leaf_55_clk``.
+All pass. The partition is farthest at ``g_lane[6].u_lane.low_qi[16]`` and the
+top at SS at ``u_out_fmt.lyr_data[20]``. The skew between the earliest and
+latest port registers of the top at SS is 35.2 ps, but each stays within 22.0
+ps of the mean, which is what the limit asks.
 
 SLVT share and utilization
 --------------------------
@@ -228,16 +224,16 @@ that sign-off judged.
      - Share
      - Utilization
    * - ulcomb_part
-     - 8,817 of 39,971
-     - 22.1%
-     - 68.0% (listed as ``floorplan_utilization_ulcomb_part``)
+     - 8,050 of 38,115
+     - 21.1%
+     - 62.2%
    * - ulcomb_top
-     - 1,569 of 11,949
-     - 13.1%
-     - 67.6%
+     - 1,309 of 11,403
+     - 11.5%
+     - 68.1% of the die, partitions counted as blocked
    * - chip, four partitions and the top
-     - 36,837 of 171,833
-     - 21.4%
+     - 33,509 of 163,863
+     - 20.4%
      -
 
 The specification's limit of 25% holds.
@@ -245,9 +241,8 @@ The specification's limit of 25% holds.
 Run times and self-tests
 ------------------------
 
-On two threads each flat session took 8 to 10 s, and the whole
-``make flat-timing`` 36 s. The self-test takes the func SS session and
-changes one input at a time.
+On two threads each flat session took 14 to 22 s. The self-test takes the
+func SS session and changes one input at a time.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +250,7 @@ changes one input at a time.
    * - Bad input
      - Result
    * - Top SDC with the period cut from 678.168 to 600 ps
-     - FAIL flat_timing_setup_func_ss, WNS -73.3 ps, TNS -85,006.6 ps
+     - FAIL flat_timing_setup_func_ss, WNS -55.3 ps, TNS -90,463.5 ps
    * - Partition SPEF missing
      - FAIL input, cannot read ``parasitics/SS.spef``
    * - Partition SPEF without its first 40 nets (port nets)
@@ -267,7 +262,7 @@ changes one input at a time.
      - FAIL parasitics, "there is no net no_such_net"
    * - Leaf clock net of the partition's farthest port register 1,000 times
        as resistive
-     - FAIL port_clocks_ulcomb_part, 729.7 ps from the mean
+     - FAIL port_clocks_ulcomb_part, 1,068.4 ps from the mean
 
 What is not checked
 -------------------
@@ -277,9 +272,9 @@ What is not checked
   the top's tree are covered by the edge paths' slack, not by the 30 ps rule.
 - Sign-off's timer reads the cells' Liberty with the clock arcs of the clock
   gates freed of their ``when`` conditions, and the flat run reads the kit's
-  files as they are. On these layouts that moves no flat figure, but it moves
-  the top's mean clock arrival in shift at FF by 2.6 ps (see *Routed timing
-  against sign-off*).
+  files as they are. On the layouts of an earlier run that moved no flat
+  figure, but it moved the top's mean clock arrival in shift at FF by 2.6 ps
+  (see *Routed timing against sign-off*); it was not measured again here.
 - No bad input was found that makes the timer's annotation report unreadable,
   so the check's failure on an unparsed line has not been seen.
 - The self-tests ran on func SS only.
