@@ -86,22 +86,22 @@ after.
      - 11,949 cells; IR drop 1.96% of the top's own power
    * - flat-timing
      - c9f6115
-     - flat timing of both routed levels (own extraction)
-     - -7.4
-     - -7.4
-     - +1.9
+     - flat timing on both levels' sign-off outputs, layouts of d8cbf48
+     - +22.9
+     - 0
+     - +9.9
      - n/a
      - n/a
-     - SLVT 21.4% of the chip's cells
+     - SLVT 20.4% of the chip's cells
    * - scan-shift
      - c9f6115
-     - scan shift of routed partition and placed top
+     - scan shift of both routed levels, layouts of d8cbf48
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 16 chains a level, 371 to 372 flops (partition), 1,591 to 1,615 (top)
+     - 16 chains a level, 371 to 372 flops (partition), 1,590 to 1,617 (top)
    * - ulcomb_part-hold
      - c9f6115
      - routing in the first outline, write-data registers clocked late
@@ -129,3 +129,12 @@ after.
      - 0
      - 0
      - 37,927 cells, 62.1%; outline 215.73 x 126.90 um
+   * - ulcomb_top-signoff
+     - c9f6115
+     - whole sign-off of both levels on one partition GDS (layouts of d8cbf48), SIGNOFF PASS at both
+     - +5.4 (partition), +33.7 (top)
+     - 0
+     - +9.9 (partition), +5.3 (top)
+     - 0
+     - 0 outside the stock rules
+     - partition 38,115 cells, 62.2%, IR 0.33%; top 11,403 cells, die 171,552 um2, IR 1.62% with the partitions

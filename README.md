@@ -11,82 +11,82 @@ hardened partitions (`ulcomb_part`, 16 antennas and 16 weight banks each) in
 one row under a top level (`ulcomb_top`) with 8 section-buffer SRAMs, 72
 SRAM macros in all.
 
-![Placed partition: sixteen banks in facing pairs along the north and south edges, lanes and the west-to-east bundle in the middle band](runs/ulcomb_part-place.png)
+| Routed partition (M1 to M6) | Routed top with its four partitions (M1 to M6) |
+|---|---|
+| ![Routed partition: sixteen banks in facing pairs along the north and south edges, lanes and the west-to-east bundle in the middle band](runs/ulcomb_part-route.png) | ![Routed top: the four partitions in one row along the south side, the top's logic and its eight SRAMs in the strip along the north side](runs/ulcomb_top-route.png) |
 
-The design is **not signed off**. The status below says what is closed and
-what is open.
+Both levels give **SIGNOFF PASS** on one partition GDS: the frozen design of
+commit d8cbf48 (sign-off runs recorded at aba3ed8 and 78b5ab9). The late
+change, a saturating partial-sum add made as an ECO on that design, is not
+signed off yet. The status below says what is closed and what is open.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in
-[runs/README.rst](runs/README.rst)). RTL of commit c9f6115 (frozen); layouts and sign-off runs of commit bf486e5 and its parent commits, as the records say.
-Slack is at the slow corner with 5% derates and the specification's
-uncertainties; figures that touch the memories rest on their typical-only view
-and are estimates.
+[runs/README.rst](runs/README.rst)). They are the frozen design's: RTL of
+commit c9f6115, layouts of commit d8cbf48, whole sign-off runs of both levels
+on those layouts (partition recorded at aba3ed8, top at 78b5ab9), and the
+project's own checks on the sign-off outputs at d51d499. Slack is the worst
+over SS, TT and FF with 5% derates and the specification's uncertainties;
+figures that touch the memories rest on their typical-only view and are
+estimates.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector / 16 cycles, 92.2 M vectors/s | 16 cycles (`FIGURE vector_cycles 16`), 92.16 M vectors/s, 8 lanes | top testbench, run workload |
+| Throughput | 1 vector / 16 cycles, 92.2 M vectors/s | 16 cycles, 92.16 M vectors/s, 8 lanes | top sign-off, bench and goals |
 | Fixed crossing latency of a partition | at most 4 cycles | 3 cycles for samples and sums | partition testbench, every run |
-| Cells per partition | about 74,000 (estimate) | 33,049 synthesized, 39,971 placed and routed | partition sign-off |
-| Cells of the top's own | about 25,000 (estimate) | 6,624 synthesized, 11,949 placed with taps and buffers | top sign-off (`runs/signoff.csv`) |
+| Cells per partition | about 74,000 (estimate) | 33,032 logic cells, 38,115 placed and routed | partition sign-off |
+| Cells of the top's own | about 25,000 (estimate) | 6,616 logic cells, 11,403 placed and routed | top sign-off |
 | SRAMs | 72 | 72 (16 per partition, 8 in the top) | floorplan check |
-| Partition outline | about 1.7:1, 62% utilization | 215.73 x 126.90 um (1.70:1), 62.1% after routing | partition sign-off at 101cb2b |
-| Channel between partitions | at most 12 um | 10 um, one row, R0 | floorplan check |
+| Partition outline | about 1.7:1, 62% utilization, at most 27,500 um2 | 215.73 x 126.90 um (1.70:1), 27,376 um2, 62.2% routed | partition sign-off, cell-share |
+| Top die, channels | at most 175,000 um2, channels at most 12 um | 926.208 x 185.220 um, 171,552 um2, 11.07 um channels | top sign-off, floorplan check |
 | Routing layers | partition M1 to M6, top to M7 | as required | sign-off routing check |
-| Partition setup / hold at 1474.56 MHz | closed | +5.4 / +9.9 ps, every mode and corner | partition sign-off at 101cb2b (SIGNOFF PASS) |
-| Top setup / hold | closed | setup +4.9 ps; hold +10.4 ps except -2.6 ps in `shift` at FF (configuration handshake) | top sign-off, open |
-| Flat setup / hold across both levels | closed | hold met in both modes at SS and FF (+1.9 ps worst); setup -7.4 ps at SS in func on a top path in the project's own extraction, met in sign-off's | flat-timing, open |
-| Port register clock skew | within 30 ps of the mean | partition 6.1 ps, top 18.4 ps (SS) | port-clocks check, sign-off clock checks |
-| SLVT share | at most 25% of cells | partition 22.1%, top 13.1%, chip 21.4% | cell-share check |
-| Static IR drop | 3% in all: 1.0% partition, 2.0% top | partition 0.31%; top 1.96% with its own power only, 3.49% with the partitions' power | partition and top sign-off; ulcomb_top-route, open |
+| Partition setup / hold at 1474.56 MHz | closed | +5.4 / +9.9 ps, every mode and corner | partition sign-off |
+| Top setup / hold | closed | +33.7 / +5.3 ps, every mode and corner | top sign-off |
+| Flat setup / hold across both levels | closed at SS and FF, both modes | setup +22.9 ps (func SS), hold +9.9 ps (FF) | flat-timing on sign-off's parasitics |
+| Port register clock skew | within 30 ps of the mean | partition 18.4 ps, top 22.0 ps (SS) | port-clocks check, sign-off clock checks |
+| SLVT share | at most 25% of cells | partition 21.1%, top 11.5%, chip 20.4% | cell-share check |
+| Static IR drop | 3% in all: 1.0% partition, 2.0% top | partition VDD 0.25%, VSS 0.33%; top VDD 1.37%, VSS 1.62% with the partitions counted | partition and top sign-off |
 | Coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28/30, 20/20; top 27/30, 19/20 | sign-off mutants |
-| Scan | full scan, 16 chains a level | 16 chains each, shifted through every chain | scan-shift |
-| ECO on the partial-sum add | at least 95% of cells unmoved | not started | |
+| Mutants caught | 85% of all, 70% of control | partition 28/30, 20/20; top 27/30, 19/20 | sign-off mutants |
+| Scan | full scan, 16 chains a level | 16 chains each, shifted through every chain | scan-shift at d8cbf48 |
+| ECO on the partial-sum add | at least 95% of frozen cells unmoved | 99.24% unmoved (project's count); sign-off of the changed design open | part-eco at d8cbf48 |
 
 ## Status
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst), review table
-  (doc/design_review.rst) and integration notes (doc/integration.rst).
+  (doc/design_review.rst), integration notes (doc/integration.rst) and the
+  hand-off note (doc/handoff.rst).
 - Reference model and self-checking testbenches of both levels; every run
   passes, with coverage and mutant bars met at both levels.
-- The second reading of the plan: its five cases (oversize sections, the
-  first section after a core reset, traffic after a core reset alone, a
-  compression change with sections queued, rounding of a full-scale weight)
-  are settled in the interface and the model, fixed in the RTL and covered by
-  the top testbench's runs malformed, reset_core, comp_change and widths.
-- Trial netlist: both levels synthesized and placed at full size, placed
-  slack within 5% of the period at both levels.
-- The partition from RTL to GDS: **SIGNOFF PASS** on its own.
-- **RTL freeze.** The RTL of commit c9f6115 is frozen. From here on an RTL
-  change needs a reason from a report, a review finding or a failing test,
-  given in its commit. Outlines at freeze: partition 207.09 x 121.77 um
-  (25,217 um2), top 888.408 x 180.090 um (159,993 um2).
+- **RTL freeze** at commit c9f6115. From there an RTL change needs a reason
+  from a report, a review finding or a failing test, given in its commit.
+- **Closure of the frozen design.** The partition (SIGNOFF PASS, 28 checks)
+  and the top (SIGNOFF PASS, 29 checks) on the same partition GDS, sha256
+  5a84c4b03f96, with the locked limits; flat setup and hold met at SS and FF
+  in both modes on sign-off's parasitics; the top's drop within 2.0% with the
+  partitions counted; the partition routed at 62.2%; the bank arrangement
+  chosen on routed timing (runs/bank-placement.rst). The classes of the last
+  failing top run and their fixes are in runs/ulcomb_top-signoff.rst.
+- Scan order of the top: chain k runs from `scan_in[k]` through chain k of
+  `u_part0` to `u_part3` and then through the top's own segment, so equivalence
+  of the routed top needs no exception.
+- `make handoff` and its manifest generator, tried on the frozen views.
 
-Open (each with its figure in `signoff/pending`):
+Open (each miss with its figure in `signoff/pending`):
 
-- The top's whole sign-off run on the partition GDS that passed at commit
-  0e83c7f (top layout of 34f031b, recorded in f4c6845): SIGNOFF FAIL on
-  crossings (chain 0 ends on a pclk flop into the clk output scan_out[0]),
-  exceptions (the scan_in-to-pclk bound matches no path now), ir (the
-  configuration's feed points are the old grid's) and drc (18 M4.S.2
-  markers). Levels, setup and hold in every mode and corner, equiv, rtl, lvs
-  and routing pass.
-- The top's IR drop with the partitions counted: the reworked grid of commit
-  34f031b is estimated at VDD 1.29%, VSS 1.60% by the sign-off drop script,
-  not yet by a sign-off run; the last signed figure is 3.49% on VSS.
-- Flat timing across both levels has not been rerun on the present top.
-- The late ECO (saturating partial-sum add): its stage, configurations and
-  bench runs are committed (doc/eco.rst); their runs on the final frozen
-  database, the hand-off views and release 1.0 are not done.
-
-Latest partition figures (whole sign-off, SIGNOFF PASS, at commit 101cb2b,
-recorded in commit 0e83c7f): outline 215.73 x 126.90 um (27,376 um2), 62.1%
-routed, setup +5.4 ps, hold +9.9 ps, 92.9 mW. The table above still shows
-earlier figures where no newer run exists.
+- The late change. Its ECO stage has run on the frozen database of d8cbf48
+  (`make part-eco`: 315 cells in the new `psum_add`, 14 of them on spare
+  cells, 99.24% of frozen cells unmoved, routed func SS setup +5.5 ps, hold
+  +9.9 ps), and the partition's frozen, placement, grid, routing, slack,
+  equiv, lvs and drc checks pass against the frozen design in a partial
+  sign-off run. The benches of the changed design, its whole sign-off runs
+  at both levels, flat timing on them and the hand-off manifest are not done.
+- Release 1.0 is not named.
+- `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
+  short at SS in func; the routed top meets timing.
 
 ## Building
 
@@ -101,6 +101,8 @@ floorplan, placement, clock tree, routing), the early sign-off of each level,
 and the project's own checks (floorplan and scan targets, scan shift through
 every chain, four-state reset check). `make signoff` rebuilds both levels
 from a clean build folder to GDS and runs the whole sign-off of each.
+`make handoff` writes the views that an integrator takes, for the frozen and
+the changed design, once both designs' sign-off runs exist (doc/handoff.rst).
 
 The build folder `build/` is not part of the repository. It should be a link
 to a folder outside the checkout
@@ -120,10 +122,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `tb/` | testbenches of both levels, four-state and scan shift benches, simulation models of the memory and clock gate |
 | `model/` | reference model of the datapath and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | layout scripts by level (setup, floorplan, grid, placement, clock, routing) and shared settings |
+| `flow/` | layout scripts by level (setup, floorplan, grid, placement, clock, routing, ECO), shared settings and the hand-off (`flow/handoff`) |
 | `tools/` | the tool layer: make include, synthesis script, hooks, tool versions |
 | `checks/` | the project's own checks: floorplan and scan targets, flat timing, port register clocks |
 | `signoff/` | sign-off configuration of each level, locked limits, open items (`signoff/pending`) |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface, design review, integration notes |
-| `runs/` | run table and records |
+| `doc/` | plan, interface, design review, integration notes, hand-off views, the late change (ECO) |
+| `runs/` | run table and records, routed pictures, `signoff.csv`, hand-off manifest |
+| `eco/` | the late change: RTL patch, netlist difference and the frozen cells it removes |
