@@ -102,73 +102,70 @@ Target                         What it does
 Results
 -------
 
-The figures come from these runs:
+The frozen design is the signed-off one: the layouts of commit d8cbf48,
+whose whole sign-off runs passed at both levels (the README gives them). The
+figures come from these runs:
 
-* frozen database: ``make part-route part-final`` at commit 160a409;
-* ECO run: ``make part-eco`` at commit f30c9eb, with the count by
+* frozen database: ``make part-final`` on the scripts of commit d8cbf48;
+* ECO run: ``make part-eco part-eco-netlist-diff part-eco-gate part-eco-equiv``
+  on that database (scripts of commit cf42b6d), with the count by
   ``eco/compare_def.py``, the netlist changes by ``eco/netlist_diff.py`` and the
   timing by ``flow/ulcomb_part/eco_timing.tcl``;
-* sign-off try: ``signoff run signoff/ulcomb_part_eco.toml --only frozen,slack``
-  at commit 640d9f5, on a database equal to the ECO run's (the stage gave the
-  same cells, nets and slack at both commits).
+* sign-off try: ``signoff run signoff/ulcomb_part_eco.toml --only
+  frozen,placement,macros,grid,routing,slack,equiv,drc,lvs,ir`` at commit
+  d51d499, on the database of the ECO run.
 
 =======================================  ====================  ==============
 Figure                                   Value                 Run
 =======================================  ====================  ==============
-Frozen standard cells (fill and banks    43,325                ECO run
+Frozen standard cells (fill and banks    42,863                ECO run
 left out)
-Cells removed                            316                   ECO run,
+Cells removed                            325                   ECO run,
                                                                sign-off try
-Cells added                              357                   ECO run,
-                                                               sign-off try
-Cells resized                            0                     ECO run,
-                                                               sign-off try
+Cells added                              371                   ECO run
+Cells resized                            0                     ECO run
 Cells moved                              0                     ECO run,
                                                                sign-off try
-Frozen cells left in place               43,009 (99.27%)       ECO run
+Frozen cells left in place               42,538 (99.24%)       ECO run
 Spare cells taken                        14 of 112             ECO run
-Nets rerouted                            911                   ECO run,
-                                                               sign-off try
+Nets rerouted                            932                   ECO run
 Layers touched                           M1 to M6, V1 to V5    ECO run
 Router violations                        0                     ECO run
 =======================================  ====================  ==============
 
-The 316 removed cells are the 249 cells of the wrapping ``psum_add``, 66 repair
-buffers that drove only them and one inverter that did too. Of the 357 added
-cells, 301 are the new module's cells placed in the fence (the other 14 of its
-315 cells are spares) and 56 are repair buffers. Eight of those sit in the
-fence, and 48 lie along the long nets from the fence to the middle-stage
-registers and from the west port and accumulator registers to the fence. The
-14 spares are 8 INVx1, 3 NAND2x1 and 3 NOR2x1. Each cell of the change is
-listed in ``eco/netlist_changes.txt``.
+The 325 removed cells are the 249 cells of the wrapping ``psum_add``, 75 repair
+buffers and inverters that drove only them and one inverter that did too. Of
+the 371 added cells, 301 are the new module's cells placed in the fence (the
+other 14 of its 315 cells are spares) and 70 are repair buffers on the long
+nets from the fence to the middle-stage registers and from the west port and
+accumulator registers to the fence. Each cell of the change is listed in
+``eco/netlist_changes.txt``.
 
 Timing of the ECO run (``build/ulcomb_part_eco/timing.txt``), with the flow's
-own extraction of both databases at SS (setup) and FF (hold) in ``func``:
+own extraction of both databases in ``func``:
 
 ===========================================  ==========  ==========
 Path                                         Frozen      ECO run
 ===========================================  ==========  ==========
-Worst setup, whole partition                 +11.4 ps    +11.6 ps
-Worst setup into the middle-stage registers  +43.3 ps    +34.6 ps
-Worst hold, whole partition                  +7.0 ps     +6.9 ps
-Worst hold into the middle-stage registers   +35.4 ps    +45.7 ps
+Worst setup at SS, whole partition           +13.6 ps    +13.7 ps
+Worst setup at SS, into the middle stage     +41.7 ps    +47.1 ps
+Worst hold at FF, whole partition            +8.8 ps     +8.8 ps
+Worst hold at FF, into the middle stage      +36.0 ps    +44.3 ps
 ===========================================  ==========  ==========
 
-The worst setup path of both databases is a write-port input, which the change
-does not touch. The sign-off try measured +8.7 ps of setup and +9.5 ps of hold
-over every mode and corner, and passed all 7 frozen items and all 36 slack
-items.
+The sign-off try passed all 7 frozen items (ports, pins, pin order, outline,
+clock tree, placement with the removed cells listed, and no listed name
+unused) and all 36 slack items, with setup +5.5 ps (the same west-port path as
+the frozen partition's +5.4 ps) and hold +9.9 ps over every mode and corner.
+Placement, macros, grid, routing, equiv, drc and lvs passed too. Its ir check
+could not run: the power figure comes from the bench's workload run on the
+final netlist, and that run, which then still expected the wrapping sum,
+failed at the first saturated partial sum.
 
 On the database of the ECO run, ``make part-eco-equiv`` proved the changed
-routed netlist equal to the patched RTL (scan enable held at 0), the CI gate
-(``make part-eco-gate``) passed it in both modes, and
-``make part-eco-unmoved-selftest`` moved every tenth cell of its DEF, upon
-which the count failed at 90.12%. As a check of the proof, the same
-equivalence job on the frozen routed netlist against the patched RTL found
-them not equivalent, at the partial-sum outputs.
-
-By a count of the DEF components (not the project's share check), SLVT cells
-went from 22.06% to 22.21% of the logic cells.
+routed netlist equal to the patched RTL (scan enable held at 0), and the CI
+gate (``make part-eco-gate``) passed it in both modes (func setup +5.5 ps,
+hold +9.9 ps, on the flow's extraction).
 
 Why the change is not metal-only
 --------------------------------
