@@ -2,7 +2,7 @@
 # stage, views, GDS and the count of frozen cells left in place
 
 ECO_DIR := $(BUILD)/ulcomb_part_eco
-ECO_PATCHES := eco/psum_add_saturate.patch
+ECO_PATCHES := eco/psum_add_saturate.patch eco/top_bench_case_chain.patch eco/cases_saturate.patch
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(PART_RTL))
 ECO_INC = $(addprefix $(ECO_SOURCE)/,$(PART_INC))
@@ -18,18 +18,18 @@ ECO_MIN_UNMOVED := 95
 part-eco: $(ECO_FINAL).gds $(ECO_DIR)/unmoved.pass $(ECO_DIR)/timing.txt $(ECO_VIEWS)/ulcomb_part.lef \
     $(ECO_VIEWS)/ulcomb_part_TT.lib $(ECO_VIEWS)/ulcomb_part_FF.lib
 
-## part-eco-source  copy of the RTL, bench and model with the ECO patches applied
+## part-eco-source  copy of the RTL, benches, model and cases with the ECO patches applied
 .PHONY: part-eco-source
 part-eco-source: $(ECO_SOURCE)/applied
 
 $(ECO_SOURCE)/inputs.sha: FORCE
-	$(call content_stamp,$(shell find rtl tb model -type f | sort) $(ECO_PATCHES),)
+	$(call content_stamp,$(shell find rtl tb model tests -type f | sort) $(ECO_PATCHES),)
 
 # The frozen tree stays as it is; the patches land in a fresh copy each time.
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
-	cp -r rtl tb model $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
 ## part-eco-synth   synthesis of the patched partition, psum_add keeping its borders

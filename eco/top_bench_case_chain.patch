@@ -1,0 +1,232 @@
+Top bench of the changed design: it reads the cases of the patched copy, and
++then=NAME,NAME plays further cases in the same run, each after both resets.
+
+--- a/tb/ulcomb_top_tb.sv
++++ b/tb/ulcomb_top_tb.sv
+@@ -1,5 +1,5 @@
+ `timescale 1ns/1ps
+-// Self-checking top-level bench driven by the cases in tests/cases
++// Self-checking top-level bench driven by the changed design's copy of tests/cases
+ module ulcomb_top_tb;
+ 
+   // First beat at fft_data to layer 0 at lyr_data, set by the RTL
+@@ -19,6 +19,10 @@
+   localparam int POLL_LIMIT = 4000;
+   localparam int MAX_ERRORS = 5;
+ 
++  // The changed design reads the cases of its patched copy, where the model
++  // wrote every expected value with saturating partial sums.
++  localparam string CASE_ROOT = "build/ulcomb_part_eco/source/tests/cases";
++
+   // Program operations, as written by the case generator
+   localparam logic [7:0] OP_END = 8'h00;
+   localparam logic [7:0] OP_APB_WRITE = 8'h01;
+@@ -135,6 +139,8 @@
+   logic [31:0]  cand_mem    [0:CAND_WORDS-1];
+ 
+   string test_name;
++  string cases_run;
++  string further_cases = "";
+   int    errors = 0;
+   bit    checking = 1'b0;
+ 
+@@ -148,7 +154,7 @@
+   task automatic load_file(string name, output bit ok);
+     string path;
+     int    handle;
+-    path = {"tests/cases/", test_name, "/", name};
++    path = {CASE_ROOT, "/", test_name, "/", name};
+     handle = $fopen(path, "r");
+     ok = handle != 0;
+     if (ok)
+@@ -157,6 +163,43 @@
+       $display("BENCH FAIL %s: cannot read %s", test_name, path);
+   endtask
+ 
++  task automatic load_case();
++    bit ok;
++    foreach (program_mem[i]) program_mem[i] = {8'hFF, 88'h0};
++    load_file("prog.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/prog.hex"}, program_mem);
++    load_file("beats.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/beats.hex"}, beat_mem);
++    load_file("pool.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/pool.hex"}, pool_mem);
++    load_file("slots.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/slots.hex"}, slot_mem);
++    load_file("exp.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/exp.hex"}, expect_mem);
++    load_file("cand.hex", ok);
++    if (!ok) $finish;
++    $readmemh({CASE_ROOT, "/", test_name, "/cand.hex"}, cand_mem);
++  endtask
++
++  // Next name of a comma-separated list, which loses it
++  function automatic string next_case(inout string list);
++    string name;
++    name = list;
++    list = "";
++    for (int k = 0; k < name.len(); k++)
++      if (name[k] == ",") begin
++        list = name.substr(k + 1, name.len() - 1);
++        name = name.substr(0, k - 1);
++        break;
++      end
++    return name;
++  endfunction
++
+   // Core cycle count and watchdog
+   longint now = 0;
+   longint watchdog = 400000;
+@@ -526,9 +569,69 @@
+     #0.05;
+   endtask
+ 
++  // Both resets from time 0, or from the end of the last case, APB released first
++  task automatic release_resets();
++    repeat (4) @(posedge pclk);
++    #0.5;
++    presetn = 1'b1;
++    wait_clk(16);
++    rst_n = 1'b0;
++    wait_clk(8);
++    rst_n = 1'b1;
++    core_in_reset = 1'b0;
++    checking = 1'b1;
++  endtask
++
++  // Drain, then a quiet stretch with nothing unexpected
++  task automatic drain_case();
++    while (slot_next < slot_end || beat_index < 15 || pending_time.size() > 0)
++      wait_clk(1);
++    wait_clk(64);
++    $display("%s: %0d vectors sent, %0d layer samples checked, %0d cycles",
++             test_name, vectors_sent, samples_checked, now);
++  endtask
++
++  // A further case starts from both resets, as at time 0, because its model
++  // starts from the reset values of both domains. Weights of the last case
++  // stay in the banks, where a case expects only what it loaded itself.
++  task automatic start_next_case();
++    checking = 1'b0;
++    test_mode = 1'b0;
++    rst_n = 1'b0;
++    presetn = 1'b0;
++    core_resets++;
++    core_reset_at = now;
++    core_in_reset = 1'b1;
++    watchdog = now + 400000;
++
++    test_name = next_case(further_cases);
++    cases_run = {cases_run, ",", test_name};
++    load_case();
++
++    // bench state of a new run
++    slot_next = 0;
++    slot_end = 0;
++    filler_on = 1'b0;
++    beat_next = 0;
++    beat_end = 0;
++    idle_left = -1;
++    drop_packet = 1'b0;
++    ready_high = 1'b0;
++    stalls = 0;
++    cand_writes = '{0, 0};
++    cand_span = '{4, 4};
++    cand_floor = '{0, 0};
++    cand_states = '{0, 0};
++    cand_middle = '{1'b0, 1'b0};
++    figure_on = 1'b0;
++    vectors_sent = 0;
++    samples_checked = 0;
++
++    release_resets();
++  endtask
++
+   // Program
+   initial begin
+-    bit          ok;
+     logic [95:0] word;
+     logic [7:0]  code;
+     logic [23:0] a;
+@@ -543,36 +646,10 @@
+       $display("BENCH FAIL no +test given");
+       $finish;
+     end
+-    foreach (program_mem[i]) program_mem[i] = {8'hFF, 88'h0};
+-    load_file("prog.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/prog.hex"}, program_mem);
+-    load_file("beats.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/beats.hex"}, beat_mem);
+-    load_file("pool.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/pool.hex"}, pool_mem);
+-    load_file("slots.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/slots.hex"}, slot_mem);
+-    load_file("exp.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/exp.hex"}, expect_mem);
+-    load_file("cand.hex", ok);
+-    if (!ok) $finish;
+-    $readmemh({"tests/cases/", test_name, "/cand.hex"}, cand_mem);
+-
+-    // Both resets from time 0, APB released first
+-    repeat (4) @(posedge pclk);
+-    #0.5;
+-    presetn = 1'b1;
+-    wait_clk(16);
+-    rst_n = 1'b0;
+-    wait_clk(8);
+-    rst_n = 1'b1;
+-    core_in_reset = 1'b0;
+-    checking = 1'b1;
++    void'($value$plusargs("then=%s", further_cases));
++    cases_run = test_name;
++    load_case();
++    release_resets();
+ 
+     pc = 0;
+     forever begin
+@@ -583,7 +660,14 @@
+       b = word[63:32];
+       c = word[31:0];
+       case (code)
+-        OP_END: break;
++        // the end of a case, or the start of the next one
++        OP_END: begin
++          if (further_cases.len() == 0)
++            break;
++          drain_case();
++          start_next_case();
++          pc = 0;
++        end
+ 
+         OP_WATCHDOG: watchdog = now + longint'(b);
+ 
+@@ -771,16 +855,11 @@
+       endcase
+     end
+ 
+-    // Drain, then a quiet stretch with nothing unexpected
+-    while (slot_next < slot_end || beat_index < 15 || pending_time.size() > 0)
+-      wait_clk(1);
+-    wait_clk(64);
+-    $display("%s: %0d vectors sent, %0d layer samples checked, %0d cycles",
+-             test_name, vectors_sent, samples_checked, now);
++    drain_case();
+     if (errors == 0)
+       $display("BENCH PASS");
+     else
+-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
++      $display("BENCH FAIL %s: %0d errors", cases_run, errors);
+     $finish;
+   end
+ 
