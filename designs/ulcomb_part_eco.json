@@ -22,21 +22,18 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=fullscale +seed=2",
-      "+test=live_writes +seed=3",
-      "+test=same_word +seed=4",
-      "+test=wr_hold +seed=5",
-      "+test=reset +seed=6",
-      "+test=reset +seed=11",
-      "+test=random +seed=7",
-      "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=random +seed=10",
-      "+test=sat_pos",
-      "+test=sat_neg",
-      "+test=sat_wrap",
-      "+test=sat_limits"
+      "+test=workload +seed=1 +psum=saturate",
+      "+test=fullscale +seed=2 +psum=saturate",
+      "+test=live_writes +seed=3 +psum=saturate",
+      "+test=same_word +seed=4 +psum=saturate",
+      "+test=wr_hold +seed=5 +psum=saturate",
+      "+test=reset +seed=6 +psum=saturate",
+      "+test=reset +seed=11 +psum=saturate",
+      "+test=random +seed=7 +psum=saturate",
+      "+test=random +seed=8 +psum=saturate",
+      "+test=random +seed=9 +psum=saturate",
+      "+test=random +seed=10 +psum=saturate",
+      "+test=limits +seed=12 +psum=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/ulcomb_part_eco/source/tests/cases"
     ],
     "seconds": 30,
     "plusargs": [
@@ -68,7 +68,7 @@
       "+test=malformed",
       "+test=widths",
       "+test=spacing",
-      "+test=datapath",
+      "+test=datapath +then=sat_pos,sat_neg,sat_wrap,sat_limits",
       "+test=backpressure",
       "+test=comp_change",
       "+test=test_mode"

@@ -32,6 +32,35 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
+# Benches of the change: every run of both design files on the patched copy, and
+# the runs that aim at saturated sums on the frozen RTL, where each must fail
+ECO_TOP_JSON := designs/ulcomb_top_eco.json
+ECO_TOP_RTL = $(call design_files,$(ECO_TOP_JSON))
+ECO_TOP_INC = $(call design_includes,$(ECO_TOP_JSON))
+
+.PHONY: part-eco-bench top-eco-bench part-eco-bench-frozen top-eco-bench-frozen
+
+## part-eco-bench   the changed partition's bench, every run, on the patched copy
+part-eco-bench: part-eco-source
+	$(call run_bench,designs/ulcomb_part_eco.json,$(SIM_BUILD)/part_eco_bench,$(ECO_RTL),$(ECO_INC),pass)
+
+## top-eco-bench    the changed top's bench, every run, on the patched copy
+top-eco-bench: part-eco-source
+	$(call run_bench,$(ECO_TOP_JSON),$(SIM_BUILD)/top_eco_bench,$(ECO_TOP_RTL),$(ECO_TOP_INC),pass)
+
+## part-eco-bench-frozen  the changed partition's bench on the frozen RTL, where it must fail
+part-eco-bench-frozen: BENCH_RUNS = +test=limits +seed=12 +psum=saturate
+part-eco-bench-frozen: part-eco-source
+	$(call run_bench,designs/ulcomb_part_eco.json,$(SIM_BUILD)/part_eco_bench_frozen,$(PART_RTL),$(PART_INC),fail)
+
+## top-eco-bench-frozen  the changed top's saturation cases on the frozen RTL, each run of which must fail
+# The case comp_change passes on the frozen RTL, so its run fails only if the case played
+# after it is checked.
+top-eco-bench-frozen: BENCH_RUNS = +test=datapath +then=sat_pos,sat_neg,sat_wrap,sat_limits;+test=sat_pos;\
+    +test=sat_neg;+test=sat_wrap;+test=sat_limits;+test=comp_change +then=sat_limits
+top-eco-bench-frozen: part-eco-source
+	$(call run_bench,$(ECO_TOP_JSON),$(SIM_BUILD)/top_eco_bench_frozen,$(call design_files,designs/ulcomb_top.json),rtl/common,fail)
+
 ## part-eco-synth   synthesis of the patched partition, psum_add keeping its borders
 .PHONY: part-eco-synth
 part-eco-synth: $(ECO_NETLIST)
