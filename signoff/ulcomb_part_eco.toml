@@ -15,6 +15,15 @@ start = "build/ulcomb_part/final/ulcomb_part.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the saturating partial-sum add replaces the cells of the wrapping one and the repair buffers that drove only them; every other frozen cell keeps its place"
 
+# A thirteenth run, beyond the twelve of the design file: one-cycle resets that cut a
+# weight on its way into its bank, for the reset of each bank's write scheduler
+[[extra_bench]]
+top = "ulcomb_part_tb"
+files = ["build/ulcomb_part_eco/source/tb/ulcomb_part_tb.sv"]
+inc = ["build/ulcomb_part_eco/source/rtl/common"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_writes +seed=13 +psum=saturate"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
