@@ -23,10 +23,13 @@ design wraps to -2,147,450,880.
 The RTL change is ``eco/psum_add_saturate.patch``. It touches only
 ``psum_add``, which sums each half in 33 bits and takes the limit of the sign
 when the two top bits differ. The frozen ``rtl/`` stays as it is, so make still
-rebuilds the frozen database, and ``make part-eco-source`` applies the patch
-to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/ulcomb_part_eco/source``.
-The design descriptions of the change (``designs/ulcomb_part_eco.json`` and
-``designs/ulcomb_top_eco.json``) read that copy.
+rebuilds the frozen database, and ``make part-eco-source`` copies ``rtl/``,
+``tb/``, ``model/`` and ``tests/`` to ``build/ulcomb_part_eco/source`` and applies
+the patches that ``ECO_PATCHES`` in ``flow/ulcomb_part/eco.mk`` lists there: the
+RTL change, and the top bench and cases of the changed design (section
+Testbenches of the change). The design descriptions of the change
+(``designs/ulcomb_part_eco.json`` and ``designs/ulcomb_top_eco.json``) read that
+copy.
 
 How the ECO is made
 -------------------
@@ -97,7 +100,18 @@ Target                         What it does
                                tenth cell moved, which must fail
 ``top-eco-final``              the frozen top's layout with the changed
                                partition's GDS merged in
+``part-eco-bench``             every run of the changed partition's bench on the
+                               patched copy, which must pass
+``top-eco-bench``              the same for the changed top's bench
+``part-eco-bench-frozen``      the changed partition's run ``limits`` on the
+                               frozen RTL, which must stop on a wrong value
+``top-eco-bench-frozen``       the changed top's saturation cases on the frozen
+                               RTL, each run of which must stop on a wrong value
 =============================  ==================================================
+
+``bench-part`` and ``bench-top`` run the frozen benches on the frozen RTL. Any of
+these bench targets takes ``BENCH_RUNS`` (plusargs entries separated by
+semicolons) in place of its list.
 
 Results
 -------
@@ -187,6 +201,130 @@ net would drive 32 x1 AO22 inputs from one x1 gate, after the carry out of
 bit 31, on a path that had 43.3 ps of setup slack in the frozen database. This
 version was not built or timed.
 
+Testbenches of the change
+-------------------------
+
+Both benches of the changed design expect the saturating add, read the patched
+copy, and keep to the twelve runs that the sign-off command allows a bench.
+
+The partition bench (``designs/ulcomb_part_eco.json``) runs the eleven frozen
+runs with ``+psum=saturate``, which makes the bench's own reference clip each
+half of the partial sum, and the run ``limits`` (seed 12). That run sets the
+partial sum at ``psum_in`` so that the add of a layer lands exactly on a limit,
+one step past it, or far past it. In ``make part-eco-bench`` it made 192, 134,
+196 and 124 adds in I (on the largest value, one past, on the smallest, one
+past) and 172, 170, 145 and 130 in Q. A thirteenth run, ``reset_writes`` (seed
+13), stands in ``signoff/ulcomb_part_eco.toml`` as an extra bench, which counts
+for coverage and mutants but not at a release. It drops ``rst_n`` for one cycle
+at the edge that takes a weight, 250 times, and lets the idle write fields name
+words that later vectors read, so a bank that finishes the cut write at the
+wrong word is seen. The run is in ``tb/ulcomb_part_tb.sv`` and serves the
+frozen design too, though the frozen list does not name it.
+
+The top bench (``designs/ulcomb_top_eco.json``) reads the cases of the copy,
+which ``eco/cases_saturate.patch`` gives the saturating rule. The model wrote
+them again with ``python3 model/gen_cases.py --psum-rule saturate``. Only
+``datapath`` differs in value (168 of its 1,600 expected layer samples, the
+full-scale sums that pass a limit), and the other eleven name the rule and
+nothing else. ``eco/top_bench_case_chain.patch`` adds ``+then=NAME,NAME`` to the
+copy's top bench. After the last case has drained, the bench asserts both
+resets, releases them as at time 0 and plays the next case, because each case's
+model starts from the reset values of both clock domains. Weights stay in the
+banks, and a case expects only weights it loaded itself. So the eleven other
+frozen runs stay as they are, and ``datapath`` is followed in its own run by the
+four saturation cases:
+
+================  ============================================================
+Case              What it checks
+================  ============================================================
+``sat_pos``       upward overflow at ``u_part1`` (Q, by exactly one), and at
+                  ``u_part2`` and ``u_part3`` in I and Q, by one and well past,
+                  then held at the limit or pulled down onto a rounding step
+``sat_neg``       the same downward at ``u_part2`` and ``u_part3``, and
+                  ``u_part1`` at its most negative own sums, which stays in
+                  range
+``sat_wrap``      sums that wrap in the frozen design and saturate in the
+                  changed one, at ``SHIFT`` 0, 8, 15, 16, 17, 24 and 31
+``sat_limits``    sums that land exactly on either limit at ``u_part2`` and
+                  ``u_part3``, and one step past it at ``u_part3``
+================  ============================================================
+
+``u_part0`` never overflows, because its incoming partial sum is 0 and its own
+sum lies within 2^31 - 1 by construction (section Saturating partial sums of
+the interface). ``u_part1`` can pass only the largest value, in Q and by exactly
+one, because two own sums add up to no less than -2,147,450,880. Downward
+overflow therefore starts at ``u_part2``. Each case checks every layer of every
+vector exactly, and the generator refuses to write a saturation case in which
+no layer sample tells the two rules apart.
+
+Runs of the benches, on the tree of commit 62e5bc8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench-part bench-top`` (frozen benches, frozen RTL)
+     - 11 and 12 passed
+   * - ``make part-eco-bench top-eco-bench``
+     - 12 and 12 passed
+   * - ``make part-eco-bench BENCH_RUNS="+test=reset_writes +seed=13 +psum=saturate"``
+     - passed
+   * - ``make part-eco-bench-frozen``
+     - 1 of 1 stopped on a wrong value
+   * - ``make top-eco-bench-frozen`` (``datapath`` with the four cases, each
+       case alone, ``comp_change`` followed by ``sat_limits``)
+     - 6 of 6 stopped on a wrong value
+
+On the frozen RTL the first wrong values were, for example, ``psum_out_data
+8000000080000000`` where ``7fffffff80000000`` was expected (``limits``), and
+``lyr_data 80000000`` where ``7fff0000`` was expected, with Q passing the largest
+value at ``u_part1`` (``sat_pos``). ``comp_change`` passes on the frozen RTL, so
+its run fails only because ``sat_limits``, played after it, is checked.
+
+``signoff run CONFIG --only bench,coverage,mutants -j 2``, partition at commit
+7ca63b0 and top at commit 62e5bc8:
+
+==========================  =======================  =======================
+Check                       Changed partition        Changed top
+==========================  =======================  =======================
+Bench                       12 runs passed           12 runs passed
+Lines                       100% (182 of 182)        100% (629 of 629)
+Branches                    100% (48 of 48)          100% (278 of 278)
+Mutants, all                29 of 30 (28 of 30 by    27 of 30
+                            the design file's runs
+                            alone)
+Mutants, control logic      20 of 20                 19 of 20
+==========================  =======================  =======================
+
+The frozen configurations' own runs of the same three checks, on the tree of
+commit 7ca63b0 with the frozen RTL, passed every run and gave 28 of 30 and 20 of
+20 for the partition and 27 of 30 and 19 of 20 for the top. Their survivors are
+the five below and the partition's ``bank_ctrl.v`` line 79 (the reset of
+``merge_pending`` in ``g_bank[6]`` lost), which ``reset_writes`` now catches, so
+none comes from the change. We looked at each survivor by hand, and the design
+was not changed for any:
+
+* Partition, ``mac_lane.v`` line 50, ``bits[1] && bits[0]`` stuck at 0 in the
+  Booth recoder. The Booth digit 111 then becomes a negative zero, whose row is
+  all ones and whose +1 is added with the rows, so every product is unchanged.
+  No test can catch it.
+* Top, ``adder_tree.v`` line 53, bit 32 of ``u_part3.u_tree.accumulator_i``
+  inverted. The inversion adds 2^32 at each of the two cycles of a layer, 2^33
+  in all, which the 33-bit accumulator drops. No test at 8 lanes can catch it.
+* Top, ``wr_dist.v`` line 29, ``wr_valid[2]`` stuck at 0 in
+  ``wr_valid & ~wr_ready``, so a weight for ``u_part2`` is offered for one cycle
+  only. The parser sends a weight only when the decompressor and the write
+  buses are empty, and a probe on a copy of the RTL saw no cycle in any of the
+  twelve runs in which a partition held ``wr_ready`` low against a waiting
+  weight. We found no input sequence that reaches it.
+* Top, ``cfg_sync.v`` line 97 (``status_free`` inverted, so the status hold
+  register loads while a transfer is on its way) and line 111 (``status_ack``
+  without its APB reset, so the first fresh copy after ``presetn`` follows one
+  handshake later). Both change only how old a status copy is, within the 16
+  ``pclk`` cycles that the interface allows, and we found no sequence within
+  its rules that tells them apart.
+
 Sign-off of the change
 ----------------------
 
@@ -197,25 +335,22 @@ the frozen routed DEF. Its placement item passes by the removed cells listed in
 ``eco/frozen_except.toml``, with the reason for each group. The top keeps all
 of its own layout, wires included, and takes the changed partition's views,
 GDS and sign-off report. The frozen and changed partition LEFs are identical,
-so the top's routing is unchanged. The partition's bench list adds the runs
-``sat_pos``, ``sat_neg``, ``sat_wrap`` and ``sat_limits`` to the frozen list.
+so the top's routing is unchanged.
 
 Open items
 ----------
 
-* Neither configuration of the change has had a whole sign-off run. Only the
-  frozen and slack checks of the partition were run.
-* The four saturation runs belong to the partition bench, which is not part of
-  this change yet. With them the bench has 15 runs, and the sign-off command
-  takes twelve at most, so the list must be shortened or split before the
-  bench check can pass.
-* The frozen benches expect the wrapping sum. The partition bench's run
-  ``+test=random +seed=7`` passes on the frozen RTL and fails on the patched
-  copy at its first saturated sum (``psum_out_data d258eaeb80000000``, expected
-  ``d258eaeb7cd12db6``). The top bench reads cases that the wrapping model
-  wrote, and its datapath case wraps the partial sum. Both follow the change
-  only once the bench, the model and the cases do, as further patches in
-  ``eco/`` that ``ECO_PATCHES`` in ``flow/ulcomb_part/eco.mk`` names.
+* Neither configuration of the change has had a whole sign-off run. Of the
+  partition only the frozen and slack checks were run, and of both levels the
+  bench, coverage and mutant checks. Gate simulation needs the netlists and
+  was not run.
+* ``reset_writes`` counts only as an extra bench, which a release does not
+  count. The design file's runs alone leave the partition at 28 of 30 mutants,
+  and the frozen partition's configuration, which is not changed, has the same
+  survivor (``bank_ctrl.v`` line 79, the reset of ``merge_pending`` in
+  ``g_bank[6]``) in its own mutant check.
+* The survivors above that no test catches are argued by hand. None was
+  proved by a tool.
 * The Liberty views of the changed partition differ in their figures from the
   frozen ones. Timing of the top with them, flat timing across both levels,
   power and drop were not run.
