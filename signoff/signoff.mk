@@ -19,11 +19,17 @@ function-top:
 ci:
 	signoff/ci.sh
 
-## signoff          every level from a clean build to GDS, then the whole sign-off run of each
+## signoff          both levels of the frozen and the changed design from a clean build to GDS,
+##                  the whole sign-off run of each, the project's own checks and the hand-off
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/ulcomb_part $(BUILD)/ulcomb_top
-	$(MAKE) part-final part-abstract top-final
+	rm -rf $(BUILD)/ulcomb_part $(BUILD)/ulcomb_top $(BUILD)/ulcomb_part_eco $(BUILD)/ulcomb_top_eco $(BUILD)/handoff
+	$(MAKE) part-final part-abstract top-final top-bumps part-eco top-eco-final
 	signoff run signoff/ulcomb_part.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ulcomb_part_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ulcomb_top_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k scan xprop flat-timing port-clocks cell-share check-floorplan
+	$(MAKE) -k flat-timing PART_SIGNOFF_OUT=$(BUILD)/signoff/ulcomb_part_eco TOP_SIGNOFF_OUT=$(BUILD)/signoff/ulcomb_top_eco \
+	    FLAT_DIR=$(BUILD)/checks-timing/flat_eco
+	$(MAKE) handoff
