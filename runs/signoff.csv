@@ -12,6 +12,19 @@ ulcomb_part,setup_slack_ns,0.005386
 ulcomb_part,synth_cells,33049
 ulcomb_part,timed_endpoints,32229
 ulcomb_part,wire_length_um,267935
+ulcomb_part_eco,bench_vector_cycles,16
+ulcomb_part_eco,cell_area_um2,5664.36
+ulcomb_part_eco,core_area_um2,27376.1
+ulcomb_part_eco,die_area_um2,27376.1
+ulcomb_part_eco,excepted_endpoints,0
+ulcomb_part_eco,exceptions,1
+ulcomb_part_eco,hold_slack_ns,0.009868
+ulcomb_part_eco,period_ns,0.678168
+ulcomb_part_eco,power_mw,92.9196
+ulcomb_part_eco,setup_slack_ns,0.005515
+ulcomb_part_eco,synth_cells,33106
+ulcomb_part_eco,timed_endpoints,32229
+ulcomb_part_eco,wire_length_um,268445
 ulcomb_top,bench_lanes,8
 ulcomb_top,bench_vector_cycles,16
 ulcomb_top,cell_area_um2,1560.83
