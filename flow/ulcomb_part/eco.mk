@@ -185,7 +185,13 @@ part-eco-netlist-diff: $(ECO_ROUTED).odb eco/netlist_diff.py
 ECO_TOP := $(BUILD)/ulcomb_top_eco/final/ulcomb_top
 
 .PHONY: top-eco-final
-top-eco-final: $(ECO_TOP).gds
+top-eco-final: $(ECO_TOP).gds $(ECO_TOP).def
+
+# The changed top's own layout is the frozen one, in a file of its own, so that the
+# sign-off of the change compares its final layout with the frozen start.
+$(ECO_TOP).def: $(BUILD)/ulcomb_top/final/ulcomb_top.def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_TOP).gds: $(BUILD)/ulcomb_top/final/ulcomb_top.def $(ECO_FINAL).gds $(ECO_VIEWS)/ulcomb_part.lef \
     flow/common/gds.py flow/ulcomb_top/gds_merge.py
