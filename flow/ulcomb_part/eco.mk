@@ -203,3 +203,20 @@ $(ECO_TOP).gds: $(BUILD)/ulcomb_top/final/ulcomb_top.def $(ECO_FINAL).gds $(ECO_
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd top=$(ECO_TOP).cells.gds -rd block=$(ECO_FINAL).gds -rd out=$@ \
 	    -r flow/ulcomb_top/gds_merge.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	rm -f $(ECO_TOP).cells.gds
+
+## top-eco-unchanged  the changed top's own layout equals the frozen top's, byte for byte, with
+##                    a bad case (one cell moved) that must fail
+# Sign-off's frozen check stops when the start equals the final layout, which is what the
+# change intends for the top, so this comparison stands in for it.
+.PHONY: top-eco-unchanged
+top-eco-unchanged: $(ECO_TOP).def
+	@mkdir -p $(BUILD)/ulcomb_top_eco/unchanged
+	@if cmp -s $(BUILD)/ulcomb_top/final/ulcomb_top.def $(ECO_TOP).def; then \
+	    echo "PASS top unchanged: $$(sha256sum < $(ECO_TOP).def | cut -c1-12), the frozen top's DEF"; \
+	else echo "FAIL top unchanged: the changed top's DEF differs from the frozen one"; exit 1; fi
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && /PLACED \(/ && !done { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
+	    $(ECO_TOP).def > $(BUILD)/ulcomb_top_eco/unchanged/moved.def
+	@if cmp -s $(BUILD)/ulcomb_top/final/ulcomb_top.def $(BUILD)/ulcomb_top_eco/unchanged/moved.def; then \
+	    echo "selftest: the comparison passed a DEF with one cell moved"; exit 1; fi
+	@echo "selftest: a DEF with one cell moved fails the comparison, as it should"
