@@ -42,3 +42,20 @@ ulcomb_top,throughput_mvectors_per_s,92.16
 ulcomb_top,timed_endpoints,10234
 ulcomb_top,vector_cycles_times_lanes,128
 ulcomb_top,wire_length_um,260227
+ulcomb_top_eco,bench_lanes,8
+ulcomb_top_eco,bench_vector_cycles,16
+ulcomb_top_eco,cell_area_um2,1560.83
+ulcomb_top_eco,core_area_um2,49898.6
+ulcomb_top_eco,die_area_um2,171552
+ulcomb_top_eco,excepted_endpoints,852
+ulcomb_top_eco,exceptions,16
+ulcomb_top_eco,hold_slack_ns,0.005321
+ulcomb_top_eco,max_delays_ns,10.678
+ulcomb_top_eco,period_ns,0.678168
+ulcomb_top_eco,power_mw,402.447
+ulcomb_top_eco,setup_slack_ns,0.033745
+ulcomb_top_eco,synth_cells,6617
+ulcomb_top_eco,throughput_mvectors_per_s,92.16
+ulcomb_top_eco,timed_endpoints,10234
+ulcomb_top_eco,vector_cycles_times_lanes,128
+ulcomb_top_eco,wire_length_um,260227
