@@ -331,16 +331,67 @@ table keeps ports, pins, pin order, outline, clock tree and placement against
 the frozen routed DEF. Its placement item passes by the removed cells listed in
 ``eco/frozen_except.toml``, with the reason for each group. The top keeps all
 of its own layout, wires included, and takes the changed partition's views,
-GDS and sign-off report. The frozen and changed partition LEFs are identical,
-so the top's routing is unchanged.
+GDS and sign-off report. The frozen and changed partition LEFs are identical
+(compared byte for byte), so the top's routing is unchanged, and
+``make top-eco-final`` writes the changed top's DEF as a copy of the frozen
+one beside the GDS with the changed partition merged in.
+
+Whole runs (``signoff run CONFIG -j 8 --record``), on the databases of the ECO
+run, after the benches above were merged:
+
+.. code-block:: text
+
+   SIGNOFF PASS ulcomb_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ulcomb_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Changed partition
+     - Changed top
+   * - frozen items
+     - 7 of 7 (325 cells removed, as listed; 0 moved, 0 resized)
+     - open, see below
+   * - setup, worst over modes and corners
+     - +5.5 ps
+     - +33.7 ps
+   * - hold, worst over modes and corners
+     - +9.9 ps
+     - +5.3 ps
+   * - IR drop, VDD / VSS
+     - 0.25% / 0.33%
+     - 1.37% / 1.62%, the partitions counted
+   * - power at TT, workload
+     - 92.9 mW
+     - 402.5 mW
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+   * - mutants, all / control
+     - 29 of 30 (28 by the design file's runs) / 20 of 20
+     - 27 of 30 / 19 of 20
+
+By sign-off's figures 325 of the frozen partition's 38,115 placed cells were
+removed and none moved or resized, so 99.1% stay; the project's count, which
+takes fill and banks out, gives 99.24%. Flat timing of the changed design on
+both sign-off runs' outputs (``make flat-timing`` with ``PART_SIGNOFF_OUT`` and
+``TOP_SIGNOFF_OUT`` on the two folders of the change) met setup and hold at SS
+and FF in both modes: func SS setup +22.9 ps and hold +27.9 ps, func FF hold
++9.9 ps, the same as the frozen design within 0.1 ps.
+
+The top's frozen check did not run. With the top's own layout unchanged, its
+final DEF equals the frozen start byte for byte, and the sign-off command then
+stops with "frozen.start is the final layout itself". That is a limit of the
+command for a change that leaves a level alone, so it stays open in
+``signoff/pending`` as a tool item, and ``make top-eco-unchanged`` stands in:
+it compares the two DEFs byte for byte (sha256 ``52ac5fbbb855`` for both) and
+fails on a copy with one cell moved.
 
 Open items
 ----------
 
-* Neither configuration of the change has had a whole sign-off run. Of the
-  partition only the frozen and slack checks were run, and of both levels the
-  bench, coverage and mutant checks. Gate simulation needs the netlists and
-  was not run.
+* The changed top's frozen check is open as a tool item (above).
 * ``reset_writes`` counts only as an extra bench, which a release does not
   count. The design file's runs alone leave the partition at 28 of 30 mutants,
   and the frozen partition's configuration, which is not changed, has the same
@@ -348,6 +399,5 @@ Open items
   ``g_bank[6]``) in its own mutant check.
 * The survivors above that no test catches are argued by hand. None was
   proved by a tool.
-* The Liberty views of the changed partition differ in their figures from the
-  frozen ones. Timing of the top with them, flat timing across both levels,
-  power and drop were not run.
+* ``make signoff`` from a clean clone, which rebuilds both designs and runs the
+  four whole sign-off runs, has not been run.
