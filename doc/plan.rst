@@ -456,8 +456,11 @@ top runs expect the changed rule and fail on the frozen design: ``sat_pos``
 and ``sat_neg`` pass each limit at each partition where that is possible,
 ``sat_wrap`` shows sums that wrap in the frozen design at shifts from 0 to
 31, and ``sat_limits`` lands exactly on each limit and then one step past
-it. The run ``datapath`` expects wrapping, so on the changed design it needs
-its expected values written for the saturating rule.
+it. The run ``datapath`` expects wrapping, so the changed design's bench
+reads its expected values written again for the saturating rule, and plays
+the four saturation cases after it in the same run, which keeps that bench
+at twelve runs. How the change is made and signed off is in *The late change:
+a saturating partial-sum add*.
 
 Estimates
 ---------

@@ -138,3 +138,12 @@ after.
      - 0
      - 0 outside the stock rules
      - partition 38,115 cells, 62.2%, IR 0.33%; top 11,403 cells, die 171,552 um2, IR 1.62% with the partitions
+   * - eco (doc/eco.rst)
+     - c9f6115 with the saturating patch
+     - ECO stage on the frozen partition of d8cbf48; whole sign-off of the change, PASS (partition), OPEN on the frozen tool item (top)
+     - +5.5 (partition), +33.7 (top)
+     - 0
+     - +9.9 (partition), +5.3 (top)
+     - 0
+     - 0 outside the stock rules
+     - 325 cells removed, 371 added, 0 moved; 99.24% of frozen cells unmoved; top IR 1.62%

@@ -17,8 +17,10 @@ SRAM macros in all.
 
 Both levels give **SIGNOFF PASS** on one partition GDS: the frozen design of
 commit d8cbf48 (sign-off runs recorded at aba3ed8 and 78b5ab9). The late
-change, a saturating partial-sum add made as an ECO on that design, is not
-signed off yet. The status below says what is closed and what is open.
+change, a saturating partial-sum add made as an ECO on that design, gives
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose one open
+item is a limit of the sign-off command (see Status). Release 1.0 is not
+named. The status below says what is closed and what is open.
 
 ## Targets and results
 
@@ -26,7 +28,10 @@ Figures name the run that made them (records in `runs/`, table in
 [runs/README.rst](runs/README.rst)). They are the frozen design's: RTL of
 commit c9f6115, layouts of commit d8cbf48, whole sign-off runs of both levels
 on those layouts (partition recorded at aba3ed8, top at 78b5ab9), and the
-project's own checks on the sign-off outputs at d51d499. Slack is the worst
+project's own checks on the sign-off outputs at d51d499. The last three rows
+are the changed design's: the ECO run on the layouts of d8cbf48 and the whole
+sign-off runs of the change, recorded at 1cf2c3c (partition) and 1b8bd9c
+(top). Slack is the worst
 over SS, TT and FF with 5% derates and the specification's uncertainties;
 figures that touch the memories rest on their typical-only view and are
 estimates.
@@ -50,7 +55,9 @@ estimates.
 | Coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | partition 28/30, 20/20; top 27/30, 19/20 | sign-off mutants |
 | Scan | full scan, 16 chains a level | 16 chains each, shifted through every chain | scan-shift at d8cbf48 |
-| ECO on the partial-sum add | at least 95% of frozen cells unmoved | 99.24% unmoved (project's count); sign-off of the changed design open | part-eco at d8cbf48 |
+| ECO on the partial-sum add | at least 95% of frozen cells unmoved | 99.24% (project's count), 99.1% (sign-off: 325 of 38,115 removed, 0 moved); outline, pins and 3-cycle latency unchanged | part-eco on d8cbf48, changed partition's sign-off |
+| Changed design, setup / hold | closed, flat too | partition +5.5 / +9.9 ps, top +33.7 / +5.3 ps; flat func SS setup +22.9 ps, FF hold +9.9 ps | sign-off of the change, flat-timing on its outputs |
+| Changed design, IR drop | as above | partition 0.33%, top VDD 1.37%, VSS 1.62% | sign-off of the change |
 
 ## Status
 
@@ -73,18 +80,30 @@ Closed:
 - Scan order of the top: chain k runs from `scan_in[k]` through chain k of
   `u_part0` to `u_part3` and then through the top's own segment, so equivalence
   of the routed top needs no exception.
-- `make handoff` and its manifest generator, tried on the frozen views.
+- **The late change** (doc/eco.rst): the saturating add in `psum_add`,
+  made by the ECO stage on the frozen routed partition (315 cells in the new
+  module, 14 of them on spare cells, 301 new in the fence, 99.24% of frozen
+  cells unmoved); benches of the changed design with twelve runs a level,
+  whose saturation runs fail on the frozen RTL; the changed partition's whole
+  sign-off with `[frozen]` against the frozen one, SIGNOFF PASS (29 checks);
+  the changed top's whole sign-off, every check but frozen passing; flat
+  timing of the changed design met at SS and FF in both modes.
+- `make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and
+  SDC per mode of both levels, frozen and changed, with the manifest
+  `runs/handoff-manifest.csv` (made at commit 1b8bd9c).
+- CI (`.ci/run`) passes from a clean clone with an empty build folder, on
+  commit 1cf2c3c (10 of 10 steps).
 
 Open (each miss with its figure in `signoff/pending`):
 
-- The late change. Its ECO stage has run on the frozen database of d8cbf48
-  (`make part-eco`: 315 cells in the new `psum_add`, 14 of them on spare
-  cells, 99.24% of frozen cells unmoved, routed func SS setup +5.5 ps, hold
-  +9.9 ps), and the partition's frozen, placement, grid, routing, slack,
-  equiv, lvs and drc checks pass against the frozen design in a partial
-  sign-off run. The benches of the changed design, its whole sign-off runs
-  at both levels, flat timing on them and the hand-off manifest are not done.
-- Release 1.0 is not named.
+- `ulcomb_top_eco:frozen` (tool item): the sign-off command stops with
+  "frozen.start is the final layout itself", because the changed top's own
+  layout equals the frozen top's byte for byte, as the change intends. The
+  project's `make top-eco-unchanged` stands in (byte comparison of the two
+  DEFs, with a bad case that fails). The changed top is therefore SIGNOFF OPEN,
+  not PASS.
+- `make signoff` from a clean clone, which rebuilds both designs and runs the
+  four whole sign-off runs, has not been run, so release 1.0 is not named.
 - `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
   short at SS in func; the routed top meets timing.
 
