@@ -92,7 +92,7 @@ Closed:
   SDC per mode of both levels, frozen and changed, with the manifest
   `runs/handoff-manifest.csv` (made at commit 1b8bd9c).
 - CI (`.ci/run`) passes from a clean clone with an empty build folder, on
-  commit 1cf2c3c (10 of 10 steps).
+  commits 1cf2c3c and 350c3b8 (10 of 10 steps each).
 
 Open (each miss with its figure in `signoff/pending`):
 
