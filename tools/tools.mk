@@ -5,6 +5,9 @@ PNR_EXE := laypnr
 EQUIV_EXE := eqcheck
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
+# A layout repeats exactly only at one thread count, so a design's makefile may pin the
+# count of its layout steps in LAYOUT_THREADS; otherwise they take PNR_THREADS.
+LAYOUT_THREADS = $(PNR_THREADS)
 
 # Synthesis of one level: top, RTL files, include folders, SDC, black boxes, output folder,
 # modules that keep their borders.
@@ -23,5 +26,5 @@ endef
 define run_layout
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1) into $(dir $(2))"
-	@$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_EXE) -threads $(LAYOUT_THREADS) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
