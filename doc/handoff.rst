@@ -103,5 +103,11 @@ Limits of the views
   signed off.
 * The Liberty models leave out path exceptions given with ``-through`` or
   ``-to``, so they can be tighter than the block.
+* The partition's models are written with no outside driver on its clock
+  port. The top's constraints give ``clk`` and ``pclk`` an outside driver;
+  the top's models written with the clocks undriven (a run at commit fadfde9
+  with the driver taken off the clock ports) came out byte for byte equal to
+  the hand-off ones at SS, TT and FF for both designs, so no driver delay is
+  counted into their arcs.
 * The power figures come from a run without cell delays and leave glitch
   power out.

@@ -13,6 +13,11 @@ ECO_FINAL := $(ECO_DIR)/final/ulcomb_part
 ECO_VIEWS := $(ECO_DIR)/abstract
 ECO_MIN_UNMOVED := 95
 
+# The recorded run of the change was made on 4 threads, and a layout repeats exactly only
+# at one thread count.
+ECO_THREADS := 4
+$(ECO_DIR)/%: private LAYOUT_THREADS = $(ECO_THREADS)
+
 ## part-eco         the late change from the frozen routed partition to DEF, GDS and views
 .PHONY: part-eco
 part-eco: $(ECO_FINAL).gds $(ECO_DIR)/unmoved.pass $(ECO_DIR)/timing.txt $(ECO_VIEWS)/ulcomb_part.lef \

@@ -11,6 +11,11 @@ PART_SDC_ALL := $(PART_SDC_FUNC) $(PART_SDC_SHIFT) constraints/$(PART)_io.sdc
 
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 
+# The recorded partition layouts were made on 8 threads, and a layout repeats exactly
+# only at one thread count.
+PART_THREADS := 8
+$(PART_DIR)/%: private LAYOUT_THREADS = $(PART_THREADS)
+
 # The late change replaces the partial-sum add, so it keeps its own borders.
 PART_KEEP_MODULES := psum_add
 
