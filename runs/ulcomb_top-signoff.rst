@@ -95,7 +95,7 @@ Results
 
 Both whole runs were made on the layouts of commit d8cbf48, the partition's
 first (recorded in commit aba3ed8), then the top's twice on the same partition
-GDS (sha256 ``5a84c4b03f96``): the first failed only on the drc pending row,
+GDS (sha256 ``af3af117996f``): the first failed only on the drc pending row,
 and the second, after the row was removed, gave::
 
     SIGNOFF PASS ulcomb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -72,7 +72,7 @@ Closed:
   from a report, a review finding or a failing test, given in its commit.
 - **Closure of the frozen design.** The partition (SIGNOFF PASS, 28 checks)
   and the top (SIGNOFF PASS, 29 checks) on the same partition GDS, sha256
-  5a84c4b03f96, with the locked limits; flat setup and hold met at SS and FF
+  af3af117996f, with the locked limits; flat setup and hold met at SS and FF
   in both modes on sign-off's parasitics; the top's drop within 2.0% with the
   partitions counted; the partition routed at 62.2%; the bank arrangement
   chosen on routed timing (runs/bank-placement.rst). The classes of the last
