@@ -101,6 +101,12 @@ Limits of the views
 * Timing was signed off at SS and FF in both modes. The TT Liberty and SPEF
   are given for power and for the integrator's own analysis; TT was not
   signed off.
+* One set of extraction rules serves every corner in sign-off, so a level's
+  three SPEF files are the same file under three names (one checksum in the
+  manifest). Each SPEF carries the date of the sign-off run in its ``*DATE``
+  line, so its checksum changes with every run: the clean-clone run at
+  72b63f6 gave SPEF files equal to the earlier ones but for that line (run
+  record "Clean-clone sign-off at 72b63f6").
 * The Liberty models leave out path exceptions given with ``-through`` or
   ``-to``, so they can be tighter than the block.
 * The partition's models are written with no outside driver on its clock

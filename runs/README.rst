@@ -147,3 +147,12 @@ after.
      - 0
      - 0 outside the stock rules
      - 325 cells removed, 371 added, 0 moved; 99.24% of frozen cells unmoved; top IR 1.62%
+   * - release-signoff
+     - c9f6115, and the change
+     - ``make signoff`` from a clean clone of 72b63f6: both designs rebuilt to GDS, four whole sign-off runs (PASS, PASS, PASS, OPEN on the frozen tool item), own checks and hand-off
+     - +5.4 / +5.5 (partition), +33.7 (top)
+     - 0
+     - +9.9 (partition), +5.3 (top)
+     - 0
+     - 0 outside the stock rules
+     - every figure and GDS checksum equal to the recorded runs'; 124 min 42 s

@@ -19,8 +19,11 @@ Both levels give **SIGNOFF PASS** on one partition GDS: the frozen design of
 commit d8cbf48 (sign-off runs recorded at aba3ed8 and 78b5ab9). The late
 change, a saturating partial-sum add made as an ECO on that design, gives
 SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose one open
-item is a limit of the sign-off command (see Status). Release 1.0 is not
-named. The status below says what is closed and what is open.
+item is a limit of the sign-off command (see Status). `make signoff` from a
+clean clone of commit 72b63f6 rebuilt both designs and gave the same figures
+and the same GDS checksums. Release 1.0 is not named, because its bar is
+SIGNOFF PASS of the changed design at both levels and the changed top stays
+OPEN on that item. The status below says what is closed and what is open.
 
 ## Targets and results
 
@@ -31,7 +34,9 @@ on those layouts (partition recorded at aba3ed8, top at 78b5ab9), and the
 project's own checks on the sign-off outputs at d51d499. The last three rows
 are the changed design's: the ECO run on the layouts of d8cbf48 and the whole
 sign-off runs of the change, recorded at 1cf2c3c (partition) and 1b8bd9c
-(top). Slack is the worst
+(top). The clean-clone `make signoff` of commit 72b63f6 repeated every figure
+of all four runs (record [runs/release-signoff.rst](runs/release-signoff.rst)).
+Slack is the worst
 over SS, TT and FF with 5% derates and the specification's uncertainties;
 figures that touch the memories rest on their typical-only view and are
 estimates.
@@ -90,7 +95,14 @@ Closed:
   timing of the changed design met at SS and FF in both modes.
 - `make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and
   SDC per mode of both levels, frozen and changed, with the manifest
-  `runs/handoff-manifest.csv` (made at commit 1b8bd9c).
+  `runs/handoff-manifest.csv` (made by the clean-clone run at commit 72b63f6).
+- **Clean-clone `make signoff`** at commit 72b63f6 (124 min 42 s, exit 0):
+  both designs rebuilt from committed files to GDS with the same checksums,
+  the four whole sign-off runs with the recorded verdicts and every design
+  figure equal, the project's own checks passing, and the hand-off manifest
+  rewritten by that run. Layout thread counts are pinned in the makefiles
+  (partition 8, late change 4, top 2), since a layout repeats exactly only at
+  one count.
 - CI (`.ci/run`) passes from a clean clone with an empty build folder, on
   commits 1cf2c3c and 350c3b8 (10 of 10 steps each).
 
@@ -101,9 +113,13 @@ Open (each miss with its figure in `signoff/pending`):
   layout equals the frozen top's byte for byte, as the change intends. The
   project's `make top-eco-unchanged` stands in (byte comparison of the two
   DEFs, with a bad case that fails). The changed top is therefore SIGNOFF OPEN,
-  not PASS.
-- `make signoff` from a clean clone, which rebuilds both designs and runs the
-  four whole sign-off runs, has not been run, so release 1.0 is not named.
+  not PASS. Tried again with the command at 1.6d on commit 0345da9: the same
+  stop; the frozen top's routed database cannot stand as the start instead,
+  since the command's reader refuses its schema.
+- Release 1.0 is not named: its bar is SIGNOFF PASS of the changed design at
+  both levels, which the tool item above withholds from the top. Commit
+  72b63f6, whose clean-clone `make signoff` matched this README, holds every
+  design file that such a release would hold.
 - `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
   short at SS in func; the routed top meets timing.
 
