@@ -92,6 +92,23 @@ except the 12 SPEF files, whose only difference is the ``*DATE`` line that
 sign-off's extraction writes. ``runs/handoff-manifest.csv`` is now the one this
 run wrote, at commit 72b63f6.
 
+Release bars
+------------
+
+After the clean-clone run, the working checkout (same build, same
+configurations) ran ``signoff run CONFIG --release`` on the changed design,
+each run with its own output folder:
+
+::
+
+    SIGNOFF PASS ulcomb_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ulcomb_top_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The changed partition passes the release bars, the lock included. The changed
+top passes every check but frozen, which a release run counts as failed
+although it is on the pending list: the same stop as above. Release 1.0 is
+therefore not named.
+
 What this run does not show
 ---------------------------
 

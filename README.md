@@ -115,9 +115,12 @@ Open (each miss with its figure in `signoff/pending`):
   DEFs, with a bad case that fails). The changed top is therefore SIGNOFF OPEN,
   not PASS. Tried again with the command at 1.6d on commit 0345da9: the same
   stop; the frozen top's routed database cannot stand as the start instead,
-  since the command's reader refuses its schema.
+  since the command's reader refuses its schema, and its GDS is taken as a
+  netlist, which cannot show placement, pins or layers.
 - Release 1.0 is not named: its bar is SIGNOFF PASS of the changed design at
-  both levels, which the tool item above withholds from the top. Commit
+  both levels, which the tool item above withholds from the top. With
+  `signoff run --release`, the changed partition gives SIGNOFF PASS (30
+  checks) and the changed top SIGNOFF FAIL on frozen alone, 30 checks passing. Commit
   72b63f6, whose clean-clone `make signoff` matched this README, holds every
   design file that such a release would hold.
 - `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
