@@ -103,8 +103,9 @@ Closed:
   rewritten by that run. Layout thread counts are pinned in the makefiles
   (partition 8, late change 4, top 2), since a layout repeats exactly only at
   one count.
-- CI (`.ci/run`) passes from a clean clone with an empty build folder, on
-  commits 1cf2c3c and 350c3b8 (10 of 10 steps each).
+- CI (`.ci/run`) passes from a clean clone with an empty build folder and an
+  empty HOME, on commits 1cf2c3c, 350c3b8 and 31ebd17 (10 of 10 steps each;
+  24 min 19 s at 31ebd17).
 
 Open (each miss with its figure in `signoff/pending`):
 
