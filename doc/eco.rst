@@ -299,8 +299,8 @@ commit 7ca63b0 with the frozen RTL, passed every run and gave 28 of 30 and 20 of
 20 for the partition and 27 of 30 and 19 of 20 for the top. Their survivors are
 the five below and the partition's ``bank_ctrl.v`` line 79 (the reset of
 ``merge_pending`` in ``g_bank[6]`` lost), which ``reset_writes`` now catches, so
-none comes from the change. We looked at each survivor by hand, and the design
-was not changed for any:
+none comes from the change. Each survivor was argued by hand from the source, and
+the design was not changed for any:
 
 * Partition, ``mac_lane.v`` line 50, ``bits[1] && bits[0]`` stuck at 0 in the
   Booth recoder. The Booth digit 111 then becomes a negative zero, whose row is
@@ -399,5 +399,5 @@ Open items
   ``g_bank[6]``) in its own mutant check.
 * The survivors above that no test catches are argued by hand. None was
   proved by a tool.
-* ``make signoff`` from a clean clone, which rebuilds both designs and runs the
-  four whole sign-off runs, has not been run.
+* The chained top run stops after five errors (the top bench's error limit),
+  so a broken chain shows only its first five misses.
