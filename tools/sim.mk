@@ -11,7 +11,9 @@ SIM_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
 SIM_PART_RTL := $(call sim_list,designs/ulcomb_part.json,["files"])
 SIM_TOP_RTL := $(call sim_list,designs/ulcomb_top.json,["files"])
 
-POPPY_SIM := $(POPPY) sim --threads 1 --build-threads 2 --seed $(SIM_SEED) -I rtl/common
+# A derivative points these at its own copy of the RTL and its header.
+SIM_INCLUDE ?= rtl/common
+POPPY_SIM := $(POPPY) sim --threads 1 --build-threads 2 --seed $(SIM_SEED) -I $(SIM_INCLUDE)
 
 .PHONY: xprop xprop-part xprop-top xprop-selftest
 
