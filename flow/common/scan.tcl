@@ -81,11 +81,44 @@ proc stitch_scan_chains {chains in_port out_port {avoid_end {}}} {
     set total [llength $flops]
     if {$total < $chains} { error "scan: $total flops for $chains chains" }
 
-    set lengths {}
+    set runs {}
     for {set k 0} {$k < $chains} {incr k} {
         set first [expr {$k * $total / $chains}]
         set last [expr {($k + 1) * $total / $chains - 1}]
-        set run [lrange $flops $first $last]
+        lappend runs [lrange $flops $first $last]
+    }
+
+    # A run of gated flops alone (beside the banks of a narrow partition) takes the
+    # nearest ungated flops of its neighbours, so that both ends of its chain are ungated.
+    for {set k 0} {$k < $chains} {incr k} {
+        set run [lindex $runs $k]
+        set low [lindex $run 0 1]
+        set high [lindex $run end 1]
+        while {[llength [lsearch -all [lmap item $run { is_gated [lindex $item 0] }] 0]] < 2} {
+            set best ""
+            foreach other [list [expr {$k - 1}] [expr {$k + 1}]] {
+                if {$other < 0 || $other >= $chains} continue
+                set items [lindex $runs $other]
+                set free [lsearch -all [lmap item $items { is_gated [lindex $item 0] }] 0]
+                if {[llength $free] <= 2} continue
+                foreach index $free {
+                    set x [lindex $items $index 1]
+                    set distance [expr {$x < $low ? $low - $x : $x - $high}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $index] }
+                }
+            }
+            if {$best eq ""} { error "scan: chain $k has fewer than two ungated flops, and so have its neighbours" }
+            lassign $best distance other index
+            set items [lindex $runs $other]
+            lappend run [lindex $items $index]
+            lset runs $other [lreplace $items $index $index]
+        }
+        lset runs $k [lsort -integer -index 1 $run]
+    }
+
+    set lengths {}
+    for {set k 0} {$k < $chains} {incr k} {
+        set run [lindex $runs $k]
         set half [expr {[llength $run] / 2}]
         set down [lsort -integer -decreasing -index 2 [lrange $run 0 [expr {$half - 1}]]]
         set up [lsort -integer -increasing -index 2 [lrange $run $half end]]

@@ -59,3 +59,8 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 
+
+# A derivative's own settings files, named in PART_SETTINGS, follow and override these
+if {[info exists ::env(PART_SETTINGS)]} {
+    foreach settings $::env(PART_SETTINGS) { source $settings }
+}

@@ -10,6 +10,7 @@ PART_SDC_SHIFT := constraints/$(PART)_shift.sdc
 PART_SDC_ALL := $(PART_SDC_FUNC) $(PART_SDC_SHIFT) constraints/$(PART)_io.sdc
 
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
+PART_SIGNOFF := signoff/$(PART).toml
 
 # The recorded partition layouts were made on 8 threads, and a layout repeats exactly
 # only at one thread count.
@@ -42,7 +43,10 @@ $(PART_DIR)/equiv/pass: $(PART_NETLIST)
 .PHONY: part-floorplan
 part-floorplan: $(PART_DIR)/floorplan/$(PART).odb
 
-PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_part/config.tcl tools/layout_hooks.tcl
+# A derivative's settings files, which config.tcl sources after its own
+PART_SETTINGS ?=
+export PART_SETTINGS
+PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_part/config.tcl tools/layout_hooks.tcl $(PART_SETTINGS)
 
 $(PART_DIR)/floorplan/inputs.sha: FORCE | $(PART_NETLIST)
 	$(call content_stamp,$(PART_NETLIST) $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
@@ -139,7 +143,7 @@ part-gate-route: $(PART_DIR)/gate_route/func.pass $(PART_DIR)/gate_route/shift.p
 ## part-early       early sign-off of the placed partition (constraints and taps)
 .PHONY: part-early
 part-early: $(PART_DIR)/place/$(PART).odb
-	signoff run signoff/$(PART).toml --early $(PART_DIR)/place/$(PART).def --out $(BUILD)/signoff-early/$(PART) -j 4
+	signoff run $(PART_SIGNOFF) --early $(PART_DIR)/place/$(PART).def --out $(BUILD)/signoff-early/$(notdir $(PART_DIR)) -j 4
 
 ## part-ci          the partition's flow at full size for CI: synthesis to routing, gates, views, early sign-off
 .PHONY: part-ci

@@ -28,7 +28,8 @@ set site_width 0.054
 set row_height 0.270
 set inset [expr {4 * $row_height}]
 set margin 15.0
-set channel 10.0
+set channel_min 9.0
+set channel_max 12.0
 set strip_height 56.0
 
 set partitions [masters_of ulcomb_part]
@@ -37,11 +38,13 @@ set part_master [[lindex $partitions 0] getMaster]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
 
-# Where the channel can stay within 12 um, it is widened so that the partitions
+# The channel is the narrowest one of at least 9 um with which the partitions
 # repeat every whole number of 5.4 um. Every partition edge then has the same
 # place between the M7 supply straps, which the grid needs to run them at 5.4 um.
-set aligned [expr {ceil(($part_width + $channel) / 5.4 - 1e-6) * 5.4 - $part_width}]
-if {$aligned <= 12.0} { set channel $aligned }
+set channel [expr {ceil(($part_width + $channel_min) / 5.4 - 1e-6) * 5.4 - $part_width}]
+if {$channel > $channel_max} {
+    error "floorplan: a $part_width um partition needs a [format %.3f $channel] um channel for the 5.4 um strap pitch"
+}
 
 set die_width [expr {2 * $margin + 4 * $part_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / (4 * $site_width)) * 4 * $site_width}]

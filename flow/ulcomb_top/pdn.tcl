@@ -23,9 +23,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # dropped 2.2% on VSS at a 10.8 um pitch and 1.6% at 5.4 um. A strap that
 # straddles a partition's edge gets two via arrays, one to the top's M6 rail that ends
 # there and one to the partition's M6 pin that starts there, and their cuts break the
-# V6 spacing rule (112 markers at u_part0 and u_part1). So the pitch is the densest one
-# whose straps can all stay 1 um off every partition edge, and the offset the first
-# that does.
+# V6 spacing rule (112 markers at u_part0 and u_part1). So the straps run at 5.4 um,
+# at the first offset that keeps them all 1 um off every partition edge; the floorplan
+# sets the partition pitch to a whole number of 5.4 um for that.
 set m7_pair [expr {2 * 0.544 + 0.48}]
 set grid_block [ord::get_db_block]
 set grid_dbu [expr {double([$grid_block getDbUnitsPerMicron])}]
@@ -36,24 +36,22 @@ foreach inst [$grid_block getInsts] {
     set box [$inst getBBox]
     lappend part_edges [expr {[$box xMin] / $grid_dbu - $core_left}] [expr {[$box xMax] / $grid_dbu - $core_left}]
 }
+set m7_pitch 5.4
 set m7_offset ""
-foreach m7_pitch {5.4 10.8} {
-    for {set step 0} {$step * 0.054 < $m7_pitch && $m7_offset eq ""} {incr step} {
-        set offset [expr {$step * 0.054}]
-        set clear 1
-        foreach x $part_edges {
-            set edge [expr {fmod($x, $m7_pitch)}]
-            foreach shift [list [expr {-$m7_pitch}] 0 $m7_pitch] {
-                set gap_left [expr {$edge + $shift - ($offset + $m7_pair)}]
-                set gap_right [expr {$offset - ($edge + $shift)}]
-                if {$gap_left < 1.0 && $gap_right < 1.0} { set clear 0 }
-            }
+for {set step 0} {$step * 0.054 < $m7_pitch && $m7_offset eq ""} {incr step} {
+    set offset [expr {$step * 0.054}]
+    set clear 1
+    foreach x $part_edges {
+        set edge [expr {fmod($x, $m7_pitch)}]
+        foreach shift [list [expr {-$m7_pitch}] 0 $m7_pitch] {
+            set gap_left [expr {$edge + $shift - ($offset + $m7_pair)}]
+            set gap_right [expr {$offset - ($edge + $shift)}]
+            if {$gap_left < 1.0 && $gap_right < 1.0} { set clear 0 }
         }
-        if {$clear} { set m7_offset $offset }
     }
-    if {$m7_offset ne ""} break
+    if {$clear} { set m7_offset $offset }
 }
-if {$m7_offset eq ""} { error "pdn: no M7 pitch and offset keep clear of the partition edges" }
+if {$m7_offset eq ""} { error "pdn: no M7 offset at 5.4 um keeps clear of the partition edges" }
 puts "pdn: M7 straps every $m7_pitch um at offset $m7_offset um"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
 

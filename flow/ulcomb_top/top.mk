@@ -3,6 +3,7 @@
 TOP := ulcomb_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_JSON := designs/$(TOP).json
+TOP_SIGNOFF := signoff/$(TOP).toml
 # The partition is a black box here: only its module declaration is read.
 TOP_RTL = $(filter-out rtl/part/%,$(call design_files,$(TOP_JSON))) rtl/part/ulcomb_part.v
 TOP_INC = $(call design_includes,$(TOP_JSON))
@@ -146,7 +147,7 @@ $(TOP_DIR)/place/$(TOP).png: $(TOP_PLACED) flow/ulcomb_top/picture.tcl
 ## top-early        early sign-off of the placed top (constraints and taps)
 .PHONY: top-early
 top-early: $(TOP_PLACED)
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place/$(TOP).def --out $(BUILD)/signoff-early/$(TOP) -j $(TOP_THREADS)
+	signoff run $(TOP_SIGNOFF) --early $(TOP_DIR)/place/$(TOP).def --out $(BUILD)/signoff-early/$(notdir $(TOP_DIR)) -j $(TOP_THREADS)
 
 # Floorplan and scan check of one placed level: level, DEF, flow folder, macro LEFs, log.
 # It prints its findings and passes its exit status on.
