@@ -38,3 +38,21 @@ proc routed_extraction {rules} {
 proc clock_tree_latency_options {} {
     return {-latency_as_skew}
 }
+
+# Placement and routing of what an ECO on a routed design changed: the router places
+# the new cells, routes the changed nets in detail and extracts again. begin_edits
+# comes before the edits, finish_edits after them, and returns the router's figures.
+proc begin_edits {} {
+    follow_edits
+}
+
+proc finish_edits {} {
+    set result [follow_edits -detailed]
+    global_route -end_incremental
+    return $result
+}
+
+# The router's check of a routed design, without routing, into a marker report
+proc write_route_markers {path bottom top} {
+    detailed_route -check_only -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $path
+}
