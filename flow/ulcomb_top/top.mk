@@ -4,6 +4,8 @@ TOP := ulcomb_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_JSON := designs/$(TOP).json
 TOP_SIGNOFF := signoff/$(TOP).toml
+# The gates' keys of a listed slack miss in signoff/pending
+TOP_PENDING_KEY := top
 # The partition is a black box here: only its module declaration is read.
 TOP_RTL = $(filter-out rtl/part/%,$(call design_files,$(TOP_JSON))) rtl/part/ulcomb_part.v
 TOP_INC = $(call design_includes,$(TOP_JSON))
@@ -21,6 +23,10 @@ TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP).odb
 TOP_PLACED := $(TOP_DIR)/place/$(TOP).odb
 TOP_CLOCK := $(TOP_DIR)/clock/$(TOP).odb
 TOP_ROUTED := $(TOP_DIR)/route/$(TOP).odb
+# The stage whose layout the final files, the routed gates and the routed timing take:
+# route, or eco where the top takes the hold ECO after routing
+TOP_LAST_STAGE := route
+TOP_LAST := $(TOP_DIR)/$(TOP_LAST_STAGE)/$(TOP)
 TOP_FINAL := $(TOP_DIR)/final
 
 # Views and settings that every layout step of the top reads
@@ -51,8 +57,8 @@ $(TOP_DIR)/equiv/pass: $(TOP_NETLIST) tools/top_equiv.sh
 .PHONY: top-equiv-route
 top-equiv-route: $(TOP_DIR)/equiv_route/pass
 
-$(TOP_DIR)/equiv_route/pass: $(TOP_ROUTED) tools/top_equiv.sh
-	$(call run_top_equiv,$(TOP_DIR)/route/$(TOP).v,$(TOP_DIR)/synth/stages,$(TOP_RTL),$(TOP_INC),$(@D),scan_out)
+$(TOP_DIR)/equiv_route/pass: $(TOP_LAST).odb tools/top_equiv.sh
+	$(call run_top_equiv,$(TOP_LAST).v,$(TOP_DIR)/synth/stages,$(TOP_RTL),$(TOP_INC),$(@D),scan_out)
 
 ## top-floorplan    die, partition row, keep-outs, memories, pins, taps, grid, scan flops
 .PHONY: top-floorplan
@@ -106,9 +112,9 @@ $(TOP_ROUTED): $(TOP_DIR)/route/inputs.sha
 .PHONY: top-final
 top-final: $(TOP_FINAL)/$(TOP).gds
 
-$(TOP_FINAL)/$(TOP).gds: $(TOP_ROUTED) $(PART_GDS) flow/common/gds.py flow/ulcomb_top/gds_merge.py
+$(TOP_FINAL)/$(TOP).gds: $(TOP_LAST).odb $(PART_GDS) flow/common/gds.py flow/ulcomb_top/gds_merge.py
 	@mkdir -p $(@D)
-	cp $(TOP_DIR)/route/$(TOP).def $(@D)/$(TOP).def
+	cp $(TOP_LAST).def $(@D)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(@D)/$(TOP).def -rd out=$(@D)/$(TOP).cells.gds \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(PART_LEF))" \
 	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64 ulcomb_part" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
@@ -199,7 +205,7 @@ define top_gate
 	@rm -f $@
 	$(call run_top_layout,flow/ulcomb_top/gate.tcl,$(@D)/$*.log,\
 	    $(TOP_LAYOUT_ENV) TOP_SDC=constraints/$(TOP)_$*.sdc GATE_ODB=$< GATE_STAGE=$(1) GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(TOP_DIR)/route/route.drc.rpt GATE_TIMING_DIR=$(TOP_TIMING_DIR))
+	    GATE_DRC_REPORT=$(TOP_DIR)/$(TOP_LAST_STAGE)/$(TOP_LAST_STAGE).drc.rpt GATE_TIMING_DIR=$(TOP_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-[0-9]+.*(not found|matches no|no match)" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
@@ -211,25 +217,37 @@ define top_gate
 endef
 
 $(TOP_DIR)/gate/%.pass: $(TOP_PLACED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc
-	$(call top_gate,place,top_place_slack)
+	$(call top_gate,place,$(TOP_PENDING_KEY)_place_slack)
 
 # Routed timing of the top in each mode and corner, on the open extractor's parasitics
 TOP_TIMING_DIR := $(TOP_DIR)/route_timing
 TOP_ROUTED_SPEF := $(TOP_TIMING_DIR)/$(TOP).spef
 
-$(TOP_ROUTED_SPEF): $(TOP_ROUTED) flow/common/routed_parasitics.tcl
-	$(call routed_parasitics,$(TOP_DIR)/route/$(TOP).def,$@,$(TOP_LAYOUT_ENV))
+$(TOP_ROUTED_SPEF): $(TOP_LAST).odb flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(TOP_LAST).def,$@,$(TOP_LAYOUT_ENV))
 
 $(TOP_TIMING_DIR)/%.summary: $(TOP_ROUTED_SPEF) flow/common/routed_timing.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
-	$(call routed_timing,$(TOP_DIR)/route/$(TOP).def,$<,$(TOP),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_LAYOUT_ENV))
+	$(call routed_timing,$(TOP_LAST).def,$<,$(TOP),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_LAYOUT_ENV))
+
+## top-hold-eco     buffers ahead of the routed top's ends that the open extractor shows short of hold at FF
+# A design takes this stage by naming eco as TOP_LAST_STAGE.
+.PHONY: top-hold-eco
+top-hold-eco: $(TOP_DIR)/eco/$(TOP).odb
+
+$(TOP_DIR)/eco/route.spef: $(TOP_ROUTED) flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(TOP_DIR)/route/$(TOP).def,$@,$(TOP_LAYOUT_ENV))
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/route.spef flow/ulcomb_top/hold_eco.tcl flow/ulcomb_top/crossing_hold.tcl $(TOP_SDC_FUNC)
+	$(call run_top_layout,flow/ulcomb_top/hold_eco.tcl,$(@D)/eco.log,\
+	    $(TOP_LAYOUT_ENV) ROUTED_ODB=$(TOP_ROUTED) ECO_SPEF=$< STAGE_DIR=$(@D))
 
 ## top-route-timing setup and hold of the routed top in both modes at SS and FF, as sign-off reads it
 .PHONY: top-route-timing
 top-route-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_TIMING_DIR)/$(mode)_$(corner).summary))
 
-$(TOP_DIR)/gate_route/%.pass: $(TOP_ROUTED) flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc \
+$(TOP_DIR)/gate_route/%.pass: $(TOP_LAST).odb flow/ulcomb_top/gate.tcl constraints/$(TOP)_%.sdc \
     $(TOP_TIMING_DIR)/%_SS.summary $(TOP_TIMING_DIR)/%_FF.summary
-	$(call top_gate,route,top_route_slack)
+	$(call top_gate,route,$(TOP_PENDING_KEY)_route_slack)
 
 ## top-gate-route   CI gate of the routed top in both modes
 .PHONY: top-gate-route
@@ -238,4 +256,4 @@ top-gate-route: $(TOP_DIR)/gate_route/func.pass $(TOP_DIR)/gate_route/shift.pass
 ## top-ci           the top's flow at full size for CI: synthesis to routing, gates, early sign-off, check
 .PHONY: top-ci
 top-ci: top-synth top-equiv top-place $(TOP_DIR)/gate/func.pass $(TOP_DIR)/gate/shift.pass top-early check-floorplan-top \
-    top-route top-gate-route top-equiv-route
+    top-route $(TOP_LAST).odb top-gate-route top-equiv-route
