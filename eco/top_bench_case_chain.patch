@@ -1,45 +1,32 @@
-Top bench of the changed design: it reads the cases of the patched copy, and
-+then=NAME,NAME plays further cases in the same run, each after both resets.
+Top bench of the changed design: it reads the cases of the patched copy unless
++cases=DIR names another folder, and +then=NAME,NAME plays further cases in the
+same run, each after both resets.
 
 --- a/tb/ulcomb_top_tb.sv
 +++ b/tb/ulcomb_top_tb.sv
-@@ -1,5 +1,5 @@
+@@ -1,5 +1,6 @@
  `timescale 1ns/1ps
--// Self-checking top-level bench driven by the cases in tests/cases
-+// Self-checking top-level bench driven by the changed design's copy of tests/cases
+-// Self-checking top-level bench driven by the cases of one folder, tests/cases unless +cases=DIR
++// Self-checking top-level bench driven by the cases of one folder, the changed design's copy of
++// tests/cases unless +cases=DIR
  module ulcomb_top_tb;
  
-   // First beat at fft_data to layer 0 at lyr_data, set by the RTL
-@@ -19,6 +19,10 @@
-   localparam int POLL_LIMIT = 4000;
-   localparam int MAX_ERRORS = 5;
- 
-+  // The changed design reads the cases of its patched copy, where the model
-+  // wrote every expected value with saturating partial sums.
-+  localparam string CASE_ROOT = "build/ulcomb_part_eco/source/tests/cases";
-+
-   // Program operations, as written by the case generator
-   localparam logic [7:0] OP_END = 8'h00;
-   localparam logic [7:0] OP_APB_WRITE = 8'h01;
-@@ -135,6 +139,8 @@
+   // After rst_n falls, outputs may still appear for this many cycles.
+@@ -131,8 +132,12 @@
+   logic [43:0]  expect_mem  [0:EXPECT_WORDS-1];
    logic [31:0]  cand_mem    [0:CAND_WORDS-1];
  
+-  string case_root = "tests/cases";
++  // The changed design reads the cases of its patched copy, where the model
++  // wrote every expected value with saturating partial sums.
++  string case_root = "build/ulcomb_part_eco/source/tests/cases";
    string test_name;
 +  string cases_run;
 +  string further_cases = "";
    int    errors = 0;
    bit    checking = 1'b0;
  
-@@ -148,7 +154,7 @@
-   task automatic load_file(string name, output bit ok);
-     string path;
-     int    handle;
--    path = {"tests/cases/", test_name, "/", name};
-+    path = {CASE_ROOT, "/", test_name, "/", name};
-     handle = $fopen(path, "r");
-     ok = handle != 0;
-     if (ok)
-@@ -157,6 +163,43 @@
+@@ -155,6 +160,43 @@
        $display("BENCH FAIL %s: cannot read %s", test_name, path);
    endtask
  
@@ -48,22 +35,22 @@ Top bench of the changed design: it reads the cases of the patched copy, and
 +    foreach (program_mem[i]) program_mem[i] = {8'hFF, 88'h0};
 +    load_file("prog.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/prog.hex"}, program_mem);
++    $readmemh({case_root, "/", test_name, "/prog.hex"}, program_mem);
 +    load_file("beats.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/beats.hex"}, beat_mem);
++    $readmemh({case_root, "/", test_name, "/beats.hex"}, beat_mem);
 +    load_file("pool.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/pool.hex"}, pool_mem);
++    $readmemh({case_root, "/", test_name, "/pool.hex"}, pool_mem);
 +    load_file("slots.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/slots.hex"}, slot_mem);
++    $readmemh({case_root, "/", test_name, "/slots.hex"}, slot_mem);
 +    load_file("exp.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/exp.hex"}, expect_mem);
++    $readmemh({case_root, "/", test_name, "/exp.hex"}, expect_mem);
 +    load_file("cand.hex", ok);
 +    if (!ok) $finish;
-+    $readmemh({CASE_ROOT, "/", test_name, "/cand.hex"}, cand_mem);
++    $readmemh({case_root, "/", test_name, "/cand.hex"}, cand_mem);
 +  endtask
 +
 +  // Next name of a comma-separated list, which loses it
@@ -83,7 +70,7 @@ Top bench of the changed design: it reads the cases of the patched copy, and
    // Core cycle count and watchdog
    longint now = 0;
    longint watchdog = 400000;
-@@ -526,9 +569,69 @@
+@@ -527,9 +569,69 @@
      #0.05;
    endtask
  
@@ -154,29 +141,29 @@ Top bench of the changed design: it reads the cases of the patched copy, and
      logic [95:0] word;
      logic [7:0]  code;
      logic [23:0] a;
-@@ -543,36 +646,10 @@
-       $display("BENCH FAIL no +test given");
+@@ -545,36 +647,10 @@
        $finish;
      end
+     void'($value$plusargs("cases=%s", case_root));
 -    foreach (program_mem[i]) program_mem[i] = {8'hFF, 88'h0};
 -    load_file("prog.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/prog.hex"}, program_mem);
+-    $readmemh({case_root, "/", test_name, "/prog.hex"}, program_mem);
 -    load_file("beats.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/beats.hex"}, beat_mem);
+-    $readmemh({case_root, "/", test_name, "/beats.hex"}, beat_mem);
 -    load_file("pool.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/pool.hex"}, pool_mem);
+-    $readmemh({case_root, "/", test_name, "/pool.hex"}, pool_mem);
 -    load_file("slots.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/slots.hex"}, slot_mem);
+-    $readmemh({case_root, "/", test_name, "/slots.hex"}, slot_mem);
 -    load_file("exp.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/exp.hex"}, expect_mem);
+-    $readmemh({case_root, "/", test_name, "/exp.hex"}, expect_mem);
 -    load_file("cand.hex", ok);
 -    if (!ok) $finish;
--    $readmemh({"tests/cases/", test_name, "/cand.hex"}, cand_mem);
+-    $readmemh({case_root, "/", test_name, "/cand.hex"}, cand_mem);
 -
 -    // Both resets from time 0, APB released first
 -    repeat (4) @(posedge pclk);
@@ -195,7 +182,7 @@ Top bench of the changed design: it reads the cases of the patched copy, and
  
      pc = 0;
      forever begin
-@@ -583,7 +660,14 @@
+@@ -585,7 +661,14 @@
        b = word[63:32];
        c = word[31:0];
        case (code)
@@ -211,7 +198,7 @@ Top bench of the changed design: it reads the cases of the patched copy, and
  
          OP_WATCHDOG: watchdog = now + longint'(b);
  
-@@ -771,16 +855,11 @@
+@@ -774,16 +857,11 @@
        endcase
      end
  

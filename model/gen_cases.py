@@ -574,16 +574,21 @@ def case_reset_core(case):
     case.op(OP_OUT_WAIT)
     case.check_status()
 
-    # Reset while vectors flow, one section parses and one is cut on the port
+    # Reset while vectors flow, one section parses and one is cut on the port.
+    # The reset follows the cut section's beats, which the port takes at the
+    # same pace at either lane count. At 4 lanes it therefore meets the
+    # vectors one slot earlier, and it comes 16 beats sooner so that it falls
+    # in the middle of a vector slot there too.
+    drop_from, beats_left = (29, 40) if case.lanes == 8 else (28, 56)
     parsing = case.section(4, 0, 64, 11, 1)
     results = case.send([parsing])
     case.op(OP_FILLER, b=1, c=case.pool_add(case.random_samples(3000)))
     slots = case.symbol_run(31, lambda index: case.random_samples(3000))
-    base = case.stream(slots, drop_from=29)
+    base = case.stream(slots, drop_from=drop_from)
     case.op(OP_WAIT_SLOT, b=base + 27)
     cut = case.section(5, 0, 64, 12, 8)
     case.send([cut], complete=False)
-    case.op(OP_WAIT_BEAT, b=len(case.beats) - 40)
+    case.op(OP_WAIT_BEAT, b=len(case.beats) - beats_left)
     case.core_reset_assert()
     case.forget(results)
 
@@ -1138,6 +1143,38 @@ def case_comp_change(case):
     finish(case)
 
 
+def case_keep_bits(case):
+    """Each tkeep bit cleared alone on a beat before the last, and each bit of
+    the last beat toggled alone. Every such section is malformed and is
+    followed by a good one that must load."""
+    start(case, comp=0x104, group=0, scale=11)
+    case.load_all([0])
+    good_index = [0]
+
+    def good():
+        index = good_index[0]
+        good_index[0] += 1
+        return case.section(index % 8, (8 * index) % 64, 8, 0, 1)
+
+    for bit in range(8):
+        beats = m.to_beats(case.section(bit, 0, 16, 0, 1).encode())
+        if len(beats) < 3:
+            raise SystemExit("%s: the section has no middle beat" % case.name)
+        beats[1 + bit % (len(beats) - 2)].keep = 0xFF & ~(1 << bit)
+        case.send([beats, good()])
+    case.load_wait()
+    case.check_status()
+
+    for bit in range(8):
+        beats = m.to_beats(case.section(bit, 16, 16, 0, 1).encode())
+        beats[-1].keep ^= 1 << bit
+        case.send([beats, good()])
+    case.load_wait()
+    case.check_status()
+    readout(case, 12)
+    finish(case)
+
+
 # Saturation runs of the late change. Every weight of group 0 is loaded with
 # exponent 4 at 12 bits, so each weight equals its mantissa.
 
@@ -1411,6 +1448,12 @@ CASES = {
     "sat_limits": (case_sat_limits, 16, m.SATURATE),
 }
 
+# Runs added with the derivative at 4 lanes. They are written only with
+# --lanes 4, so release 1.0's folder stays as it was released.
+DERIVATIVE_CASES = {
+    "keep_bits": (case_keep_bits, 17, m.WRAP),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -1422,7 +1465,10 @@ def main():
                              "written, in place of each case's own")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    for name, (build, seed, rule) in sorted(CASES.items()):
+    cases = dict(CASES)
+    if args.lanes == 4:
+        cases.update(DERIVATIVE_CASES)
+    for name, (build, seed, rule) in sorted(cases.items()):
         if args.names and name not in args.names:
             continue
         case = Case(name, seed, args.lanes, args.psum_rule or rule)

@@ -1,0 +1,11 @@
+# Derivative partition settings, on top of release 1.0's
+
+# Outline: the four bank pairs set the width (205.76 um), and 206.982 um (3,833 sites)
+# makes a 216 um partition pitch at the top, 40 M7 strap pitches, with 9.018 um channels.
+# The height is 434 rows: the first routed pass, at 429 rows, came out at 62.8%.
+set die_width 206.982
+set die_height 117.18
+
+# Lanes 0 and 1 read the north row and lanes 2 and 3 the south row, four neighbouring
+# banks each. Routed, this had 4.4 ps more setup slack than facing rows.
+set bank_arrangement lane_pairs
