@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# CI sequence: the function checks run beside the partition's flow, then the top's
-# flow and the project's own checks. Every step runs; the exit status is the count
-# of failed steps.
+# CI sequence: the function checks of release 1.0 and the derivative run beside the
+# partition flows of both designs, which run side by side, then both tops side by side
+# and the project's own checks. Every step runs; the exit status is the count of failed
+# steps.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,19 +32,40 @@ step() {
     record "$name" $?
 }
 
-# function checks beside the partition flow
+# The derivative's copy of the tree, made once before the jobs that read it start
+step lanes4_source make lanes4-source
+
+# function checks beside the partition flows
 make function-part SIGNOFF_JOBS=2 > "$log_dir/function_part.log" 2>&1 &
 function_part_pid=$!
 make function-top SIGNOFF_JOBS=2 > "$log_dir/function_top.log" 2>&1 &
 function_top_pid=$!
+make function-lanes4-part SIGNOFF_JOBS=2 > "$log_dir/function_lanes4_part.log" 2>&1 &
+function_lanes4_part_pid=$!
+make function-lanes4-top SIGNOFF_JOBS=2 > "$log_dir/function_lanes4_top.log" 2>&1 &
+function_lanes4_top_pid=$!
 
+# both partitions side by side, then both tops
+make lanes4-part-ci > "$log_dir/flow_lanes4_part.log" 2>&1 &
+flow_lanes4_part_pid=$!
 step flow_part make part-ci
+wait $flow_lanes4_part_pid
+record flow_lanes4_part $?
+
+make lanes4-top-ci > "$log_dir/flow_lanes4_top.log" 2>&1 &
+flow_lanes4_top_pid=$!
 step flow_top make top-ci
+wait $flow_lanes4_top_pid
+record flow_lanes4_top $?
 
 wait $function_part_pid
 record function_part $?
 wait $function_top_pid
 record function_top $?
+wait $function_lanes4_part_pid
+record function_lanes4_part $?
+wait $function_lanes4_top_pid
+record function_lanes4_top $?
 
 # own checks
 step floorplan_cases make check-floorplan-cases
@@ -52,6 +74,9 @@ step scan_selftest make scan-selftest
 step xprop make xprop
 step xprop_selftest make xprop-selftest
 step sect_buf_probe make probe-sect-buf
+step lanes4_floorplan make lanes4-checks-layout
+step lanes4_scan make lanes4-scan
+step lanes4_xprop make lanes4-xprop
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
