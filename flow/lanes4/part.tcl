@@ -9,3 +9,8 @@ set die_height 117.18
 # Lanes 0 and 1 read the north row and lanes 2 and 3 the south row, four neighbouring
 # banks each. Routed, this had 4.4 ps more setup slack than facing rows.
 set bank_arrangement lane_pairs
+
+# On global routes the setup repair swapped 3,100 cells to SLVT, and the routed partition
+# came out at 26.9% SLVT, over the specification's 25%. Without the swaps it is at
+# 10.6%, and its worst path, a west input, still meets at SS.
+set route_setup_options {-skip_vt_swap}

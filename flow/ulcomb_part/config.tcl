@@ -60,6 +60,10 @@ set m6_pitch 5.4
 set m6_offset 0.513
 
 
+# Options of the setup repair on global routes, which sizes all cells together. A
+# derivative whose Vt swaps there break the SLVT share keeps each cell's flavour.
+set route_setup_options {}
+
 # A derivative's own settings files, named in PART_SETTINGS, follow and override these
 if {[info exists ::env(PART_SETTINGS)]} {
     foreach settings $::env(PART_SETTINGS) { source $settings }

@@ -21,7 +21,7 @@ set platform [flow_env PLATFORM_DIR]
 set_routing_layers -signal M2-M6 -clock M2-M6
 global_route -congestion_iterations 50 -congestion_report_file [flow_env STAGE_DIR]/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 10 {*}$route_setup_options
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
