@@ -1,5 +1,5 @@
-# Hold ECO of the routed top: a buffer ahead of each end that the open extractor's
-# parasitics show short of the hold margin at FF
+# Hold ECO of the routed top: hold repair on the open extractor's parasitics of the routed
+# database, then placement and routing of what it changed
 
 source flow/common/setup.tcl
 source flow/ulcomb_top/clock_report.tcl
@@ -25,37 +25,18 @@ file mkdir $dir/reports
 read_spef [flow_env ECO_SPEF]
 set_case_analysis 0 [get_ports scan_en]
 
-set hold_margin 14.0
-set setup_reserve 50.0
-set delay_cell BUFx2_ASAP7_75t_R
-
-# Ends short of hold at FF, with room for the cell's delay at SS
-set ends {}
-foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set hold [get_property $path slack]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to $pin] 0] slack]
-    set name [get_full_name $pin]
-    if {$setup < $setup_reserve} {
-        puts [format "eco: %s short of hold by %.1f ps, left alone with %.1f ps of setup" $name [expr {$hold_margin - $hold}] $setup]
-        continue
-    }
-    puts [format "eco: %s hold %.1f ps, setup %.1f ps" $name $hold $setup]
-    dict set ends $name $pin
-}
-puts "eco: [dict size $ends] ends take a $delay_cell"
-
-# Cells, then placement and routing of what changed, by the tool layer's hooks
+# Hold repair on those parasitics, which may size cells and add buffers and delay
+# cells where setup keeps its margin. The router then places the new cells and routes
+# the changed nets.
 load_layout_hooks
 foreach hook {begin_edits finish_edits write_route_markers} {
     if {[info commands $hook] eq ""} { error "eco: the tool layer gives no $hook" }
 }
+set hold_cells {*/HB*xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells $hold_cells]
+report_checks -path_delay min -corner FF -group_path_count 40 -format end > $dir/reports/before.hold.rpt
 begin_edits
-set index 0
-dict for {name pin} $ends {
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name hold_eco_$index -net_name hold_eco_$index
-    incr index
-}
+repair_timing -hold -hold_margin 10 -setup_margin 10
 puts "eco: routed [finish_edits]"
 
 # Gaps that the new cells left in the fill
