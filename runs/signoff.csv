@@ -25,6 +25,19 @@ ulcomb_part_eco,setup_slack_ns,0.005515
 ulcomb_part_eco,synth_cells,33106
 ulcomb_part_eco,timed_endpoints,32229
 ulcomb_part_eco,wire_length_um,268445
+ulcomb_part_lanes4,bench_vector_cycles,32
+ulcomb_part_lanes4,cell_area_um2,3747.42
+ulcomb_part_lanes4,core_area_um2,24254.2
+ulcomb_part_lanes4,die_area_um2,24254.2
+ulcomb_part_lanes4,excepted_endpoints,0
+ulcomb_part_lanes4,exceptions,1
+ulcomb_part_lanes4,hold_slack_ns,0.010108
+ulcomb_part_lanes4,period_ns,0.678168
+ulcomb_part_lanes4,power_mw,77.356
+ulcomb_part_lanes4,setup_slack_ns,0.000372
+ulcomb_part_lanes4,synth_cells,19070
+ulcomb_part_lanes4,timed_endpoints,25919
+ulcomb_part_lanes4,wire_length_um,219187
 ulcomb_top,bench_lanes,8
 ulcomb_top,bench_vector_cycles,16
 ulcomb_top,cell_area_um2,1560.83
@@ -59,3 +72,20 @@ ulcomb_top_eco,throughput_mvectors_per_s,92.16
 ulcomb_top_eco,timed_endpoints,10234
 ulcomb_top_eco,vector_cycles_times_lanes,128
 ulcomb_top_eco,wire_length_um,260227
+ulcomb_top_lanes4,bench_lanes,4
+ulcomb_top_lanes4,bench_vector_cycles,32
+ulcomb_top_lanes4,cell_area_um2,1561.01
+ulcomb_top_lanes4,core_area_um2,47682.4
+ulcomb_top_lanes4,die_area_um2,155347
+ulcomb_top_lanes4,excepted_endpoints,852
+ulcomb_top_lanes4,exceptions,16
+ulcomb_top_lanes4,hold_slack_ns,0.010667
+ulcomb_top_lanes4,max_delays_ns,10.678
+ulcomb_top_lanes4,period_ns,0.678168
+ulcomb_top_lanes4,power_mw,340.14
+ulcomb_top_lanes4,setup_slack_ns,0.013544
+ulcomb_top_lanes4,synth_cells,6596
+ulcomb_top_lanes4,throughput_mvectors_per_s,46.08
+ulcomb_top_lanes4,timed_endpoints,10234
+ulcomb_top_lanes4,vector_cycles_times_lanes,128
+ulcomb_top_lanes4,wire_length_um,252668
