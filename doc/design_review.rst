@@ -338,6 +338,71 @@ which the probe does not run on.
 The bound of two beats on the fall of ``bfw_tready`` was checked by reading
 alone.
 
+Review of the derivative for one 50 MHz carrier
+-----------------------------------------------
+
+The derivative for one 50 MHz carrier changes the architecture, so its
+section of the plan had the same kind of review. One reviewer, given the
+requirements and the whole plan, worked cases through it. The schedules,
+bank slots, sample buffers, adder tree width, throughput (46.08 M against
+44.69 M vectors/s), outline arithmetic and locked limits held when
+recomputed, and three cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At 4 lanes the partition's latency is 23 + 16 / 4 = 27 cycles, so
+       layer 0 reaches ``lyr_data`` 41 cycles after its first beat, which is
+       40 in the top testbench's own count. That count is fixed at its
+       8-lane value of 38. The testbench reports layer 0 missing and then an
+       unexpected sample, because 2 cycles is not a multiple of the 4-cycle
+       layer step, and every top run fails at its first vector without
+       printing a throughput figure.
+     - serious
+     - The top testbench takes its latency from the lane count that it reads
+       from ``ID`` (36 + 16 / lanes in its count), or learns it from the
+       first vector as the partition testbench does.
+     - the derivative top's sign-off, bench check with every run of its
+       design, and release 1.0's top testbench giving the same results as
+       before
+   * - D2
+     - Every top case is written for 8 lanes and expects the ``ID`` word of
+       8 lanes, so at 4 lanes ``ID`` reads 0x554C0104 against 0x554C0108
+       expected. The case folder is fixed, so cases generated again for
+       4 lanes would break release 1.0's testbench. The frozen case of run
+       datapath expects a wrapping sum, which the derivative does not make.
+     - serious
+     - Each design reads its own case folder, named by a plusarg. The
+       derivative's cases are generated for 4 lanes with the saturating
+       rule, and the saturation runs follow run datapath in the same run, as
+       in the late change.
+     - the derivative top's sign-off, bench check with all its runs, and
+       release 1.0's benches giving the same results as before
+   * - D3
+     - A partition about 207 um wide with 11 um channels repeats every
+       218 um, which is not a whole number of 5.4 um M7 strap pitches. No
+       strap offset then clears all eight partition edges, and the grid
+       falls back to 10.8 um, where release 1.0 dropped 2.2% on VSS against
+       the top's 2.0% share. A partition of 207.036 um also fails on its own
+       two edges, because its width modulo 5.4 um is 1.836 um, over the
+       1.832 um window.
+     - moderate, serious above about 83 mW a partition
+     - A partition pitch of 216 um (40 strap pitches), with a partition of
+       206.982 um (3,833 sites) and channels of 9.018 um, and a channel
+       search at the top that may go below 10 um. The 10.8 um pitch is not
+       used.
+     - the derivative top's grid, with M7 straps every 5.4 um from a channel
+       search that may go below 10 um and the 10.8 um pitch not used, and
+       its static IR drop within 2.0% with the partitions counted, in the
+       derivative top's sign-off
+
 Corrections without a failure
 -----------------------------
 
@@ -350,12 +415,12 @@ its own sum before adding it to the chain.
 Coverage status
 ---------------
 
-Every testbench run named above passes on the RTL at freeze (commit c9f6115),
-in the sign-off runs of both levels. The partition passes its whole sign-off,
-which covers R10 (port register skew 9.6 ps). At the top, R5 is covered by
-the shift-mode timing and the scan shift simulation, and R7 by the IR drop
-check, which the top does not meet yet; the README's status carries those
-results.
+Every testbench run named for R1 to R11, S1 to S5 and B1 to B4 passes on the
+RTL at freeze (commit c9f6115), in the sign-off runs of both levels. The
+partition passes its whole sign-off, which covers R10 (port register skew
+9.6 ps). At the top, R5 is covered by the shift-mode timing and the scan
+shift simulation, and R7 by the IR drop check, which the top meets with the
+partitions counted (VSS 1.62%, the top's sign-off record).
 
 The four top runs sat_pos, sat_neg, sat_wrap and sat_limits and the partition
 runs with ``+psum=saturate`` expect the changed design. Each fails on the
@@ -364,3 +429,15 @@ each passes with the partial-sum patch of the late change applied to a copy
 of the RTL. On that copy the top run datapath fails, as it should, because
 its expected values wrap. The section buffer probe runs outside the sign-off
 command, on RTL only.
+
+D1 to D3 are covered by runs on the design files of commit a3442fa. The
+derivative top's whole sign-off (SIGNOFF PASS, the *Sign-off of the derivative
+top* record in runs/) passed its bench check with all twelve runs of its
+design, the workload at 32 cycles a vector and 4 lanes, and the saturation
+runs chained after run datapath (D1, D2); its grid has M7 straps every 5.4 um
+at offset 0.54 um beside 9.018 um channels, with no 10.8 um pitch, and its
+static drop with the partitions counted is 1.26% on VDD and 1.52% on VSS
+(D3). Release 1.0's benches after the change are covered by the whole
+sign-off runs of release 1.0 and the late change in the clean-clone
+``make signoff`` of release 1.1, whose record check compares their figures
+with the recorded ones (its record in runs/).

@@ -4,17 +4,19 @@ Hand-off views
 The uplink combiner goes to chip integration as the hard block ``ulcomb_top``,
 which holds four copies of the hard partition ``ulcomb_part``. ``make handoff``
 writes the views of both levels into ``build/handoff``, once for the frozen
-design and once for the design with the late change (the saturating
-partial-sum add), from the committed files and the build and sign-off runs
-that they make. It lists every file with its size, checksum, origin and the
+design, once for the design with the late change (the saturating
+partial-sum add) and once for the derivative for one 50 MHz carrier (four
+lanes), from the committed files and the build and sign-off runs that they
+make. It lists every file with its size, checksum, origin and the
 commit in ``runs/handoff-manifest.csv``. The GDS streams carry no write time,
 so one layout always gives the same checksum.
 
 Views
 -----
 
-Each folder ``build/handoff/DESIGN/LEVEL`` (``DESIGN`` is ``frozen`` or
-``changed``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``) holds these files.
+Each folder ``build/handoff/DESIGN/LEVEL`` (``DESIGN`` is ``frozen``,
+``changed`` or ``lanes4``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``)
+holds these files.
 
 ==================  =================================  ================================================
 View                File                               Made by
@@ -91,6 +93,21 @@ alternating every 25 um along a row, over the block. The static drop limit is
 3% a rail from the bumps: 1.0% inside a partition and 2.0% at the top, with
 the partitions' current counted. Each SRAM is counted at 3 mW on top of what
 its Liberty gives. The sign-off figures are in the README.
+
+The derivative
+--------------
+
+The derivative's views (``lanes4``) have the same ports, clocks, modes, budgets,
+scan order and supplies as release 1.0's. What differs at its ports is listed in
+the *Interface of the uplink combiner*, section The derivative for one 50 MHz
+carrier: the ``ID`` word gives 4 lanes, a vector takes 32 cycles, and a vector
+that starts less than 32 cycles after the previous one is dropped and counted.
+Its partition is 206.982 x 117.18 um, and its top 885.168 x 175.50 um with
+9.018 um channels. The bumps keep the same rows and pitch over the smaller
+die, 70 a rail. Its top takes a hold ECO after routing: the router's hold repair, on the
+open extractor's parasitics with margins of 10 ps, added 218 buffers, all of
+them on the paths into the 16 scan inputs of ``u_part0``, and resized 151 cells. They are in its netlist, SPEF
+and views like any other cell.
 
 Limits of the views
 -------------------

@@ -11,7 +11,8 @@ the ports and in the registers of both levels, ``ulcomb_top`` and
 
 Numbers are for ``LANES`` = 8 unless a formula in ``LANES`` is given. A
 vector takes ``V`` = 128 / ``LANES`` cycles of the core clock (16 at 8 lanes,
-32 at 4).
+32 at 4). Section The derivative for one 50 MHz carrier gives the figures at
+4 lanes.
 
 Number formats
 --------------
@@ -668,3 +669,59 @@ Timing
    * - ``L_TOP``
      - ``L_PART`` + 14 (39)
      - Top: first beat at ``fft_data`` to layer 0 at ``lyr_data``
+
+The derivative for one 50 MHz carrier
+-------------------------------------
+
+The derivative for one 50 MHz carrier has ``LANES`` = 4, so ``V`` = 32, and
+adds into the partial sums with saturation from the start. Its ports,
+registers, number formats, sections, weight writes and resets are those of
+the sections above. The formulas in ``LANES`` give its figures, which the
+table lists beside those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (``LANES`` = 8)
+     - Derivative (``LANES`` = 4)
+   * - ``ID`` read value
+     - 0x554C0108
+     - 0x554C0104
+   * - Least spacing of accepted vector starts at ``fft_first``
+     - 16 cycles
+     - 32 cycles
+   * - Layer samples of one vector at ``lyr_data``
+     - one every 2 cycles
+     - one every 4 cycles
+   * - ``L_PART``
+     - 25 cycles
+     - 27 cycles
+   * - ``L_TOP``
+     - 39 cycles
+     - 41 cycles
+   * - Cycle of the read of word ``4g + k`` of local antenna ``a``
+     - ``T + 15 + 4k + (a mod 2)``
+     - ``T + 15 + 8k + (a mod 4)``
+   * - Add into the partial sum
+     - wrapping
+     - saturating
+
+A vector that starts 1 to 31 cycles after the start of the previous accepted
+vector is dropped whole and counted in ``EARLY``, and it sets
+``STATUS.EARLY_SEEN``, as section Antenna sample bus describes. For example,
+vectors that start back to back at cycles 0, 16, 32 and 48 are accepted at 0
+and 32 and dropped at 16 and 48, and ``EARLY`` counts 2. One 50 MHz carrier
+at 30 kHz needs a vector every 33.0 cycles on average, so the FFT block must
+pace its vectors at least 32 cycles apart rather than send them in bursts.
+
+For a vector whose first beat is at ``fft_data`` in cycle ``T``, layer ``l``
+appears at ``lyr_data`` in cycle ``T + 41 + 4l``. At a partition, layer
+``l`` leaves ``psum_out`` in cycle ``T + 27 + 4l`` for a first beat at
+``smp_in`` in cycle ``T``. The 3-cycle crossing, ``W_EARLY`` and ``W_LATE``
+are unchanged.
+
+The partial sums saturate at every partition as given in section Saturating
+partial sums, which applies to the derivative as it stands. Its order of
+clipping, its example and the values at ``lyr_data`` at either limit are
+the same.

@@ -462,6 +462,146 @@ the four saturation cases after it in the same run, which keeps that bench
 at twelve runs. How the change is made and signed off is in *The late change:
 a saturating partial-sum add*.
 
+The derivative for one 50 MHz carrier
+-------------------------------------
+
+Beside release 1.0 we build a derivative for a radio unit that serves one
+50 MHz carrier at 30 kHz. It has the same function, with the saturating
+partial-sum add of the late change from the start, and ``LANES`` at 4, the
+bottom of the range that the specification accepts. Every other requirement
+stays: the units, the 16 banks of each partition and the 8 section-buffer
+SRAMs, the ports and their budgets, the clocks, modes and scan, the crossing
+latency of 3 cycles, and the targets (SLVT share, IR-drop shares of 1.0% and
+2.0%, flat timing, 62% utilization, about 1.7:1, channels of at most 12 um).
+Both levels are synthesized and laid out again, so this is not an ECO. Its RTL
+is release 1.0's with two patches applied to a copy, the partial-sum patch of
+the late change and one that sets ``LANES`` to 4, its testbenches and
+cases get patches of their own, and release 1.0 stays buildable beside it. The levels keep their module names, clocks, modes and
+port prefixes, and the derivative has its own design files and sign-off
+configurations for the partition and the top.
+
+Rates, schedule and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A vector takes 128 / 4 = 32 cycles, so the derivative combines
+1474.56 / 32 = 46.08 M vectors/s. A 50 MHz carrier at 30 kHz has 133 PRBs,
+which is 133 x 12 x 28,000 = 44.69 M vectors/s, so the margin is 3.1%. The
+FFT bus still brings a vector in 16 beats, and the vectors of one carrier
+come on average every 33 cycles. A vector that starts less than 32 cycles
+after the previous accepted one is dropped and counted (section Sample bus,
+and finding R3 of the *Design review*), so the source must keep its vectors
+at least 32 cycles apart.
+
+In cycle ``t`` of the compute window, lane ``i`` multiplies antenna
+``4i + (t mod 4)`` for layer ``t / 4``. Lane 0 does antennas 0 to 3 for
+layer 0 in cycles 0 to 3, then antennas 0 to 3 for layer 1, and so on. A lane
+reads four banks, and each bank is read once every 8 cycles, four words a
+vector, so its write scheduler has 7 free cycles in 8 against 3 in 4 at
+8 lanes. The adder tree takes four products a cycle (one group of four
+lanes) and adds four successive cycles, so a 16-antenna layer sum is ready
+every fourth cycle and ``psum_add`` works one cycle in four.
+
+The partition's latency from the first beat at ``smp_in`` to layer 0 at
+``psum_out`` is 23 + 16 / ``LANES`` cycles, 27 at 4 lanes against 25. The two
+extra cycles are the longer sum of a layer, four cycles of products instead
+of two. At the top, a vector takes 2 cycles through ``smp_framer`` to
+``u_part0``, the three partitions to the east add 3 cycles each, and
+``out_fmt`` adds 3 more, so layer 0 reaches ``lyr_data``
+2 + 27 + 9 + 3 = 41 cycles after the first beat at ``fft_data`` (39 at
+8 lanes), and the other layers follow every 4 cycles. What changes at the
+ports is listed in the *Interface of the uplink combiner*, section The
+derivative for one 50 MHz carrier.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative partition at the slow corner
+(``make lanes4-part-synth``) gives 19,086 cells, 16 of them banks and 4,675
+registers, in 13,976.9 um2. That area counts each bank at the 688.0 um2 of
+its Liberty view (11,007.5 um2 for the 16), so the standard cells take
+2,969 um2, against 4,700 um2 for release 1.0's 33,065 cells counted the same
+way (release 1.0's synthesis, ``make part-synth``). Release 1.0 grew from
+4,404 um2 at its first synthesis to about 5,812 um2 after its first routing,
+with the Booth-coded lanes, scan, port buffers and about 3,900 hold buffers
+added after that synthesis. Its final flow takes 4,700 um2 of synthesized
+cells to 5,614 um2 routed, a factor of 1.19. At that factor the derivative
+routes to about 3,550 um2 of standard cells, and at the first pass's factor
+of 1.32 to about 3,920 um2. The 16 banks still take 11,236 um2.
+
+The width comes from the banks and the top's grid. The four bank pairs need
+4 x (2 x 16.72 + 18) = 205.76 um, more than the 203 um that a 1.7:1
+rectangle of this area would have, so the bank rows set the width. The top's
+M7 straps run every 5.4 um in pairs 1.568 um wide, and every strap must stay
+1 um off every partition edge. Both edges of a partition then fit between
+two strap pairs only when the partition pitch at the top is a whole number
+of 5.4 um and the width modulo 5.4 um is at most 5.4 - 1.568 - 2 = 1.832 um.
+We take 206.982 um (3,833 sites of 0.054 um), whose width modulo 5.4 um is
+1.782 um. The next site, 207.036 um, leaves 1.836 um and fails (the
+*Design review*, finding D3). The channel is the narrowest of at least 9 um
+that makes the pitch whole, 5.4 x ceil((206.982 + 9) / 5.4) - 206.982 =
+9.018 um (167 sites), so the partition pitch is 216 um, 40 strap pitches,
+and the channel stays within the specification's 12 um. The same rule gives
+release 1.0's 11.07 um. Note that the strap offset then has only 50 nm of
+room and the grid steps it one site (54 nm) at a time. With 15 um margins
+and the four-row inset we expect the offset 0.540 um, which keeps every
+strap at least 1.012 um off the partition edges.
+
+The height sets the utilization, counted as for release 1.0:
+
+  height = (11,236 + routed cells + taps) / (0.62 x 206.982 um),
+
+rounded up to whole rows of 0.27 um. The synthesis estimate of about
+3,550 um2 of cells and some 90 um2 of taps fits 429 rows (115.83 um). The
+first routed pass of the derivative partition at 429 rows came out at 62.8%,
+which is about 3,820 um2 of routed cells and taps, close to an earlier
+estimate of 3,800 um2 from the lanes' share of release 1.0's cells. We
+therefore take 434 rows, 117.18 um, where the routed partition sits at
+62.2% (the derivative partition's sign-off record in runs/).
+
+The outline is then 206.982 x 117.18 um (24,254 um2), 1.77:1, about 4%
+longer than 1.7:1. The width cannot shrink below the bank rows, and a
+1.7:1 outline of this width would be 121.75 um high and leave the routed
+partition near 59.9%, just outside the floorplan check's band of 2 points
+around 62%. Utilization is the specification's figure, so we keep it and
+let the aspect ratio follow. The bank rows take 84 um of the height and
+leave a middle band of 33.18 um, against 42.90 um in release 1.0, for four
+lanes instead of eight, the adder tree and the bundle.
+
+In release 1.0's arrangement (``facing_rows``) bank 2j stands in the north
+row and bank 2j+1 in the south row, both in column j. At 4 lanes, lane ``i``
+reads banks 4i to 4i+3, which are columns 2i and 2i+1, the two banks of pair
+``i`` in each row, and it lies in the band between them. Release 1.0 chose
+this arrangement on routed timing with two banks a lane, and a lane now
+spans a whole pair, so we judged it again on routed, extracted timing against
+``lane_pairs``, in which banks 0 to 7 stand in the north row and 8 to 15 in
+the south row, and each lane reads two neighbouring pairs of one row. Over
+three placement draws neither was clearly ahead: the worst path, a west input
+into its port register, moves by about 16 ps from draw to draw, and
+``lane_pairs`` was ahead on it in two draws of three, while ``facing_rows``
+had 3% shorter wires. The derivative takes ``lane_pairs``, which was ahead
+by 4.4 ps on the draw that make builds, and with the final flow the two are
+within 1 ps (the derivative's bank-placement record in runs/).
+
+With the banks at 48 mW, the smaller core gives them 2.0 W/mm2 against
+1.8 W/mm2, an estimate like the others in section Estimates. The logic has
+half the lanes, and its power comes from the derivative's own workload run,
+as for release 1.0.
+
+Die
+~~~
+
+The top keeps its arrangement: four partitions in one row in R0, channels
+of 9.018 um, 15 um margins and the strip of about 56 um along the north
+edge. As the top's floorplan computes it, the die is
+2 x 15 + 4 x 206.982 + 3 x 9.018 = 884.982 um wide, 885.168 um on whole
+multiples of four sites. The partition and the strip take
+ceil((117.18 + 56) / 0.27) = 642 rows, 173.34 um, and the inset of four rows
+at the south and north edges adds 2.16 um, so the die is
+885.168 x 175.50 um (155,347 um2, against the limit of 175,000 um2). The
+channel search starts at 9 um because a channel widened from 10 um to the
+next whole pitch would be 14.418 um here, over the specification's 12 um,
+and one left at 10 um would break the strap alignment (finding D3).
+
 Estimates
 ---------
 

@@ -156,3 +156,48 @@ after.
      - 0
      - 0 outside the stock rules
      - every figure and GDS checksum equal to the recorded runs'; 124 min 42 s
+   * - lanes4-synth
+     - a3442fa (derivative: release 1.0 with the saturating patch, ``LANES`` = 4)
+     - synthesis of both levels at full size, cells by unit against release 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 19,086 instances (16 banks), 2,969 um2 of standard cells; nothing added or cut
+   * - lanes4-bank-placement
+     - a3442fa (derivative)
+     - routing of two bank arrangements, three draws each and the final flow
+     - +0.4 (kept ``lane_pairs``, final flow; -9.7 to +10.8 over all runs)
+     - 0
+     - +10.1
+     - 0
+     - n/a
+     - wirelength ranked the arrangements the other way (``facing_rows`` 2.5 to 3% shorter)
+   * - ulcomb_part_lanes4-signoff
+     - a3442fa (derivative)
+     - whole sign-off of the derivative partition, SIGNOFF PASS (28 checks)
+     - +0.4
+     - 0
+     - +10.1
+     - 0
+     - 0 outside the stock rules
+     - 23,428 cells, 62.2%; 206.982 x 117.18 um (1.77:1); IR VDD 0.41%, VSS 0.38%; SLVT 10.6%; 77.4 mW
+   * - ulcomb_top_lanes4-signoff
+     - a3442fa (derivative)
+     - hold ECO on the routed top, whole sign-off of the derivative top on the derivative partition's GDS, SIGNOFF PASS (29 checks)
+     - +13.5
+     - 0
+     - +10.7
+     - 0
+     - 0 outside the stock rules
+     - 11,356 cells of the top's own; die 885.168 x 175.50 um, channels 9.018 um; IR VDD 1.26%, VSS 1.52% with the partitions; 340.1 mW
+   * - lanes4-checks
+     - a3442fa (derivative)
+     - the project's own checks on the derivative's sign-off outputs and layouts, all passing
+     - +17.5 (flat, func SS)
+     - 0
+     - +10.1 (flat, FF)
+     - n/a
+     - n/a
+     - SLVT: partition 10.6%, top 15.8%, chip 11.2%; port register clocks 20.6 ps (partition), 11.5 ps (top)

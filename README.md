@@ -9,7 +9,9 @@ as compressed beamforming-weight sections on AXI4-Stream, and software
 configures the block over APB. It is built in ASAP7 as four identical
 hardened partitions (`ulcomb_part`, 16 antennas and 16 weight banks each) in
 one row under a top level (`ulcomb_top`) with 8 section-buffer SRAMs, 72
-SRAM macros in all.
+SRAM macros in all. A derivative with four lanes a partition, 32 cycles a
+vector, serves one 50 MHz carrier (section The derivative for one 50 MHz
+carrier).
 
 | Routed partition (M1 to M6) | Routed top with its four partitions (signals on M2 to M7, power on M8 and M9; the picture draws M1 to M6) |
 |---|---|
@@ -17,11 +19,11 @@ SRAM macros in all.
 
 ## Release 1.0
 
-**Release 1.0** is the commit tagged `v1.0`. Its design files (RTL, constraints,
+**Release 1.0** is commit e0bd97d (tag `v1.0` where tags are kept). Its design files (RTL, constraints,
 layout scripts and settings, sign-off configurations) are those of commit
 72b63f6, whose clean-clone `make signoff` matched this README
 (record [runs/release-signoff.rst](runs/release-signoff.rst)); the commits
-after 72b63f6 up to the tag change only this README, `doc/`, `runs/` and the
+after 72b63f6 up to e0bd97d change only this README, `doc/`, `runs/` and the
 reason text of `signoff/pending`.
 
 - The **frozen design** is signed off: SIGNOFF PASS at both levels on one
@@ -36,9 +38,7 @@ reason text of `signoff/pending`.
   passing). Its own layout is the frozen top's byte for byte, as the change
   intends, and the sign-off command stops its frozen check when the start is
   the final layout itself. `make top-eco-unchanged` stands in and passes; it
-  is run by hand after `make signoff` (it is not a step of `make signoff` or
-  of CI), and it passed on 2026-12-23 on a build whose DEF and GDS checksums
-  equal the clean-clone run's (see Status).
+  is a step of `make signoff` (not of CI).
 - **Flat timing** across both levels is met for both designs, at SS and FF in
   both modes, on sign-off's parasitics (setup +22.9 ps at func SS, hold
   +9.9 ps at FF, for the frozen and the changed design alike).
@@ -84,6 +84,66 @@ estimates.
 | Changed design, setup / hold | closed, flat too | partition +5.5 / +9.9 ps, top +33.7 / +5.3 ps; flat func SS setup +22.9 ps, FF hold +9.9 ps | sign-off of the change, flat-timing on its outputs |
 | Changed design, IR drop | as above | partition 0.33%, top VDD 1.37%, VSS 1.62% | sign-off of the change |
 
+## The derivative for one 50 MHz carrier
+
+The derivative serves one 50 MHz carrier at 30 kHz (44.69 M vectors/s): the
+function of release 1.0 with the saturating partial-sum add from the start
+(not as an ECO) and `LANES` = 4, so a vector takes 32 cycles (46.08 M
+vectors/s, a margin of 3.1%). Every other requirement is release 1.0's: the
+units, 72 SRAMs, ports and budgets, clocks `clk` and `pclk`, modes `func` and
+`shift`, full scan in 16 chains a level, the 3-cycle crossing, the layers,
+SLVT, IR-drop, timing, utilization, outline and channel targets. Its RTL is
+release 1.0's tree with two patches applied to a copy in the build folder
+(`lanes4/`, `eco/`), so release 1.0's netlist is unchanged; it has its own
+design files (`designs/*_lanes4.json`), sign-off configurations
+(`signoff/ulcomb_part_lanes4.toml`, `signoff/ulcomb_top_lanes4.toml`), layout
+settings (`flow/lanes4/`) and build folders. `make help` lists its targets
+(`lanes4-*`). The plan's section The derivative for one 50 MHz carrier
+(doc/plan.rst) gives its schedule, latencies, outline and die; the interface
+note (doc/interface.rst) what differs at the ports; the design review
+(doc/design_review.rst) findings D1 to D3 and the runs that cover them.
+
+| Routed derivative partition (M1 to M6) | Routed derivative top (signals on M2 to M7, power on M8 and M9; the picture draws M1 to M6) |
+|---|---|
+| ![Routed derivative partition: sixteen banks, eight in the north row and eight in the south row, in facing pairs; four lanes and the bundle in the middle band](runs/ulcomb_part_lanes4-route.png) | ![Routed derivative top: the four partitions in one row along the south side, the top's logic and its eight SRAMs along the north side](runs/ulcomb_top_lanes4-route.png) |
+
+- **Release 1.1** is not named yet: no clean-clone `make signoff` of the
+  derivative's design files has been recorded.
+- **Signed off at both levels**: SIGNOFF PASS of the partition (28 checks)
+  and of the top on the partition's GDS with the levels check passing
+  (29 checks), every mode and corner, on the design files of commit a3442fa;
+  the rows in `runs/signoff.csv` were recorded at commit 68826fb.
+- **Flat timing** across both levels is met at SS and FF in both modes on
+  sign-off's parasitics, and every own check passes (record
+  [runs/lanes4-checks.rst](runs/lanes4-checks.rst)).
+
+Figures are from the whole sign-off runs of the build of a3442fa's design
+files (records [runs/ulcomb_part_lanes4-signoff.rst](runs/ulcomb_part_lanes4-signoff.rst)
+and [runs/ulcomb_top_lanes4-signoff.rst](runs/ulcomb_top_lanes4-signoff.rst),
+recorded at 68826fb) and from the own checks on their outputs (`make -k
+lanes4-checks`, same build). Slack is the worst over SS, TT and FF.
+
+| Target (specification) | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | one 50 MHz carrier at 30 kHz, 44.69 M vectors/s; 32 cycles a vector at 4 lanes | 32 cycles, 46.08 M vectors/s, 4 lanes (`FIGURE vector_cycles 32`, `FIGURE lanes 4`) | top sign-off, bench and goals |
+| Fixed crossing latency of a partition | at most 4 cycles | 3 cycles; partition latency 27 cycles (23 + 16 / 4) | partition and top testbenches, every run |
+| Cells per partition | about 74,000 (estimate) | 19,053 logic cells, 23,428 placed and routed; nothing added or cut | partition sign-off, runs/lanes4-synth.rst |
+| Cells of the top's own | about 25,000 (estimate) | 6,595 logic cells, 11,356 placed and routed | top sign-off |
+| SRAMs | 72 | 72 (16 per partition, 8 in the top) | floorplan check |
+| Partition outline | about 1.7:1, 62% within 2 points | 206.982 x 117.18 um, 24,254 um2, 62.2% routed; 1.77:1, 0.07 over, because the bank rows need 205.76 um of width | partition sign-off, own utilization check |
+| Top die, channels | at most 175,000 um2, channels at most 12 um, one row, one orientation | 885.168 x 175.50 um, 155,347 um2, four partitions in R0, 9.018 um channels, pitch 216 um (40 M7 strap pitches of 5.4 um) | top sign-off, floorplan check |
+| Routing layers | partition M1 to M6, top to M7, M8 and M9 for power | as required | sign-off routing check, floorplan check |
+| Partition setup / hold | closed | +0.4 / +10.1 ps, every mode and corner | partition sign-off |
+| Top setup / hold | closed | +13.5 / +10.7 ps, every mode and corner | top sign-off (after the top's hold ECO) |
+| Flat setup / hold across both levels | closed at SS and FF, both modes | setup +17.5 ps (func SS), hold +10.1 ps (FF, both modes) | own flat-timing check |
+| Port register clock skew | within 30 ps of the mean | partition 20.6 ps, top 11.5 ps (SS) | own port-clocks check, sign-off clock checks |
+| SLVT share | at most 25% of cells | partition 10.6%, top 15.8%, chip 11.2% | own cell-share check |
+| Static IR drop | 1.0% partition, 2.0% top, each SRAM at 3 mW | partition VDD 0.41%, VSS 0.38%; top VDD 1.26%, VSS 1.52% with the partitions counted | partition and top sign-off |
+| Coverage | 90% lines and branches | 100% / 100% at both levels | sign-off coverage |
+| Mutants caught | 85% of all, 70% of control | partition 30/30, 20/20 (29 of 30 by the design file's runs alone); top 27/30, 19/20 | sign-off mutants |
+| Scan | full scan, 16 chains a level, clock gating | 16 chains each, shifted through every chain | own scan-shift check |
+| Power (workload) | none set | partition 77.4 mW, top 340.1 mW | sign-off power |
+
 ## Status
 
 Closed:
@@ -125,7 +185,22 @@ Closed:
   one count.
 - CI (`.ci/run`) passes from a clean clone with an empty build folder and an
   empty HOME, on commits 1cf2c3c, 350c3b8 and 31ebd17 (10 of 10 steps each;
-  24 min 19 s at 31ebd17).
+  24 min 19 s at 31ebd17), and with the derivative on 77dfed7 (18 of 18
+  steps).
+- **The derivative for one 50 MHz carrier** (section above): its plan,
+  interface and review sections; RTL with `LANES` = 4 from a define whose
+  default is 8 and the saturating add from the late change's patch, on a copy,
+  so release 1.0's netlist is unchanged; synthesis of both levels with cells
+  by unit against release 1.0 ([runs/lanes4-synth.rst](runs/lanes4-synth.rst));
+  the top bench's latency from the lane count in `ID` and a case folder per
+  design (`+cases`), with the derivative's cases generated by the model at
+  4 lanes with the saturation runs chained (findings D1, D2); the outline from
+  its own routed cells and the top's pitch on whole 5.4 um strap pitches
+  (finding D3); the bank arrangement judged on routed, extracted timing
+  ([runs/lanes4-bank-placement.rst](runs/lanes4-bank-placement.rst)); a hold
+  ECO stage on the routed top; SIGNOFF PASS at both levels; the own checks
+  ([runs/lanes4-checks.rst](runs/lanes4-checks.rst)); CI, `make signoff` and
+  `make handoff` cover it (doc/handoff.rst, section The derivative).
 
 Open (each miss with its figure in `signoff/pending`):
 
@@ -133,14 +208,15 @@ Open (each miss with its figure in `signoff/pending`):
   "frozen.start is the final layout itself", because the changed top's own
   layout equals the frozen top's byte for byte, as the change intends. The
   project's `make top-eco-unchanged` stands in (byte comparison of the two
-  DEFs, sha256 52ac5fbbb855 in both, with a bad case that fails); it is run by
-  hand after `make signoff` and is not part of `make signoff` or CI, and it
-  passed on the build of this working tree on 2026-12-23. The changed top is
+  DEFs, sha256 52ac5fbbb855 in both, with a bad case that fails); it is a step
+  of `make signoff`, not of CI. The changed top is
   therefore SIGNOFF OPEN, not PASS. Tried again with the command at 1.6d on
   commits 0345da9 and fd87b0b: the same stop; the frozen top's routed database
   cannot stand as the start, since the command's reader refuses its schema,
   and its GDS is taken as a netlist, which cannot show placement, pins or
   layers.
+- Release 1.1: the clean-clone `make signoff` of the derivative's design
+  files, which names it, has not been recorded.
 - `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
   short at SS in func; the routed top meets timing.
 
@@ -148,11 +224,20 @@ Weaknesses known from the last runs (none is a miss against a target):
 
 - The partition's setup margin is thin: +5.4 ps at SS, on a west-port path
   (partition sign-off, and +5.5 ps on the same path after the late change).
+- The derivative partition's setup margin is thinner: +0.4 ps at SS on a
+  west input (`smp_in_data[112]`), and its placement draws moved that path by
+  about 16 ps (derivative partition sign-off, bank-placement record); the
+  margin holds for the layout that make builds at 8 threads.
+- The derivative's bank arrangement (`lane_pairs`) was kept within the noise
+  of three draws: with the final flow it and `facing_rows` are within 1 ps,
+  and wirelength ranked them the other way.
+- The derivative top's hold ECO repairs in one session with SS and FF loaded;
+  its result was judged by one-corner sessions and by sign-off (+10.7 ps).
 - The top's hold margin is thin: +5.3 ps at FF, `scan_in[15]` into
   `u_part0/scan_in[15]` (top sign-off).
 - DRC of both levels is judged on sampled windows, which is the sign-off
   command's choice at these sizes (58 of 286 windows in the partition, 354 of
-  1,767 at the top); the memory-pin via class was found only because a window
+  1,767 at the top; 51 of 252 and 321 of 1,602 for the derivative); the memory-pin via class was found only because a window
   of the top fell on it, and other seeds were not drawn.
 - Five mutant survivors of the changed benches are argued by hand, not proved
   (doc/eco.rst, section on the benches of the change).
@@ -169,14 +254,18 @@ which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and mutant checks of both levels, both
-levels' flows at full size as far as they go (synthesis, equivalence,
-floorplan, placement, clock tree, routing), the early sign-off of each level,
-and the project's own checks (floorplan and scan targets, scan shift through
-every chain, four-state reset check). `make signoff` rebuilds both levels
-from a clean build folder to GDS and runs the whole sign-off of each.
-`make handoff` writes the views that an integrator takes, for the frozen and
-the changed design, once both designs' sign-off runs exist (doc/handoff.rst).
+It runs the lock, design, bench, mutant and coverage checks of both levels
+of release 1.0 and of the derivative, both designs' flows at full size as far
+as they go (synthesis, equivalence, floorplan, placement, clock tree,
+routing), the early sign-off of each level, and the project's own checks
+(floorplan and scan targets, scan shift through every chain, four-state reset
+check), levels side by side at pinned thread counts. `make signoff` rebuilds
+release 1.0, the late change and the derivative from a clean build folder to
+GDS, runs the whole sign-off of each of the six levels, the stand-in for the
+changed top's frozen check and the own checks, and writes the hand-off.
+`make handoff` writes the views that an integrator takes, for the frozen, the
+changed and the derivative design, once their sign-off runs exist
+(doc/handoff.rst).
 
 The build folder `build/` is not part of the repository. It should be a link
 to a folder outside the checkout
@@ -204,3 +293,4 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `doc/` | plan, interface, design review, integration notes, hand-off views, the late change (ECO) |
 | `runs/` | run table and records, routed pictures, `signoff.csv`, hand-off manifest |
 | `eco/` | the late change: RTL patch, netlist difference and the frozen cells it removes |
+| `lanes4/` | the derivative for one 50 MHz carrier: patches of the RTL header and the top bench, applied to a copy in the build folder |
