@@ -9,11 +9,12 @@ design_includes = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 
 # A stamp file changes only when the content of its inputs or settings does, so make
 # redoes a stage on an edit and never on a touched date. Call with files, then settings.
+# The new stamp is written to a file of this shell's own and moved into place, so makes
+# that run side by side and check one stamp never read each other's half-written file.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next
-	@echo '$(2)' >> $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $@ changed"; fi
+	@next=$@.next.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$next || { rm -f $$next; exit 1; }; \
+	    if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "stamp: $@ changed"; fi
 endef
 
 .PHONY: FORCE
