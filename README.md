@@ -214,7 +214,8 @@ Open (each miss with its figure in `signoff/pending`):
   DEFs, sha256 52ac5fbbb855 in both, with a bad case that fails); it is a step
   of `make signoff`, not of CI. The changed top is
   therefore SIGNOFF OPEN, not PASS. Tried again with the command at 1.6d on
-  commits 0345da9 and fd87b0b: the same stop; the frozen top's routed database
+  commits 0345da9, fd87b0b and 68826fb (the last in the clean-clone `make
+  signoff` of the derivative): the same stop; the frozen top's routed database
   cannot stand as the start, since the command's reader refuses its schema,
   and its GDS is taken as a netlist, which cannot show placement, pins or
   layers.
