@@ -438,7 +438,8 @@ runs chained after run datapath (D1, D2); its grid has M7 straps every 5.4 um
 at offset 0.54 um beside 9.018 um channels, with no 10.8 um pitch, and its
 static drop with the partitions counted is 1.26% on VDD and 1.52% on VSS
 (D3). Release 1.0's benches after the change run in CI on every commit (the
-bench, coverage and mutant checks of release 1.0's two levels); the whole
-sign-off runs of release 1.0 and the late change with the changed benches,
-whose record check compares their figures with the recorded ones, come with
-a clean-clone ``make signoff`` and are recorded in runs/ when it has run.
+bench, coverage and mutant checks of release 1.0's two levels), and the whole
+sign-off runs of release 1.0 and the late change with the changed benches, in
+the clean-clone ``make signoff`` of commit 68826fb, repeated their recorded
+verdicts and every recorded figure, coverage and mutants included (the
+*Clean-clone sign-off at 68826fb* record in runs/).

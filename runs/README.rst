@@ -201,3 +201,12 @@ after.
      - n/a
      - n/a
      - SLVT: partition 10.6%, top 15.8%, chip 11.2%; port register clocks 20.6 ps (partition), 11.5 ps (top)
+   * - release-1.1-signoff
+     - c9f6115 and the change; the derivative at 68826fb
+     - ``make signoff`` from a clean clone of 68826fb: three designs rebuilt to GDS, six whole sign-off runs (PASS, PASS, PASS, OPEN on the frozen tool item, PASS, PASS), own checks, stand-in and hand-off
+     - +5.4 / +5.5 / +0.4 (partitions), +33.7 / +13.5 (tops)
+     - 0
+     - +9.9 / +10.1 (partitions), +5.3 / +10.7 (tops)
+     - 0
+     - 0 outside the stock rules
+     - every layout checksum and recorded figure equal; 3 h 25 min 9 s

@@ -67,6 +67,11 @@ Placed cells           38,115        11,403        38,161           11,403      
 DRC markers            0             0             0                0                0                   0
 =====================  ============  ============  ===============  ===============  ==================  ==================
 
+Coverage was 100% of lines and branches in all six runs, and the mutants caught were
+those recorded: 28 of 30 and 20 of 20 (``ulcomb_part``), 27 of 30 and 19 of 20
+(``ulcomb_top``, ``ulcomb_top_eco``, ``ulcomb_top_lanes4``), 29 of 30 and 20 of 20
+(``ulcomb_part_eco``), 30 of 30 and 20 of 20 (``ulcomb_part_lanes4``).
+
 The layouts are the recorded ones, by checksum (sha256, first 12 digits); the
 derivative's equal those of its own sign-off build:
 
@@ -116,4 +121,6 @@ of ``signoff/pending`` and, in c257ab8, the way ``flow/common/design.mk`` writes
 content stamp (to a file of the writing shell's own, then moved into place), which
 changes no stamp's content. No design file (RTL, patches, constraints, layout scripts
 and settings, sign-off configurations) changed. In the clone's build, updated to
-@HEAD@, the build targets of all three designs @REDO@.
+a212313, the build targets of all three designs (``make part-final part-abstract
+top-final top-bumps part-eco top-eco-final`` and the same for the derivative) redid
+nothing: no stamp changed and no stage ran (8.5 s).

@@ -43,7 +43,9 @@ reason text of `signoff/pending`.
   both modes, on sign-off's parasitics (setup +22.9 ps at func SS, hold
   +9.9 ps at FF, for the frozen and the changed design alike).
 
-The status below says what is closed and what is open.
+The clean-clone `make signoff` of commit 68826fb (release 1.1) rebuilt release
+1.0 to the same layouts and repeated every figure of its sign-off runs. The
+status below says what is closed and what is open.
 
 ## Targets and results
 
@@ -107,8 +109,18 @@ note (doc/interface.rst) what differs at the ports; the design review
 |---|---|
 | ![Routed derivative partition: sixteen banks, eight in the north row and eight in the south row, in facing pairs; four lanes and the bundle in the middle band](runs/ulcomb_part_lanes4-route.png) | ![Routed derivative top: the four partitions in one row along the south side, the top's logic and its eight SRAMs along the north side](runs/ulcomb_top_lanes4-route.png) |
 
-- **Release 1.1** is not named yet: no clean-clone `make signoff` of the
-  derivative's design files has been recorded.
+- **Release 1.1** is the commit that first names it here (tag `v1.1` where
+  tags are kept). Its design files (RTL, patches, constraints, layout scripts
+  and settings, sign-off configurations) are those of commit 68826fb, whose
+  clean-clone `make signoff` with an empty build folder (3 h 25 min, exit 0)
+  rebuilt release 1.0, the late change and the derivative to the recorded
+  layouts by checksum, repeated the verdicts of all six sign-off runs and
+  every recorded figure, and passed the own checks and the stand-in (record
+  [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)). The commits
+  after 68826fb change this README, `doc/`, `runs/`, the reason text of
+  `signoff/pending` and how `flow/common/design.mk` writes a content stamp;
+  on the clone's build they redid no stage. Release 1.0 stays as it was,
+  built and signed off by the same `make signoff` with the same figures.
 - **Signed off at both levels**: SIGNOFF PASS of the partition (28 checks)
   and of the top on the partition's GDS with the levels check passing
   (29 checks), every mode and corner, on the design files of commit a3442fa;
@@ -174,8 +186,14 @@ Closed:
   the changed top's whole sign-off, every check but frozen passing; flat
   timing of the changed design met at SS and FF in both modes.
 - `make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and
-  SDC per mode of both levels, frozen and changed, with the manifest
-  `runs/handoff-manifest.csv` (made by the clean-clone run at commit 72b63f6).
+  SDC per mode of both levels, frozen, changed and derivative, with the
+  manifest `runs/handoff-manifest.csv` (made by the clean-clone run at commit
+  68826fb; the views of the frozen and the changed design equal those of the
+  run at 72b63f6 but for the SPEF date line).
+- **Clean-clone `make signoff`** at commit 68826fb, for release 1.1
+  (3 h 25 min 9 s, exit 0): all three designs, six whole sign-off runs with
+  the recorded verdicts and figures, own checks, stand-in and hand-off
+  (record [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)).
 - **Clean-clone `make signoff`** at commit 72b63f6 (124 min 42 s, exit 0):
   both designs rebuilt from committed files to GDS with the same checksums,
   the four whole sign-off runs with the recorded verdicts and every design
@@ -219,8 +237,6 @@ Open (each miss with its figure in `signoff/pending`):
   cannot stand as the start, since the command's reader refuses its schema,
   and its GDS is taken as a netlist, which cannot show placement, pins or
   layers.
-- Release 1.1: the clean-clone `make signoff` of the derivative's design
-  files, which names it, has not been recorded.
 - `top_place_slack`: the placed top, on estimated wires, is under 0.05 ps
   short at SS in func; the routed top meets timing.
 
