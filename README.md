@@ -22,7 +22,7 @@ carrier).
 **Release 1.0** is commit e0bd97d (tag `v1.0` where tags are kept). Its design files (RTL, constraints,
 layout scripts and settings, sign-off configurations) are those of commit
 72b63f6, whose clean-clone `make signoff` matched this README
-(record [runs/release-signoff.rst](runs/release-signoff.rst)); the commits
+(record [*Clean-clone sign-off at 72b63f6*](runs/release-signoff.rst)); the commits
 after 72b63f6 up to e0bd97d change only this README, `doc/`, `runs/` and the
 reason text of `signoff/pending`.
 
@@ -50,14 +50,14 @@ status below says what is closed and what is open.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in
-[runs/README.rst](runs/README.rst)). They are the frozen design's: RTL of
+[*Runs*](runs/README.rst)). They are the frozen design's: RTL of
 commit c9f6115, layouts of commit d8cbf48, whole sign-off runs of both levels
 on those layouts (partition recorded at aba3ed8, top at 78b5ab9), and the
 project's own checks on the sign-off outputs at d51d499. The last three rows
 are the changed design's: the ECO run on the layouts of d8cbf48 and the whole
 sign-off runs of the change, recorded at 1cf2c3c (partition) and 1b8bd9c
 (top). The clean-clone `make signoff` of commit 72b63f6 repeated every figure
-of all four runs (record [runs/release-signoff.rst](runs/release-signoff.rst)).
+of all four runs (record [*Clean-clone sign-off at 72b63f6*](runs/release-signoff.rst)).
 Slack is the worst
 over SS, TT and FF with 5% derates and the specification's uncertainties;
 figures that touch the memories rest on their typical-only view and are
@@ -100,10 +100,10 @@ release 1.0's tree with two patches applied to a copy in the build folder
 design files (`designs/*_lanes4.json`), sign-off configurations
 (`signoff/ulcomb_part_lanes4.toml`, `signoff/ulcomb_top_lanes4.toml`), layout
 settings (`flow/lanes4/`) and build folders. `make help` lists its targets
-(`lanes4-*`). The plan's section The derivative for one 50 MHz carrier
-(doc/plan.rst) gives its schedule, latencies, outline and die; the interface
-note (doc/interface.rst) what differs at the ports; the design review
-(doc/design_review.rst) findings D1 to D3 and the runs that cover them.
+(`lanes4-*`). The section The derivative for one 50 MHz carrier of the *Plan of the uplink
+combiner* gives its schedule, latencies, outline and die; the same section of
+the *Interface of the uplink combiner* what differs at the ports; the *Design
+review* findings D1 to D3 and the runs that cover them.
 
 | Routed derivative partition (M1 to M6) | Routed derivative top (signals on M2 to M7, power on M8 and M9; the picture draws M1 to M6) |
 |---|---|
@@ -116,7 +116,7 @@ note (doc/interface.rst) what differs at the ports; the design review
   rebuilt release 1.0, the late change and the derivative to the recorded
   layouts by checksum, repeated the verdicts of all six sign-off runs and
   every recorded figure, and passed the own checks and the stand-in (record
-  [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)). The commits
+  [*Clean-clone sign-off at 68826fb (release 1.1)*](runs/release-1.1-signoff.rst)). The commits
   after 68826fb change this README, `doc/`, `runs/`, the reason text of
   `signoff/pending` and how `flow/common/design.mk` writes a content stamp;
   on the clone's build they redid no stage. Release 1.0 stays as it was,
@@ -127,11 +127,11 @@ note (doc/interface.rst) what differs at the ports; the design review
   the rows in `runs/signoff.csv` were recorded at commit 68826fb.
 - **Flat timing** across both levels is met at SS and FF in both modes on
   sign-off's parasitics, and every own check passes (record
-  [runs/lanes4-checks.rst](runs/lanes4-checks.rst)).
+  [*Own checks of the derivative*](runs/lanes4-checks.rst)).
 
 Figures are from the whole sign-off runs of the build of a3442fa's design
-files (records [runs/ulcomb_part_lanes4-signoff.rst](runs/ulcomb_part_lanes4-signoff.rst)
-and [runs/ulcomb_top_lanes4-signoff.rst](runs/ulcomb_top_lanes4-signoff.rst),
+files (records [*Sign-off of the derivative partition*](runs/ulcomb_part_lanes4-signoff.rst)
+and [*Sign-off of the derivative top*](runs/ulcomb_top_lanes4-signoff.rst),
 recorded at 68826fb) and from the own checks on their outputs (`make -k
 lanes4-checks`, same build). Slack is the worst over SS, TT and FF.
 
@@ -139,7 +139,7 @@ lanes4-checks`, same build). Slack is the worst over SS, TT and FF.
 |---|---|---|---|
 | Throughput | one 50 MHz carrier at 30 kHz, 44.69 M vectors/s; 32 cycles a vector at 4 lanes | 32 cycles, 46.08 M vectors/s, 4 lanes (`FIGURE vector_cycles 32`, `FIGURE lanes 4`) | top sign-off, bench and goals |
 | Fixed crossing latency of a partition | at most 4 cycles | 3 cycles; partition latency 27 cycles (23 + 16 / 4) | partition and top testbenches, every run |
-| Cells per partition | about 74,000 (estimate) | 19,053 logic cells, 23,428 placed and routed; nothing added or cut | partition sign-off, runs/lanes4-synth.rst |
+| Cells per partition | about 74,000 (estimate) | 19,053 logic cells, 23,428 placed and routed; nothing added or cut | partition sign-off, *Synthesis of the derivative at four lanes* (runs/) |
 | Cells of the top's own | about 25,000 (estimate) | 6,595 logic cells, 11,356 placed and routed | top sign-off |
 | SRAMs | 72 | 72 (16 per partition, 8 in the top) | floorplan check |
 | Partition outline | about 1.7:1, 62% within 2 points | 206.982 x 117.18 um, 24,254 um2, 62.2% routed; 1.77:1, 0.07 over, because the bank rows need 205.76 um of width | partition sign-off, own utilization check |
@@ -160,9 +160,9 @@ lanes4-checks`, same build). Slack is the worst over SS, TT and FF.
 
 Closed:
 
-- Specification (doc/plan.rst, doc/interface.rst), review table
-  (doc/design_review.rst), integration notes (doc/integration.rst) and the
-  hand-off note (doc/handoff.rst).
+- Specification (*Plan of the uplink combiner*, *Interface of the uplink
+  combiner*), review table (*Design review*), *Integration notes* and the
+  hand-off note (*Hand-off views*), all in `doc/`.
 - Reference model and self-checking testbenches of both levels; every run
   passes, with coverage and mutant bars met at both levels.
 - **RTL freeze** at commit c9f6115. From there an RTL change needs a reason
@@ -172,12 +172,12 @@ Closed:
   af3af117996f, with the locked limits; flat setup and hold met at SS and FF
   in both modes on sign-off's parasitics; the top's drop within 2.0% with the
   partitions counted; the partition routed at 62.2%; the bank arrangement
-  chosen on routed timing (runs/bank-placement.rst). The classes of the last
-  failing top run and their fixes are in runs/ulcomb_top-signoff.rst.
+  chosen on routed timing (*Bank placement on routed timing*, runs/). The classes of the last
+  failing top run and their fixes are in *Top sign-off closure* (runs/).
 - Scan order of the top: chain k runs from `scan_in[k]` through chain k of
   `u_part0` to `u_part3` and then through the top's own segment, so equivalence
   of the routed top needs no exception.
-- **The late change** (doc/eco.rst): the saturating add in `psum_add`,
+- **The late change** (*The late change: a saturating partial-sum add*): the saturating add in `psum_add`,
   made by the ECO stage on the frozen routed partition (315 cells in the new
   module, 14 of them on spare cells, 301 new in the fence, 99.24% of frozen
   cells unmoved); benches of the changed design with twelve runs a level,
@@ -193,7 +193,7 @@ Closed:
 - **Clean-clone `make signoff`** at commit 68826fb, for release 1.1
   (3 h 25 min 9 s, exit 0): all three designs, six whole sign-off runs with
   the recorded verdicts and figures, own checks, stand-in and hand-off
-  (record [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)).
+  (record [*Clean-clone sign-off at 68826fb (release 1.1)*](runs/release-1.1-signoff.rst)).
 - **Clean-clone `make signoff`** at commit 72b63f6 (124 min 42 s, exit 0):
   both designs rebuilt from committed files to GDS with the same checksums,
   the four whole sign-off runs with the recorded verdicts and every design
@@ -212,16 +212,16 @@ Closed:
   interface and review sections; RTL with `LANES` = 4 from a define whose
   default is 8 and the saturating add from the late change's patch, on a copy,
   so release 1.0's netlist is unchanged; synthesis of both levels with cells
-  by unit against release 1.0 ([runs/lanes4-synth.rst](runs/lanes4-synth.rst));
+  by unit against release 1.0 ([*Synthesis of the derivative at four lanes*](runs/lanes4-synth.rst));
   the top bench's latency from the lane count in `ID` and a case folder per
   design (`+cases`), with the derivative's cases generated by the model at
   4 lanes with the saturation runs chained (findings D1, D2); the outline from
   its own routed cells and the top's pitch on whole 5.4 um strap pitches
   (finding D3); the bank arrangement judged on routed, extracted timing
-  ([runs/lanes4-bank-placement.rst](runs/lanes4-bank-placement.rst)); a hold
+  ([*Bank placement of the derivative partition*](runs/lanes4-bank-placement.rst)); a hold
   ECO stage on the routed top; SIGNOFF PASS at both levels; the own checks
-  ([runs/lanes4-checks.rst](runs/lanes4-checks.rst)); CI, `make signoff` and
-  `make handoff` cover it (doc/handoff.rst, section The derivative).
+  ([*Own checks of the derivative*](runs/lanes4-checks.rst)); CI, `make signoff` and
+  `make handoff` cover it (*Hand-off views*, section The derivative).
 
 Open (each miss with its figure in `signoff/pending`):
 
@@ -260,7 +260,7 @@ Weaknesses known from the last runs (none is a miss against a target):
   1,767 at the top; 51 of 252 and 321 of 1,602 for the derivative); the memory-pin via class was found only because a window
   of the top fell on it, and other seeds were not drawn.
 - Five mutant survivors of the changed benches are argued by hand, not proved
-  (doc/eco.rst, section on the benches of the change).
+  (*The late change: a saturating partial-sum add*, section on the benches of the change).
 - The run `reset_writes` counts only as an extra bench, which a release does
   not count: the design file's runs alone leave the changed partition at 28 of
   30 mutants.
@@ -285,7 +285,7 @@ GDS, runs the whole sign-off of each of the six levels, the stand-in for the
 changed top's frozen check and the own checks, and writes the hand-off.
 `make handoff` writes the views that an integrator takes, for the frozen, the
 changed and the derivative design, once their sign-off runs exist
-(doc/handoff.rst).
+(*Hand-off views*).
 
 The build folder `build/` is not part of the repository. It should be a link
 to a folder outside the checkout
