@@ -253,6 +253,13 @@ Weaknesses known from the last runs (none is a miss against a target):
   and wirelength ranked them the other way.
 - The derivative top's hold ECO repairs in one session with SS and FF loaded;
   its result was judged by one-corner sessions and by sign-off (+10.7 ps).
+- The derivative top's four mutant survivors, three of all and one of control (`cfg_sync.v` lines 97 and
+  111, `wr_dist.v` line 29, and the accumulator's bit 32 in `adder_tree.v`)
+  are release 1.0's own, argued by hand, not proved (*Sign-off of the
+  derivative top*).
+- Two makes that rebuild the derivative's source copy at once, after a real
+  change to its inputs, can still meet in its folder; CI makes the copy
+  alone first, and only the stamp check runs side by side.
 - The top's hold margin is thin: +5.3 ps at FF, `scan_in[15]` into
   `u_part0/scan_in[15]` (top sign-off).
 - DRC of both levels is judged on sampled windows, which is the sign-off
