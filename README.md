@@ -203,8 +203,8 @@ Closed:
   one count.
 - CI (`.ci/run`) passes from a clean clone with an empty build folder and an
   empty HOME, on commits 1cf2c3c, 350c3b8 and 31ebd17 (10 of 10 steps each;
-  24 min 19 s at 31ebd17), and with the derivative on 77dfed7 and c257ab8
-  (18 of 18 steps; 28 min 18 s at c257ab8). On 68826fb five of the
+  24 min 19 s at 31ebd17), and with the derivative on 77dfed7, c257ab8
+  and 6fd73e2 (18 of 18 steps each; 28 min 18 s at c257ab8, 25 min 46 s at 6fd73e2). On 68826fb five of the
   derivative's steps failed: two makes side by side read each other's
   half-written content stamp and rebuilt the derivative's source copy at
   once; c257ab8 writes each stamp to a file of its own first.
