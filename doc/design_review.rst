@@ -131,9 +131,9 @@ Findings
 Second reading
 --------------
 
-A second reading of the fixed plan found five further cases. Each held for
-the plan as first written, and each fix is now in the plan and the
-*Interface of the uplink combiner*.
+A second reading of the fixed plan found five further cases, R12 to R16.
+Each held for the plan as first written, and each fix is now in the plan and
+the *Interface of the uplink combiner*.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ the plan as first written, and each fix is now in the plan and the
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - R12
      - A section longer than the 16,384-byte buffer fills all 256 rows before
        its ``bfw_tlast``. No end can be stored, the parser waits for one,
        ``bfw_tready`` stays low, and the weight port hangs.
@@ -153,7 +153,7 @@ the plan as first written, and each fix is now in the plan and the
        through its ``bfw_tlast`` with ``bfw_tready`` high and counted as
        malformed.
      - top testbench, run malformed
-   * - S2
+   * - R13
      - A core reset while the weight port is idle cuts no section, yet the
        writer still drops beats up to the first ``bfw_tlast``. The first
        complete section after the reset is accepted and thrown away, and its
@@ -163,7 +163,7 @@ the plan as first written, and each fix is now in the plan and the
        reset, ahead of its first section. ``STATUS.SYNC_WAIT`` is high while
        the writer drops.
      - top testbench, run reset_core
-   * - S3
+   * - R14
      - After a core reset alone at subcarrier 1,000 (PRB 83, group 16 at 5
        PRBs a group), the core combines the next vectors with the default
        settings until a configuration transfer arrives, and its subcarrier
@@ -173,7 +173,7 @@ the plan as first written, and each fix is now in the plan and the
        transfer (``STATUS.CFG_WAIT``) and then drops vectors until one comes
        with ``fft_symbol``.
      - top testbench, run reset_core
-   * - S4
+   * - R15
      - Two sections wait in the buffer when software changes ``COMP.WIDTH``
        from 9 to 12. The core applies the new width at the next section
        start, so both older sections are parsed at 12 bits and their weights
@@ -182,7 +182,7 @@ the plan as first written, and each fix is now in the plan and the
      - The compression setting is captured at a section's first beat and
        kept with the section.
      - top testbench, run comp_change
-   * - S5
+   * - R16
      - Rounding turns a full-scale positive weight into the most negative
        one. Width 14, exponent 2 and mantissa +8191 give 32,764, whose bits
        15 to 4 round up to 0x800, which is -2048 in 12 bits.
@@ -415,7 +415,7 @@ its own sum before adding it to the chain.
 Coverage status
 ---------------
 
-Every testbench run named for R1 to R11, S1 to S5 and B1 to B4 passes on the
+Every testbench run named for R1 to R16 and B1 to B4 passes on the
 RTL at freeze (commit c9f6115), in the sign-off runs of both levels. The
 partition passes its whole sign-off, which covers R10 (port register skew
 9.6 ps). At the top, R5 is covered by the shift-mode timing and the scan

@@ -725,3 +725,179 @@ The partial sums saturate at every partition as given in section Saturating
 partial sums, which applies to the derivative as it stands. Its order of
 clipping, its example and the values at ``lyr_data`` at either limit are
 the same.
+
+Per-layer output scaling
+------------------------
+
+The eight layers of a vector belong to different users, whose power at the
+output can differ by 20 dB or more. With one ``SCALE.SHIFT`` the strongest
+layer sets the shift, and a layer 20 dB weaker loses about 3.3 bits of its
+16-bit sample (one more bit for each further 6 dB). The changed top with
+per-layer scaling (release 1.2) gives each layer its own right shift. It is
+the late change's design with this section applied: ports, number formats,
+sections, weights, the layer stream's format, timing, latency and
+throughput, and the partial-sum rule stay as they are.
+
+In step 3 of the layer sample (section Layer stream), layer ``l`` is shifted
+by its own applied shift in place of ``SCALE.SHIFT``, with the same rounding
+and saturation. A vector keeps the eight shifts that were applied when it was
+accepted.
+
+Registers
+~~~~~~~~~
+
+Two registers hold the committed shifts, four fields of 5 bits each, and two
+read-only words show the applied ones. Other bits of these words read 0 and
+are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x020
+     - ``LSHIFT0``
+     - RW
+     - 4:0 layer 0, 12:8 layer 1, 20:16 layer 2, 28:24 layer 3
+     - 0x0A0A0A0A
+   * - 0x024
+     - ``LSHIFT1``
+     - RW
+     - 4:0 layer 4, 12:8 layer 5, 20:16 layer 6, 28:24 layer 7
+     - 0x0A0A0A0A
+   * - 0x028
+     - ``LSHIFT_APPLIED0``
+     - RO
+     - applied shifts of layers 0 to 3, laid out as ``LSHIFT0``
+     - 0x0
+   * - 0x02C
+     - ``LSHIFT_APPLIED1``
+     - RO
+     - applied shifts of layers 4 to 7, laid out as ``LSHIFT1``, as captured
+       by the last read of 0x028
+     - 0x0
+
+The registers of the table in section APB registers change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - In the changed top with per-layer scaling
+   * - ``ID``
+     - revision 0x02, so it reads 0x554C0208
+   * - ``SCALE``
+     - A write sets all eight committed shifts and the held word to
+       ``SHIFT``. A read returns layer 0's committed shift in bits 4:0.
+   * - ``STATUS``
+     - bit 4 ``LSHIFT_HELD`` is high while a written ``LSHIFT0`` waits for its
+       ``LSHIFT1``. ``CFG_MATCH`` is high when the core holds ``COMP``,
+       ``GROUP`` and the eight committed shifts. A held word does not count
+       until it is committed.
+   * - ``APPLIED``
+     - ``SHIFT`` (28:24) is layer 0's applied shift.
+
+The shifts are written in pairs, low word first, as a 64-bit register is. A
+write to ``LSHIFT0`` goes to a held word, which ``LSHIFT0`` reads back, and
+sets ``LSHIFT_HELD``. A write to ``LSHIFT1`` commits the held word and its
+own word together and clears ``LSHIFT_HELD``, so no vector sees one half new
+and the other old. When nothing waits, the held word equals the committed
+layers 0 to 3, so a write to ``LSHIFT1`` alone changes only layers 4 to 7.
+The committed set travels to the core in the one configuration transfer with
+``COMP`` and ``GROUP``, and is applied at the next accepted vector marked with
+``fft_symbol``, where ``SHIFT`` was applied before.
+
+APB transfers are serial, so two writes never meet in one cycle. Where two
+writes reach one shift in turn, the later one wins, as the table shows for
+each order. The values are examples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writes, in order
+     - Committed layers 0 to 3
+     - Committed layers 4 to 7
+     - ``LSHIFT_HELD`` after
+   * - ``LSHIFT0`` = 0x0C0C0C0C, ``LSHIFT1`` = 0x0E0E0E0E
+     - 12
+     - 14
+     - 0
+   * - ``LSHIFT0`` = 0x0C0C0C0C only
+     - unchanged
+     - unchanged
+     - 1
+   * - ``LSHIFT1`` = 0x0E0E0E0E only
+     - unchanged
+     - 14
+     - 0
+   * - ``LSHIFT0`` = 0x0C0C0C0C, ``SCALE`` = 0x08, ``LSHIFT1`` = 0x0E0E0E0E
+     - 8 (``SCALE`` discards the waiting word)
+     - 14
+     - 0
+   * - ``SCALE`` = 0x0C, ``LSHIFT0`` = ``LSHIFT1`` = 0x08080808
+     - 8, and ``SCALE`` reads 0x08
+     - 8
+     - 0
+   * - ``LSHIFT0`` = 0x0C0C0C0C, ``LSHIFT0`` = 0x0D0D0D0D, ``LSHIFT1`` = 0x0E0E0E0E
+     - 13
+     - 14
+     - 0
+
+A configuration transfer that is in flight when ``LSHIFT1`` is written
+carries the old set, and the next one the new set; a vector marked with
+``fft_symbol`` between the two applies the old set. Software that needs the
+new set at a known symbol writes both words and waits for ``CFG_MATCH``
+before that symbol starts.
+
+The applied shifts are read in two words from one status copy. A read of
+0x028 returns layers 0 to 3 from the copy that the APB side holds in that
+cycle and captures layers 4 to 7 of the same copy, and every later read of
+0x02C returns that capture, until the next read of 0x028. So a read of 0x028
+followed by one of 0x02C always shows one applied set, even when a new set is
+applied between them. A read of 0x02C with no read of 0x028 since
+``presetn`` returns 0.
+
+Writes to 0x028 and 0x02C complete with ``apb_pslverr`` and change nothing,
+as writes to the other read-only registers do. Every access at 0x030 and
+above still completes with ``apb_pslverr``.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the shifts
+   * - ``presetn`` alone
+     - The held and committed words return to 0x0A0A0A0A, a waiting
+       ``LSHIFT0`` is discarded, ``LSHIFT_HELD`` clears and the capture of
+       0x02C returns to 0. The core receives the reset values within one
+       round trip and applies them at the next vector marked with
+       ``fft_symbol``.
+   * - ``rst_n`` alone
+     - The APB side keeps the held word, ``LSHIFT_HELD`` and the committed
+       words, so a later ``LSHIFT1`` commits the waiting word as usual. The
+       core's applied shifts read 0 until the first vector marked with
+       ``fft_symbol`` after the reset, and the core takes the committed set
+       from the next configuration transfer, as for ``COMP`` and ``GROUP``.
+
+A write of ``LSHIFT1`` in the first transfer that completes after either reset
+ends commits the held word that this table leaves, and reads of 0x020 to
+0x02C in that transfer give the values that it gives.
+
+Compatibility
+~~~~~~~~~~~~~
+
+A program of release 1.0 that writes only ``SCALE`` sees the same layer
+stream, since ``SCALE`` sets every layer, and the same values at 0x004 to
+0x01C, including ``SCALE`` and ``CFG_MATCH``. It sees these differences:
+
+* ``ID`` reads revision 0x02.
+* Reads of 0x020 to 0x02C and writes of 0x020 and 0x024 complete without
+  ``apb_pslverr``. A register walk that writes 0x024 changes layers 4 to 7,
+  and one that writes 0x020 leaves ``LSHIFT_HELD`` high until the next write
+  of ``LSHIFT1`` or ``SCALE``.

@@ -1,0 +1,37 @@
+Known weaknesses
+================
+
+Weaknesses known from the sign-off runs and checks of releases 1.0 and 1.1 (none is a miss against a target):
+
+- The partition's setup margin is thin: +5.4 ps at SS, on a west-port path
+  (partition sign-off, and +5.5 ps on the same path after the late change).
+- The derivative partition's setup margin is thinner: +0.4 ps at SS on a
+  west input (``smp_in_data[112]``), and its placement draws moved that path by
+  about 16 ps (derivative partition sign-off, bank-placement record); the
+  margin holds for the layout that make builds at 8 threads.
+- The derivative's bank arrangement (``lane_pairs``) was kept within the noise
+  of three draws: with the final flow it and ``facing_rows`` are within 1 ps,
+  and wirelength ranked them the other way.
+- The derivative top's hold ECO repairs in one session with SS and FF loaded;
+  its result was judged by one-corner sessions and by sign-off (+10.7 ps).
+- The derivative top's four mutant survivors, three of all and one of control (``cfg_sync.v`` lines 97 and
+  111, ``wr_dist.v`` line 29, and the accumulator's bit 32 in ``adder_tree.v``)
+  are release 1.0's own, argued by hand, not proved (*Sign-off of the
+  derivative top*).
+- Two makes that rebuild the derivative's source copy at once, after a real
+  change to its inputs, can still meet in its folder; CI makes the copy
+  alone first, and only the stamp check runs side by side.
+- The top's hold margin is thin: +5.3 ps at FF, ``scan_in[15]`` into
+  ``u_part0/scan_in[15]`` (top sign-off).
+- DRC of both levels is judged on sampled windows, which is the sign-off
+  command's choice at these sizes (58 of 286 windows in the partition, 354 of
+  1,767 at the top; 51 of 252 and 321 of 1,602 for the derivative); the memory-pin via class was found only because a window
+  of the top fell on it, and other seeds were not drawn.
+- Five mutant survivors of the changed benches are argued by hand, not proved
+  (*The late change: a saturating partial-sum add*, section on the benches of the change).
+- The run ``reset_writes`` counts only as an extra bench, which a release does
+  not count: the design file's runs alone leave the changed partition at 28 of
+  30 mutants.
+- The chained top run of the late change stops after five errors (the top
+  bench's error limit), so a broken chain shows its first five misses only.
+
