@@ -7,7 +7,8 @@ set die_width 206.982
 set die_height 117.18
 
 # Lanes 0 and 1 read the north row and lanes 2 and 3 the south row, four neighbouring
-# banks each. Routed, this had 4.4 ps more setup slack than facing rows.
+# banks each. With the final flow this and facing rows are within 1 ps of routed setup
+# slack, less than the spread of one draw.
 set bank_arrangement lane_pairs
 
 # On global routes the setup repair swapped 3,100 cells to SLVT, and the routed partition
