@@ -56,22 +56,22 @@
     ],
     "inc": [],
     "data": [
-      "build/ulcomb_top_scale/source/tests/cases"
+      "build/ulcomb_top_scale/source/tests/cases_scale"
     ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_pulse",
-      "+test=load_flow",
-      "+test=malformed",
-      "+test=widths",
-      "+test=spacing",
+      "+test=reset_core +then=reset_apb,reset_pulse,test_mode",
+      "+test=load_flow +then=malformed,widths,spacing",
       "+test=datapath +then=sat_pos,sat_neg,sat_wrap,sat_limits",
-      "+test=backpressure",
-      "+test=comp_change",
-      "+test=test_mode"
+      "+test=backpressure +then=comp_change",
+      "+test=lshift_workload",
+      "+test=lshift_pairing",
+      "+test=lshift_regs",
+      "+test=lshift_split",
+      "+test=lshift_symbol",
+      "+test=lshift_reset_apb",
+      "+test=lshift_reset_core"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,34 @@
+# Cases and benches of per-layer output scaling: every run of the design file on the
+# patched copy, and the change's own runs on the late change's RTL, where each must fail
+
+SC_CASES := tests/cases_scale
+SC_SIM := $(BUILD)/sim_scale
+
+## scale-cases      the change's top cases, written again by the patched model with a shift a layer
+# The generator is the copy's, so scale-source runs first; the next scale-source then
+# copies the new folder.
+.PHONY: scale-cases
+scale-cases: scale-source
+	rm -rf $(SC_CASES)
+	$(PYTHON) $(SC_SOURCE)/model/check_model.py
+	$(PYTHON) $(SC_SOURCE)/model/gen_cases.py --layer-shifts --psum-rule saturate --out $(SC_CASES)
+
+.PHONY: scale-bench scale-bench-frozen
+
+## scale-bench      the bench of per-layer output scaling, every run, on the patched copy
+scale-bench: scale-source
+	$(call run_bench,$(SC_JSON),$(SC_SIM)/bench,$(SC_RTL),$(SC_INC),pass)
+
+## scale-bench-frozen  the change's own runs on the late change's RTL, each of which must fail
+# Every run there fails first at the ID read (revision 0x01), so each log must also name
+# a wrong value elsewhere for the check to count.
+SC_NEW_RUNS := +test=lshift_workload;+test=lshift_pairing;+test=lshift_regs;+test=lshift_split;\
+    +test=lshift_symbol;+test=lshift_reset_apb;+test=lshift_reset_core
+scale-bench-frozen: BENCH_RUNS = $(SC_NEW_RUNS)
+scale-bench-frozen: scale-source part-eco-source
+	$(call run_bench,$(SC_JSON),$(SC_SIM)/bench_frozen,$(ECO_TOP_RTL),$(ECO_TOP_INC),fail)
+	@for log in $(SC_SIM)/bench_frozen/run*.log; do \
+	    if ! grep 'BENCH FAIL' $$log | grep -v 'APB read 000:' | grep -q ', expected '; then \
+	        echo "$$log: no wrong value beyond the ID read"; exit 1; fi; \
+	done
+	@echo "scale-bench-frozen: every run fails beyond the ID read"
