@@ -403,6 +403,83 @@ recomputed, and three cases failed.
        its static IR drop within 2.0% with the partitions counted, in the
        derivative top's sign-off
 
+Review of per-layer output scaling
+----------------------------------
+
+Per-layer output scaling adds registers, a pairing rule and wider bundles,
+so its section of the plan had a review of its own. One reviewer, given the
+requirements, the whole plan and the interface, worked register sequences,
+resets and the formatter's timing through the change. A symbol boundary
+between the paired writes and a core reset between them each applied a whole
+set. The budgets (timing, hold, the 95% rule, scan balance, crossings, room
+in the strip) could not be judged before the new paths existed, and are
+judged on the layout instead. Seven cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Write ``SCALE`` = 0x0C, then ``LSHIFT0`` and ``LSHIFT1`` = 0x08080808.
+       The core holds eight shifts of 8 and none of 12, yet ``SCALE`` still
+       reads 0x0C, and ``CFG_MATCH``, which compares against what ``SCALE``
+       shows, stays low, so a driver that polls it hangs.
+     - serious
+     - ``SCALE`` is a write alias whose read returns layer 0's committed
+       shift. ``CFG_MATCH`` covers ``COMP``, ``GROUP`` and the committed
+       shifts only.
+     - run lshift_pairing
+   * - S2
+     - A driver that waits for ``CFG_MATCH`` after writing ``LSHIFT0`` waits
+       forever, and ``presetn`` alone between the two writes could commit
+       half a set.
+     - minor
+     - ``LSHIFT0`` reads the held word, ``STATUS.LSHIFT_HELD`` shows a
+       waiting word, ``LSHIFT1`` alone commits the present ``LSHIFT0``, and
+       ``presetn`` discards a held word.
+     - runs lshift_reset_apb and lshift_reset_core
+   * - S3
+     - ``LSHIFT0`` = 0x0C0C0C0C (held), ``SCALE`` = 0x08, ``LSHIFT1`` =
+       0x0E0E0E0E brought layers 0 to 3 back to 12.
+     - minor
+     - A ``SCALE`` write also loads the held word, so the last write wins for
+       every layer.
+     - run lshift_pairing
+   * - S4
+     - A release 1.0 driver sees a new ``ID`` revision and no ``apb_pslverr``
+       at 0x020 to 0x02C, which the first claim of compatibility left out.
+     - minor
+     - The claim covers the layer stream and the registers at 0x004 to
+       0x01C, and the interface lists the differences.
+     - every earlier top run, with its case generated again, where only the
+       ``ID`` read changes
+   * - S5
+     - The plan said that 0x020 to 0x02C never give ``apb_pslverr``, while
+       the interface rejects a write to a read-only register.
+     - minor
+     - Writes to 0x028 and 0x02C give ``apb_pslverr``.
+     - run lshift_regs
+   * - S6
+     - A new set is applied between the reads of 0x028 and 0x02C, and
+       software sees a set that no vector used.
+     - minor
+     - A read of 0x028 captures the 0x02C word of the same status copy for
+       the next read of 0x02C.
+     - run lshift_split
+   * - S7
+     - A mutant that keeps the held word through ``presetn`` passed every
+       planned run.
+     - minor
+     - Runs with each reset alone between the writes, under traffic, with a
+       write of ``LSHIFT1`` and reads of 0x020 to 0x02C in the first cycle
+       after each reset ends.
+     - runs lshift_reset_apb and lshift_reset_core, and the mutant check
+
 Corrections without a failure
 -----------------------------
 
@@ -411,6 +488,12 @@ a 10 um channel at the slow corner takes about 210 ps rather than 150 ps, and
 each side still keeps margin inside the 208 ps that its 450 ps budget leaves.
 A 16-antenna sum can reach exactly 2^31, so the partition drops one bit of
 its own sum before adding it to the chain.
+
+The first plan of per-layer output scaling said that a layer 20 dB below the
+strongest loses up to three bits; it loses about 3.3. Its first estimate gave
+about 280 new flops and no repeaters, though the new shift nets run along the
+strip and need them. The design as built has 567 new flops, derived in the
+*Plan of the uplink combiner*, section Per-layer output scaling.
 
 Coverage status
 ---------------
