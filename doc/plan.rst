@@ -602,6 +602,98 @@ channel search starts at 9 um because a channel widened from 10 um to the
 next whole pitch would be 14.418 um here, over the specification's 12 um,
 and one left at 10 um would break the strap alignment (finding D3).
 
+Per-layer output scaling
+------------------------
+
+The eight layers of a vector belong to different users, whose power at the
+combiner's output can differ by 20 dB or more. With one ``SCALE.SHIFT`` the
+strongest layer sets the shift, and a layer 20 dB weaker loses about 3.3 bits
+of its 16-bit sample. The change gives each layer its own right shift, with
+the registers, pairing rule and resets of the *Interface of the uplink
+combiner*, section Per-layer output scaling. It is made as an ECO on the
+changed top's routed database, whose layout is the frozen top's, with the
+changed partition's GDS and views as they are. Release 1.0, the late change's
+partition and the derivative do not change, and the change's RTL and test
+edits are patches applied to a copy on top of the late change's.
+
+Each unit keeps its registers and their bit positions where their function
+stays, and grows beside them:
+
+* ``apb_regs`` holds the committed shifts of layers 1 to 7 beside
+  ``scale_shift``, which becomes layer 0's, the held low word with its flag,
+  and the capture of the second applied word. The decode reaches 0x02C.
+* ``cfg_sync`` carries 50 configuration bits in place of 15 (bits 14:0 as
+  before, the shifts of layers 1 to 7 above), and 129 status bits in place of
+  59. The 70 new status bits are the applied shifts of layers 1 to 7 and the
+  core's copy of their committed shifts, which ``CFG_MATCH`` needs to compare
+  all 50 bits. The toggle handshake and its register names stay, so the two
+  qualified crossings of the top only grow wider.
+* ``smp_framer`` applies all eight shifts at a vector marked with
+  ``fft_symbol`` and hands them, 40 bits, to the formatter with each vector.
+* ``out_fmt`` keeps eight shifts in each of its four FIFO entries. Its sum
+  capture register now also loads the shift of the arriving sum, 5 bits,
+  chosen by ``psum_layer``: from the FIFO's head entry for layer 0, and from
+  the vector's held shifts of layers 1 to 7 otherwise. The barrel shifter so
+  starts from a register, and the selection adds nothing to its cycle; the
+  path that set the formatter's margin before (``sum_layer`` into the round
+  register, +1 ps in synthesis) is gone.
+
+.. list-table:: New flops by unit, from the synthesized netlists of the late
+   change's top and of this change
+   :header-rows: 1
+
+   * - Unit
+     - Registers and bits
+     - Flops
+     - Gates
+   * - ``apb_regs``
+     - committed layers 1 to 7 (35), held word (20), capture (20), flag (1)
+     - 76
+     - 256
+   * - ``cfg_sync``
+     - configuration hold and core copy (35 each), status hold and APB copy
+       (70 each)
+     - 210
+     - 333
+   * - ``smp_framer``
+     - applied and vector shifts (35 each)
+     - 70
+     - 106
+   * - ``out_fmt``
+     - FIFO entries (4 x 35), push shifts (35), held shifts (30), sum shift (5),
+       sum mark (1)
+     - 211
+     - 262
+   * - flattened logic
+     -
+     -
+     - 193
+   * - total
+     -
+     - 567
+     - 1,150
+
+The plan's first estimate was about 280 flops. The FIFO carries eight shifts
+an entry, not an index into two held sets, so a run of short symbols can
+never overwrite a set that a vector in flight still uses (175 bits). The
+status copy of the committed shifts (70), registers at both ends of the strip
+(70) and the capture (20) make up the rest. Most new gates are the enable
+multiplexers of the new bits. Synthesis gives 8,357 cells and 2,302
+registers for the top's own logic, against 6,629 and 1,735 before.
+
+The 35 new shift nets from the framer at the west end of the strip to the
+formatter at the east end run beside the 5 of ``SCALE.SHIFT``, register to
+register in one cycle, as those do today. The configuration's 35 new bits run
+from ``cfg_sync`` at mid-width to the framer, register to register as well.
+Both are applied only at vectors marked with ``fft_symbol``, but they are
+timed as single-cycle paths, so no exception is needed.
+
+The ECO keeps the top's outline, pins and pin order, the bump plan and the
+power grid, the places of the partitions and SRAMs, and every partition's
+port timing. At least 95% of the start's standard cells stay where they
+were. New flops are scan flops in the top's own segment of the chains, which
+stays within one flop of the same length in all 16 chains.
+
 Estimates
 ---------
 
