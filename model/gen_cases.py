@@ -17,6 +17,15 @@ RULE_HEADER = {
                 "changed design\n",
 }
 
+
+def rule_header(rule, lanes):
+    """Names the partial-sum rule, and the design that has it, in an expected file."""
+    if rule == m.SATURATE and lanes != 8:
+        return ("// Partial sums saturate at every partition, as in the "
+                "derivative\n")
+    return RULE_HEADER[rule]
+
+
 # Bench program operations
 OP_END = 0x00
 OP_APB_WRITE = 0x01
@@ -457,8 +466,8 @@ class Case:
         noted = any(note for _, _, note in self.expected)
         dump("exp.hex", [(note << 36) | (mode << 32) | value
                          for mode, value, note in self.expected],
-             11 if noted else 9, RULE_HEADER[self.rule])
-        dump("cand.hex", self.candidates, 8, RULE_HEADER[self.rule])
+             11 if noted else 9, rule_header(self.rule, self.lanes))
+        dump("cand.hex", self.candidates, 8, rule_header(self.rule, self.lanes))
 
 
 class CandidateTable:
