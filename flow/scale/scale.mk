@@ -47,3 +47,37 @@ scale-synth: scale-source
 
 scale-equiv: scale-source
 	$(MAKE) top-equiv $(SC_TOP_VARS)
+
+# The project's own checks on the changed top with per-layer scaling, on its sign-off
+# outputs and its layout, each in its own folder
+SC_SIGNOFF_PART := $(BUILD)/signoff/ulcomb_part_eco
+SC_SIGNOFF_TOP := $(BUILD)/signoff/ulcomb_top_scale
+SC_CHECK_VARS = PART_SIGNOFF_OUT=$(SC_SIGNOFF_PART) TOP_SIGNOFF_OUT=$(SC_SIGNOFF_TOP) \
+    TIMING_PART_ABSTRACT=$(BUILD)/ulcomb_part_eco/abstract FLAT_DIR=$(BUILD)/checks-timing/flat_scale \
+    CLOCKS_DIR=$(BUILD)/checks-timing/port_clocks_scale SHARE_DIR=$(BUILD)/checks-timing/share_scale \
+    TIMING_PART_DEF=$(BUILD)/ulcomb_part_eco/route/ulcomb_part.def TIMING_TOP_DIR=$(SC_DIR)/eco
+
+## scale-xprop      four-state reset runs of the changed top's RTL with per-layer scaling
+## scale-check-floorplan  floorplan and scan targets of the changed top's final layout
+## scale-checks     the project's own checks on the changed top's sign-off outputs and layout
+.PHONY: scale-xprop scale-check-floorplan scale-checks
+scale-xprop: scale-source
+	$(MAKE) xprop-top SIM_TOP_RTL="$(SC_RTL)" SIM_INCLUDE=$(SC_SOURCE)/rtl/common SIM_BUILD=$(BUILD)/sim_scale
+
+# The layout is routed, so the check also reads its wires: a copy with one signal wire
+# moved up to M8 must fail on the routing layers.
+scale-check-floorplan: $(SC_DIR)/eco/ulcomb_top.odb
+	$(call run_floorplan_check,ulcomb_top,$(SC_DIR)/eco/ulcomb_top.def,flow/ulcomb_top,\
+	    $(MACRO_LEFS) $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef,$(BUILD)/checks_scale/ulcomb_top.log)
+	@awk '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
+	    inside && !done && /ROUTED M2 / { sub(/ROUTED M2 /, "ROUTED M8 "); done = 1 } { print }' \
+	    $(SC_DIR)/eco/ulcomb_top.def > $(BUILD)/checks_scale/wire_on_m8.def
+	@if CHECK_LEVEL=ulcomb_top CHECK_DEF=$(BUILD)/checks_scale/wire_on_m8.def CHECK_FLOW=flow/ulcomb_top TECH_LEF=$(TECH_LEF) \
+	    CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef" \
+	    openroad -exit -no_init checks/floorplan_check.tcl > $(BUILD)/checks_scale/wire_on_m8.log 2>&1; then \
+	    echo "case wire_on_m8: the check passed a bad input"; exit 1; fi
+	@grep "^FAIL routing_layers:" $(BUILD)/checks_scale/wire_on_m8.log \
+	    || { echo "case wire_on_m8: failed, but not on routing_layers"; exit 1; }
+
+scale-checks: scale-scan scale-xprop scale-check-floorplan
+	$(MAKE) -k flat-timing port-clocks cell-share $(SC_CHECK_VARS)
