@@ -212,14 +212,17 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# A routed net's layers, read entry by entry from its wire; a via counts with the layer
+# it reaches.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} { lappend above "net [$net getName] on [$layer getName]" ; break }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend above "net [$net getName] on [$layer getName]" ; break }
     }
 }
 if {[llength $above]} {

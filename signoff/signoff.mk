@@ -25,19 +25,22 @@ function-lanes4-top: lanes4-source
 ci:
 	signoff/ci.sh
 
-## signoff          both levels of the frozen design, the late change and the derivative from a
-##                  clean build to GDS, the whole sign-off run of each, the project's own checks
-##                  and the hand-off
+## signoff          both levels of the frozen design, the late change, the derivative and the
+##                  changed top with per-layer scaling from a clean build to GDS, the whole
+##                  sign-off run of each, the project's own checks and the hand-off
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/ulcomb_part $(BUILD)/ulcomb_top $(BUILD)/ulcomb_part_eco $(BUILD)/ulcomb_top_eco $(BUILD)/handoff \
-	    $(BUILD)/lanes4 $(BUILD)/ulcomb_part_lanes4 $(BUILD)/ulcomb_top_lanes4
+	    $(BUILD)/lanes4 $(BUILD)/ulcomb_part_lanes4 $(BUILD)/ulcomb_top_lanes4 $(BUILD)/ulcomb_top_scale
 	$(MAKE) part-final part-abstract top-final top-bumps part-eco top-eco-final
+	$(MAKE) scale-synth
+	$(MAKE) scale-final scale-bumps
 	$(MAKE) lanes4-part-final lanes4-part-abstract lanes4-top-final lanes4-top-bumps
 	signoff run signoff/ulcomb_part.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_top.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_part_eco.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ulcomb_top_scale.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_part_lanes4.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulcomb_top_lanes4.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k scan xprop flat-timing port-clocks cell-share check-floorplan
@@ -45,4 +48,5 @@ signoff:
 	    FLAT_DIR=$(BUILD)/checks-timing/flat_eco
 	$(MAKE) top-eco-unchanged
 	$(MAKE) -k lanes4-checks
+	$(MAKE) -k scale-checks
 	$(MAKE) handoff

@@ -28,6 +28,7 @@ $(HANDOFF_DIR)/$(1)/ulcomb_top/ulcomb_top_%.sdc: $(3) flow/common/views_sdc.tcl 
 endef
 $(eval $(call top_views,frozen,$(PART_ABSTRACT),$(TOP_ROUTED),$(TOP_LAYOUT_ENV)))
 $(eval $(call top_views,changed,$(ECO_VIEWS),$(TOP_ROUTED),$(TOP_LAYOUT_ENV)))
+$(eval $(call top_views,scale,$(ECO_VIEWS),$(SC_ECO)/ulcomb_top.odb,$(TOP_LAYOUT_ENV)))
 
 # The derivative's top reads its own partition's views.
 L4_VIEWS := $(L4_PART_DIR)/abstract
@@ -43,19 +44,21 @@ $(HANDOFF_DIR)/$(1)/ulcomb_part/ulcomb_part_%.sdc: $(2) flow/common/views_sdc.tc
 endef
 $(eval $(call part_sdc,frozen,$(BUILD)/ulcomb_part/route/ulcomb_part.odb))
 $(eval $(call part_sdc,changed,$(ECO_ROUTED).odb))
+$(eval $(call part_sdc,scale,$(ECO_ROUTED).odb))
 $(eval $(call part_sdc,lanes4,$(L4_PART_DIR)/route/ulcomb_part.odb))
 
-## handoff          hand-off views of both levels, frozen, changed and the derivative, and runs/handoff-manifest.csv
+## handoff          hand-off views of both levels, frozen, changed, the derivative and per-layer scaling, and
+##                  runs/handoff-manifest.csv
 # Everything that the flow does not write here is copied by the collector, which stops
 # on a missing file and writes the manifest.
 .PHONY: handoff
-handoff: $(foreach design,frozen changed lanes4,\
+handoff: $(foreach design,frozen changed lanes4 scale,\
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top_$(corner).lib) \
     $(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top.lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top_$(mode).sdc \
         $(HANDOFF_DIR)/$(design)/ulcomb_part/ulcomb_part_$(mode).sdc)) \
     $(PART_GDS) $(ECO_FINAL).gds $(TOP_FINAL)/ulcomb_top.gds $(ECO_TOP).gds \
-    $(L4_PART_DIR)/final/ulcomb_part.gds $(L4_TOP_DIR)/final/ulcomb_top.gds flow/handoff/collect.py
+    $(L4_PART_DIR)/final/ulcomb_part.gds $(L4_TOP_DIR)/final/ulcomb_top.gds $(SC_FINAL)/ulcomb_top.gds flow/handoff/collect.py
 	$(PYTHON) flow/handoff/collect.py --out $(HANDOFF_DIR) --manifest runs/handoff-manifest.csv \
 	    --view frozen/ulcomb_part/ulcomb_part.gds=$(PART_GDS) \
 	    --view changed/ulcomb_part/ulcomb_part.gds=$(ECO_FINAL).gds \
@@ -63,17 +66,23 @@ handoff: $(foreach design,frozen changed lanes4,\
 	    --view changed/ulcomb_top/ulcomb_top.gds=$(ECO_TOP).gds \
 	    --view lanes4/ulcomb_part/ulcomb_part.gds=$(L4_PART_DIR)/final/ulcomb_part.gds \
 	    --view lanes4/ulcomb_top/ulcomb_top.gds=$(L4_TOP_DIR)/final/ulcomb_top.gds \
+	    --view scale/ulcomb_part/ulcomb_part.gds=$(ECO_FINAL).gds \
+	    --view scale/ulcomb_top/ulcomb_top.gds=$(SC_FINAL)/ulcomb_top.gds \
+	    --view scale/ulcomb_part/ulcomb_part.lef=$(ECO_VIEWS)/ulcomb_part.lef \
 	    --view lanes4/ulcomb_part/ulcomb_part.lef=$(L4_VIEWS)/ulcomb_part.lef \
 	    --view frozen/ulcomb_part/ulcomb_part.lef=$(PART_LEF) \
 	    --view changed/ulcomb_part/ulcomb_part.lef=$(ECO_VIEWS)/ulcomb_part.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),\
 	        --view frozen/ulcomb_part/ulcomb_part_$(corner).lib=$(PART_ABSTRACT)/ulcomb_part_$(corner).lib \
 	        --view changed/ulcomb_part/ulcomb_part_$(corner).lib=$(ECO_VIEWS)/ulcomb_part_$(corner).lib \
-	        --view lanes4/ulcomb_part/ulcomb_part_$(corner).lib=$(L4_VIEWS)/ulcomb_part_$(corner).lib) \
+	        --view lanes4/ulcomb_part/ulcomb_part_$(corner).lib=$(L4_VIEWS)/ulcomb_part_$(corner).lib \
+	        --view scale/ulcomb_part/ulcomb_part_$(corner).lib=$(ECO_VIEWS)/ulcomb_part_$(corner).lib) \
 	    --signoff frozen/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part \
 	    --signoff changed/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_eco \
 	    --signoff frozen/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top \
 	    --signoff changed/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_eco \
 	    --signoff lanes4/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_lanes4 \
 	    --signoff lanes4/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_lanes4 \
+	    --signoff scale/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_eco \
+	    --signoff scale/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_scale \
 	    --corners "$(HANDOFF_CORNERS)"
