@@ -5,8 +5,8 @@ The uplink combiner goes to chip integration as the hard block ``ulcomb_top``,
 which holds four copies of the hard partition ``ulcomb_part``. ``make handoff``
 writes the views of both levels into ``build/handoff``, once for the frozen
 design, once for the design with the late change (the saturating
-partial-sum add) and once for the derivative for one 50 MHz carrier (four
-lanes), from the committed files and the build and sign-off runs that they
+partial-sum add), once for the derivative for one 50 MHz carrier (four
+lanes) and once for the changed top with per-layer output scaling, from the committed files and the build and sign-off runs that they
 make. It lists every file with its size, checksum, origin and the
 commit in ``runs/handoff-manifest.csv``. The GDS streams carry no write time,
 so one layout always gives the same checksum.
@@ -15,7 +15,7 @@ Views
 -----
 
 Each folder ``build/handoff/DESIGN/LEVEL`` (``DESIGN`` is ``frozen``,
-``changed`` or ``lanes4``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``)
+``changed``, ``lanes4`` or ``scale``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``)
 holds these files.
 
 ==================  =================================  ================================================
@@ -26,8 +26,8 @@ GDS                 ``LEVEL.gds``                      the flow's final stage: t
                                                        partition's own GDS merged in
 LEF                 ``LEVEL.lef``                      an abstract of the routed database, every used
                                                        layer blocked inside a 1 um border, pins exact
-Liberty             ``LEVEL_SS.lib``, ``_TT``, ``_FF``  a timing model of the routed database with its
-                                                       extracted wires and built clock tree, one corner
+Liberty             ``LEVEL_SS.lib``, ``_TT``,         a timing model of the routed database with its
+                    ``_FF``                            extracted wires and built clock tree, one corner
                                                        a session
 Netlist             ``LEVEL.v``                        the sign-off run's final netlist, scan stitched,
                                                        no supply pins
@@ -108,6 +108,27 @@ die, 70 a rail. Its top takes a hold ECO after routing: the router's hold repair
 open extractor's parasitics with margins of 10 ps, added 218 buffers, all of
 them on the paths into the 16 scan inputs of ``u_part0``, and resized 151 cells. They are in its netlist, SPEF
 and views like any other cell.
+
+Per-layer output scaling
+------------------------
+
+The views under ``scale`` are those of the changed top with per-layer output
+scaling. Its partition is the late change's, so ``scale/ulcomb_part`` holds
+the same files as ``changed/ulcomb_part``. Ports, clocks, modes, budgets,
+supplies and the bump plan are those of release 1.0. What software sees is in
+the *Interface of the uplink combiner*, section Per-layer output scaling: the
+registers at 0x020 to 0x02C, ``STATUS.LSHIFT_HELD``, ``SCALE`` as a write
+alias and ``ID`` revision 0x02.
+
+The top is an ECO on the late change's routed top, so an integrator who has
+placed that block keeps its outline, pins, pin order and the places of the
+partitions and memories. Of the 16,694 standard cells of that layout, 16,470
+(98.66%) are where they were, 146 hold and repair buffers moved by at most
+3.1 um and 78 cells are gone; 2,934 cells are new, among them 567 scan flops
+and 10 lockup latches. The top's own segment of each scan chain grows from 106
+to 133 flops to 143 to 144, so chain ``k`` is 1,627 to 1,631 flops long in all,
+and the order of the partitions in each chain is unchanged. The run record
+*Per-layer output scaling on the routed top* (runs/) gives the stage.
 
 Limits of the views
 -------------------
