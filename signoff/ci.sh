@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# CI sequence: the function checks of release 1.0 and the derivative run beside the
-# partition flows of both designs, which run side by side, then both tops side by side
-# and the project's own checks. Every step runs; the exit status is the count of failed
-# steps.
+# CI sequence: the function checks of release 1.0, the derivative and per-layer scaling
+# run beside the partition flows of both designs, which run side by side, then both
+# tops side by side with the late change's partition ECO, then the scaling ECO on the
+# routed top, and the project's own checks. Every step runs; the exit status is the
+# count of failed steps.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,8 +33,10 @@ step() {
     record "$name" $?
 }
 
-# The derivative's copy of the tree, made once before the jobs that read it start
+# The derivative's and the scaling change's copies of the tree, made once before the
+# jobs that read them start
 step lanes4_source make lanes4-source
+step scale_source make scale-source
 
 # function checks beside the partition flows
 make function-part SIGNOFF_JOBS=2 > "$log_dir/function_part.log" 2>&1 &
@@ -44,6 +47,8 @@ make function-lanes4-part SIGNOFF_JOBS=2 > "$log_dir/function_lanes4_part.log" 2
 function_lanes4_part_pid=$!
 make function-lanes4-top SIGNOFF_JOBS=2 > "$log_dir/function_lanes4_top.log" 2>&1 &
 function_lanes4_top_pid=$!
+make function-scale SIGNOFF_JOBS=2 > "$log_dir/function_scale.log" 2>&1 &
+function_scale_pid=$!
 
 # both partitions side by side, then both tops
 make lanes4-part-ci > "$log_dir/flow_lanes4_part.log" 2>&1 &
@@ -54,9 +59,16 @@ record flow_lanes4_part $?
 
 make lanes4-top-ci > "$log_dir/flow_lanes4_top.log" 2>&1 &
 flow_lanes4_top_pid=$!
+make part-eco > "$log_dir/flow_part_eco.log" 2>&1 &
+flow_part_eco_pid=$!
 step flow_top make top-ci
 wait $flow_lanes4_top_pid
 record flow_lanes4_top $?
+wait $flow_part_eco_pid
+record flow_part_eco $?
+
+# the scaling ECO on the routed top, with the late change's partition
+step flow_scale make scale-ci
 
 wait $function_part_pid
 record function_part $?
@@ -66,6 +78,8 @@ wait $function_lanes4_part_pid
 record function_lanes4_part $?
 wait $function_lanes4_top_pid
 record function_lanes4_top $?
+wait $function_scale_pid
+record function_scale $?
 
 # own checks
 step floorplan_cases make check-floorplan-cases

@@ -4,9 +4,10 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := $(BUILD)/ci
 
-## function         lock, design, bench, mutant and coverage checks of both levels, release 1.0 and the derivative
-.PHONY: function function-part function-top function-lanes4-part function-lanes4-top
-function: function-part function-top function-lanes4-part function-lanes4-top
+## function         lock, design, bench, mutant and coverage checks of both levels, release 1.0, the derivative
+##                  and the changed top with per-layer scaling
+.PHONY: function function-part function-top function-lanes4-part function-lanes4-top function-scale
+function: function-part function-top function-lanes4-part function-lanes4-top function-scale
 
 function-part:
 	signoff run signoff/ulcomb_part.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_part -j $(SIGNOFF_JOBS)
@@ -19,6 +20,9 @@ function-lanes4-part: lanes4-source
 
 function-lanes4-top: lanes4-source
 	signoff run signoff/ulcomb_top_lanes4.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_lanes4_top -j $(SIGNOFF_JOBS)
+
+function-scale: scale-source
+	signoff run signoff/ulcomb_top_scale.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_scale -j $(SIGNOFF_JOBS)
 
 ## ci               what CI runs: function checks, both flows as far as they go, own checks
 .PHONY: ci

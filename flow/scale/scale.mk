@@ -81,3 +81,23 @@ scale-check-floorplan: $(SC_DIR)/eco/ulcomb_top.odb
 
 scale-checks: scale-scan scale-xprop scale-check-floorplan
 	$(MAKE) -k flat-timing port-clocks cell-share $(SC_CHECK_VARS)
+
+# Routed timing of the ECO on the open extractor in both modes at SS and FF; negative
+# slack passes only where signoff/pending lists it.
+.PHONY: scale-gate
+scale-gate: $(foreach mode,func shift,$(foreach corner,SS FF,$(SC_DIR)/route_timing/$(mode)_$(corner).summary))
+	@worst=$$(cat $^ | awk '/^(wns_ps|hold_wns_ps)/ {print $$2}' | sort -g | head -1); \
+	[ -n "$$worst" ] || { echo "scale gate: no slack in $^"; exit 1; }; \
+	echo "scale gate: worst setup or hold slack $$worst ps"; \
+	if awk "BEGIN {exit !($$worst < 0)}"; then \
+	    if grep -q "^scale_top_route_slack" signoff/pending; then echo "scale gate: negative slack, listed in signoff/pending"; \
+	    else echo "scale gate: negative slack, not listed in signoff/pending"; exit 1; fi; fi
+
+## scale-ci         the change's flow for CI: synthesis and its proof, the ECO stage through repair,
+##                  routed timing, unmoved cells, equivalence of the ECO, early sign-off, own checks
+# The start is the changed top's routed layout, which is the frozen top's route stage.
+.PHONY: scale-ci
+scale-ci: scale-synth scale-equiv
+	$(MAKE) scale-eco scale-gate scale-unmoved scale-equiv-route SC_START_DEF=$(BUILD)/ulcomb_top/route/ulcomb_top.def
+	signoff run signoff/ulcomb_top_scale.toml --early $(SC_DIR)/eco/ulcomb_top.def --out $(BUILD)/signoff-early/ulcomb_top_scale -j $(TOP_THREADS)
+	$(MAKE) scale-scan scale-xprop scale-check-floorplan
