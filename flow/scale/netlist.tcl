@@ -54,7 +54,9 @@ set removed [lsort [dict keys $start]]
 # Port buffers
 # The router hangs new loads of an input on the port's own net, past the buffer that
 # the flow put at each port, which left 13 address inputs with logic right at the pin.
-# Those loads move behind the port's buffer.
+# Those loads move behind the port's buffer. Hold repair renamed some of those buffers
+# (apb_pwdata[0] is driven into hold6452), so any buffer of the start counts, and the
+# flow's own is taken where there are several.
 set behind 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -62,7 +64,8 @@ foreach bterm [$block getBTerms] {
     set buffer ""
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { set buffer $inst }
+        if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $added [$inst getName]] >= 0} continue
+        if {$buffer eq "" || [string match input* [$inst getName]]} { set buffer $inst }
     }
     if {$buffer eq ""} continue
     set out [[$buffer findITerm Y] getNet]
