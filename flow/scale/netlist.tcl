@@ -54,9 +54,10 @@ set removed [lsort [dict keys $start]]
 # Port buffers
 # The router hangs new loads of an input on the port's own net, past the buffer that
 # the flow put at each port, which left 13 address inputs with logic right at the pin.
-# Those loads move behind the port's buffer. Hold repair renamed some of those buffers
-# (apb_pwdata[0] is driven into hold6452), so any buffer of the start counts, and the
-# flow's own is taken where there are several.
+# Those new loads move behind the port's buffer. Hold repair renamed some of those
+# buffers (apb_pwdata[0] is driven into hold6452), so any buffer of the start counts,
+# and the flow's own is taken where there are several. The start's own loads stay
+# where they are: on clk a second buffer of the tree hangs on the port.
 set behind 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -70,7 +71,7 @@ foreach bterm [$block getBTerms] {
     if {$buffer eq ""} continue
     set out [[$buffer findITerm Y] getNet]
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
+        if {[lsearch -exact $added [[$iterm getInst] getName]] < 0} continue
         $iterm disconnect
         $iterm connect $out
         incr behind
