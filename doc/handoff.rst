@@ -122,9 +122,9 @@ alias and ``ID`` revision 0x02.
 
 The top is an ECO on the late change's routed top, so an integrator who has
 placed that block keeps its outline, pins, pin order and the places of the
-partitions and memories. Of the 16,694 standard cells of that layout, 16,470
-(98.66%) are where they were, 146 hold and repair buffers moved by at most
-3.1 um and 78 cells are gone; 2,934 cells are new, among them 567 scan flops
+partitions and memories. Of the 16,694 standard cells of that layout, 16,537
+(99.06%) are where they were, 79 buffers and gates beside the new logic moved
+by at most 5.3 um and 78 cells are gone; 2,899 cells are new, among them 567 scan flops
 and 10 lockup latches. The top's own segment of each scan chain grows from 106
 to 133 flops to 143 to 144, so chain ``k`` is 1,627 to 1,631 flops long in all,
 and the order of the partitions in each chain is unchanged. The run record

@@ -89,3 +89,20 @@ ulcomb_top_lanes4,throughput_mvectors_per_s,46.08
 ulcomb_top_lanes4,timed_endpoints,10234
 ulcomb_top_lanes4,vector_cycles_times_lanes,128
 ulcomb_top_lanes4,wire_length_um,252668
+ulcomb_top_scale,bench_lanes,8
+ulcomb_top_scale,bench_vector_cycles,16
+ulcomb_top_scale,cell_area_um2,1958.47
+ulcomb_top_scale,core_area_um2,49898.6
+ulcomb_top_scale,die_area_um2,171552
+ulcomb_top_scale,excepted_endpoints,1724
+ulcomb_top_scale,exceptions,16
+ulcomb_top_scale,hold_slack_ns,0.014641
+ulcomb_top_scale,max_delays_ns,10.678
+ulcomb_top_scale,period_ns,0.678168
+ulcomb_top_scale,power_mw,403.432
+ulcomb_top_scale,setup_slack_ns,0.010992
+ulcomb_top_scale,synth_cells,8345
+ulcomb_top_scale,throughput_mvectors_per_s,92.16
+ulcomb_top_scale,timed_endpoints,12524
+ulcomb_top_scale,vector_cycles_times_lanes,128
+ulcomb_top_scale,wire_length_um,306345
