@@ -35,3 +35,34 @@ Weaknesses known from the sign-off runs and checks of releases 1.0 and 1.1 (none
 - The chained top run of the late change stops after five errors (the top
   bench's error limit), so a broken chain shows its first five misses only.
 
+
+Weaknesses of the top with per-layer scaling, from its sign-off run and own checks
+(*Sign-off of the top with per-layer scaling*) and the ECO stage (*Per-layer output
+scaling on the routed top*), none a miss against a target:
+
+- The top's port registers on ``clk`` arrive within 28.2 ps of their mean at SS,
+  1.8 ps inside the 30 ps of the specification (own port-clocks check; sign-off's
+  clocks check reads 28.1 ps against its 33.9 ps). New flops of the formatter share
+  the leaves of the layer-stream port registers.
+- Setup at SS is +11.0 ps, on the formatter's new push shifts into its FIFO entries,
+  and the paths that repair closed are enables and selects with 40 to 130 loads
+  (``psum_out_layer`` of ``u_part3`` into the held shifts, the framer's spacing count,
+  ``status_toggle`` into ``status_hold``).
+- The ECO's repair moved 79 cells of the start by up to 5.3 um, all listed under
+  ``[frozen] except``; the start's cells were not locked during repair, because with
+  them locked repair could not size the start's drivers and setup stayed 145 ps short.
+- The four mutant survivors are release 1.0's own (``cfg_sync.v`` lines 97 and 111,
+  ``wr_dist.v`` line 29, bit 32 of an accumulator in ``adder_tree.v``), argued by hand,
+  not proved.
+- The design file allows twelve runs, so the sixteen earlier top cases run chained
+  in five runs; a run stops after five errors, so a failure in an early case of a
+  chain hides the cases after it.
+- Right after ``presetn`` or ``rst_n`` alone, the applied words at 0x028 and 0x02C
+  may show either the reset copy or the core's present set until the next status
+  copy; the reset runs accept either, and require 0 after a core reset only once the
+  copy has had 16 ``pclk`` cycles to refresh.
+- The traffic of the split-read run carries all-zero samples, so that run checks the
+  registers and the stream's timing, not the shifted values; the per-layer workload
+  and symbol runs check those.
+- The register walk of case ``datapath`` changed beyond the ``ID`` read: it meets
+  registers at 0x020 and 0x024 where it met errors before.

@@ -12,38 +12,43 @@ one row under a top level (`ulcomb_top`) with 8 section-buffer SRAMs, 72
 SRAM macros in all. Beside it stand a late change (a saturating partial-sum
 add, an ECO on the routed partition), a derivative with four lanes a
 partition for one 50 MHz carrier, and per-layer output scaling (an ECO on the
-routed top, in progress).
+routed top, signed off, to be named release 1.2).
 
 ![Routed top: the four partitions in one row along the south side, the top's logic and its eight SRAMs in the strip along the north side (M1 to M6 drawn)](runs/ulcomb_top-route.png)
 
-## Targets and results of release 1.1
+## Targets and results
 
 Release 1.1 holds two designs: the 100 MHz design after the late change
 (changed partition and changed top) and the derivative for one 50 MHz
-carrier. Figures are from the whole sign-off runs of each level
+carrier. Their figures are from the whole sign-off runs of each level
 (`runs/signoff.csv`) and the project's own checks on their outputs, all
 repeated by the clean-clone `make signoff` of commit 68826fb (record
-*Clean-clone sign-off at 68826fb (release 1.1)* in `runs/`). Slack is the
-worst over SS, TT and FF; figures that touch the memories rest on their
-typical-only view and are estimates. The full tables, with the frozen design,
-are in *Release history* (`runs/`).
+*Clean-clone sign-off at 68826fb (release 1.1)* in `runs/`). The last column
+is the changed top with per-layer scaling, with the late change's partition:
+its whole sign-off and own checks on the design files of commit 5a98dbf
+(records *Sign-off of the top with per-layer scaling* and *Per-layer output
+scaling on the routed top*); no clean-clone `make signoff` has repeated it
+yet. Slack is the worst over SS, TT and FF; figures that touch the memories
+rest on their typical-only view and are estimates. The full tables, with the
+frozen design, are in *Release history* (`runs/`).
 
-| Target (specification) | Required | 100 MHz design, late change | Derivative |
-|---|---|---|---|
-| Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s |
-| Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles |
-| SRAMs | 72 | 72 | 72 |
-| Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed (frozen partition) | 206.982 x 117.18 um (1.77:1), 62.2% |
-| Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um |
-| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps |
-| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps |
-| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps |
-| SLVT share of the chip | at most 25% | 20.4% (frozen design; the check was not run on the late change, which adds 46 cells) | 11.2% |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 |
-| Scan | 16 chains a level | shifted through every chain | shifted through every chain |
-| ECO of the late change | at least 95% of cells unmoved | 99.24% | n/a (built whole) |
+| Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (for 1.2) |
+|---|---|---|---|---|
+| Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s | 16 cycles, 92.16 M vectors/s |
+| Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles |
+| SRAMs | 72 | 72 | 72 | 72 |
+| Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's |
+| Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um |
+| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's |
+| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps |
+| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps |
+| Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 11.5 ps | 28.2 ps |
+| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% | 0.33% / 1.62% (VDD 1.37%) |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) |
+| Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 | top 27/30, 19/20 |
+| Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 143 to 144 flops |
+| ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.06% of the top's cells |
 
 ## Status
 
@@ -51,7 +56,7 @@ are in *Release history* (`runs/`).
 |---|---|---|---|
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
-| 1.2 (not yet named) | | interface section of per-layer output scaling | RTL patch, benches, ECO stage on the routed top, its sign-off with the frozen check, clean-clone `make signoff` |
+| 1.2 (not yet named) | | per-layer output scaling: interface, plan and review sections (S1 to S7); RTL, model and bench patches, twelve runs passing; the ECO stage on the routed top; SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, at 5a98dbf; flat timing, port clocks, cell share, floorplan and scan checks passing; equivalence of the ECO with the patched RTL; CI, `make signoff` and `make handoff` cover it | the clean-clone `make signoff` that names release 1.2 has not been run, so neither release 1.2 nor the unchanged results of releases 1.0 and 1.1 under this `make signoff` are shown; the hand-off views of the change have not been written yet |
 
 Open items with their figures are in `signoff/pending`:
 
@@ -76,15 +81,18 @@ which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks of both levels
-of release 1.0 and of the derivative, both designs' flows at full size as far
-as they go (synthesis, equivalence, floorplan, placement, clock tree,
-routing), the early sign-off of each level, and the project's own checks
-(floorplan and scan targets, scan shift through every chain, four-state reset
-check), levels side by side at pinned thread counts. `make signoff` rebuilds
-release 1.0, the late change and the derivative from a clean build folder to
-GDS, runs the whole sign-off of each of the six levels, the stand-in for the
-changed top's frozen check and the own checks, and writes the hand-off
-(*Hand-off views*, `doc/`).
+of release 1.0, of the derivative and of the top with per-layer scaling, both
+designs' flows at full size as far as they go (synthesis, equivalence,
+floorplan, placement, clock tree, routing), the late change's partition ECO,
+the scaling ECO on the routed top through repair with its timing gate,
+unmoved count and equivalence, the early sign-off of each level, and the
+project's own checks (floorplan and scan targets, scan shift through every
+chain, four-state reset check), levels side by side at pinned thread counts.
+`make signoff` rebuilds release 1.0, the late change, the top with per-layer
+scaling and the derivative from a clean build folder to GDS, runs the whole
+sign-off of each of the seven levels, the stand-in for the changed top's
+frozen check and the own checks, and writes the hand-off (*Hand-off views*,
+`doc/`).
 
 The build folder `build/` is not part of the repository. It should be a link
 to a folder outside the checkout (for example under /var/cache). Results are
