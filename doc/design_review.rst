@@ -526,3 +526,13 @@ sign-off runs of release 1.0 and the late change with the changed benches, in
 the clean-clone ``make signoff`` of commit 68826fb, repeated their recorded
 verdicts and every recorded figure, coverage and mutants included (the
 *Clean-clone sign-off at 68826fb* record in runs/).
+
+S1 to S7 are covered by runs on the design files of commit 5a98dbf. The whole
+sign-off of the top with per-layer scaling (SIGNOFF PASS, the *Sign-off of the top
+with per-layer scaling* record in runs/) passed its bench check with all twelve runs
+of its design, the seven new ones among them, and its mutant check (27 of 30, 19 of
+20 of control). Each new run fails on the late change's RTL beyond the ``ID`` read
+(``make scale-bench-frozen``). The thirty mutants that sign-off drew did not include
+the one of S7, which keeps the held word through ``presetn``, so ``make
+scale-bench-held-mutant`` builds it on purpose: run lshift_reset_apb fails on it at
+the first read of ``LSHIFT0`` after ``presetn`` (0x17161514 against 0x0A0A0A0A).

@@ -91,6 +91,8 @@ step sect_buf_probe make probe-sect-buf
 step lanes4_floorplan make lanes4-checks-layout
 step lanes4_scan make lanes4-scan
 step lanes4_xprop make lanes4-xprop
+step scale_bench_frozen make scale-bench-frozen
+step scale_held_mutant make scale-bench-held-mutant
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"

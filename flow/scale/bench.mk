@@ -32,3 +32,19 @@ scale-bench-frozen: scale-source part-eco-source
 	        echo "$$log: no wrong value beyond the ID read"; exit 1; fi; \
 	done
 	@echo "scale-bench-frozen: every run fails beyond the ID read"
+
+## scale-bench-held-mutant  the presetn run on the RTL with a held LSHIFT0 word kept through presetn, where it must fail
+# The mutant of review finding S7: the held word and its flag keep their values while
+# presetn is asserted. The mutant check of sign-off draws its mutants at random, so this
+# one is built here on purpose.
+SC_MUTANT := $(SC_SIM)/held_mutant
+scale-bench-held-mutant: BENCH_RUNS = +test=lshift_reset_apb
+scale-bench-held-mutant: scale-source
+	rm -rf $(SC_MUTANT)/rtl
+	mkdir -p $(SC_MUTANT)
+	cp -r $(SC_SOURCE)/rtl $(SC_MUTANT)/rtl
+	sed -i -e 's/^\( *\)held_shifts <= {4{5.d10}};/\1held_shifts <= held_shifts;/' \
+	    -e '/held_shifts <= held_shifts;/{n;s/lshift_held <= 1.b0;/lshift_held <= lshift_held;/}' $(SC_MUTANT)/rtl/top/apb_regs.v
+	@grep -q "held_shifts <= held_shifts;" $(SC_MUTANT)/rtl/top/apb_regs.v || { echo "held mutant: the edit found no reset of the held word"; exit 1; }
+	@grep -q "lshift_held <= lshift_held;" $(SC_MUTANT)/rtl/top/apb_regs.v || { echo "held mutant: the edit found no reset of the flag"; exit 1; }
+	$(call run_bench,$(SC_JSON),$(SC_MUTANT)/bench,$(subst $(SC_SOURCE)/rtl,$(SC_MUTANT)/rtl,$(SC_RTL)),$(SC_MUTANT)/rtl/common,fail)
