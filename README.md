@@ -56,7 +56,7 @@ frozen design, are in *Release history* (`runs/`).
 |---|---|---|---|
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
-| 1.2 (not yet named) | | per-layer output scaling: interface, plan and review sections (S1 to S7); RTL, model and bench patches, twelve runs passing; the ECO stage on the routed top; SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, at 5a98dbf; flat timing, port clocks, cell share, floorplan and scan checks passing; equivalence of the ECO with the patched RTL; CI, `make signoff` and `make handoff` cover it | the clean-clone `make signoff` that names release 1.2 has not been run, so neither release 1.2 nor the unchanged results of releases 1.0 and 1.1 under this `make signoff` are shown; the hand-off views of the change have not been written yet |
+| 1.2 (not yet named) | | per-layer output scaling: interface, plan and review sections (S1 to S7); RTL, model and bench patches, twelve runs passing; the ECO stage on the routed top; SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, at 5a98dbf; flat timing, port clocks, cell share, floorplan and scan checks passing; equivalence of the ECO with the patched RTL; CI, `make signoff` and `make handoff` cover it | the clean-clone `make signoff` that names release 1.2 has not been run, so neither release 1.2 nor the unchanged results of releases 1.0 and 1.1 under this `make signoff` are shown; of the change's hand-off views, its Liberty per corner, LEF and SDC were written by their make rules, and the full `make handoff` with its manifest was not run |
 
 Open items with their figures are in `signoff/pending`:
 
