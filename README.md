@@ -70,8 +70,9 @@ Open items with their figures are in `signoff/pending`:
   under 0.05 ps short at SS in func; the routed top meets timing.
 
 The known weaknesses, each with its figure, are listed in *Known weaknesses*
-(`runs/`). CI (`.ci/run`) passed from a clean clone on commit 6fd73e2
-(18 of 18 steps, 25 min 46 s).
+(`runs/`). CI (`.ci/run`) passed from a clean clone with the change on commits d8e981a
+(22 of 22 steps, 17 min 50 s) and 5c3cde5 (24 of 24 steps, 18 min 55 s); in both
+the ECO stage gave the recorded final DEF (c55d11dbb58a).
 
 ## Building
 
