@@ -12,7 +12,7 @@ one row under a top level (`ulcomb_top`) with 8 section-buffer SRAMs, 72
 SRAM macros in all. Beside it stand a late change (a saturating partial-sum
 add, an ECO on the routed partition), a derivative with four lanes a
 partition for one 50 MHz carrier, and per-layer output scaling (an ECO on the
-routed top, signed off, to be named release 1.2).
+routed top, release 1.2).
 
 ![Routed top: the four partitions in one row along the south side, the top's logic and its eight SRAMs in the strip along the north side (M1 to M6 drawn)](runs/ulcomb_top-route.png)
 
@@ -24,15 +24,16 @@ carrier. Their figures are from the whole sign-off runs of each level
 (`runs/signoff.csv`) and the project's own checks on their outputs, all
 repeated by the clean-clone `make signoff` of commit 68826fb (record
 *Clean-clone sign-off at 68826fb (release 1.1)* in `runs/`). The last column
-is the changed top with per-layer scaling, with the late change's partition:
-its whole sign-off and own checks on the design files of commit 5a98dbf
-(records *Sign-off of the top with per-layer scaling* and *Per-layer output
-scaling on the routed top*); no clean-clone `make signoff` has repeated it
-yet. Slack is the worst over SS, TT and FF; figures that touch the memories
+is release 1.2's changed top with per-layer scaling, with the late change's
+partition: its whole sign-off and own checks on the design files of commit
+5a98dbf (records *Sign-off of the top with per-layer scaling* and *Per-layer
+output scaling on the routed top*), repeated with every figure and layout
+equal by the clean-clone `make signoff` of commit 5c3cde5 (record
+*Clean-clone sign-off at 5c3cde5 (release 1.2)*). Slack is the worst over SS, TT and FF; figures that touch the memories
 rest on their typical-only view and are estimates. The full tables, with the
 frozen design, are in *Release history* (`runs/`).
 
-| Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (for 1.2) |
+| Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (1.2) |
 |---|---|---|---|---|
 | Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s | 16 cycles, 92.16 M vectors/s |
 | Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles |
@@ -56,7 +57,7 @@ frozen design, are in *Release history* (`runs/`).
 |---|---|---|---|
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
-| 1.2 (not yet named) | | per-layer output scaling: interface, plan and review sections (S1 to S7); RTL, model and bench patches, twelve runs passing; the ECO stage on the routed top; SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, at 5a98dbf; flat timing, port clocks, cell share, floorplan and scan checks passing; equivalence of the ECO with the patched RTL; CI, `make signoff` and `make handoff` cover it | the clean-clone `make signoff` that names release 1.2 has not been run, so neither release 1.2 nor the unchanged results of releases 1.0 and 1.1 under this `make signoff` are shown; of the change's hand-off views, its Liberty per corner, LEF and SDC were written by their make rules, and the full `make handoff` with its manifest was not run |
+| 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
 
 Open items with their figures are in `signoff/pending`:
 
