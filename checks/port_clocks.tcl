@@ -95,7 +95,9 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
     if {$cell ne ""} { dict set port_cells [get_full_name $cell] 1 }
 }
 
+# Every register's arrival, with a mark on the port registers, for comparisons between layouts
 set summary [open $out/$name.summary w]
+set arrivals [open $out/$name.arrivals w]
 set failures 0
 set clocks_seen 0
 foreach clock [all_clocks] {
@@ -106,7 +108,9 @@ foreach clock [all_clocks] {
         if {![own_register $pin]} continue
         set time [arrival $pin]
         lappend times $time
-        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} { lappend port_pins $pin $time }
+        set port [dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]
+        if {$port} { lappend port_pins $pin $time }
+        puts $arrivals [format "%s %s %.2f %s" $clock_name [get_full_name $pin] $time [expr {$port ? "port" : "core"}]]
     }
     if {![llength $times]} { fail_input "clock $clock_name reaches no register of $level" }
     if {![llength $port_pins]} { fail_input "clock $clock_name has no port register in $level" }
@@ -146,5 +150,6 @@ foreach clock [all_clocks] {
     }
 }
 close $summary
+close $arrivals
 if {!$clocks_seen} { fail_input "no clock in $sdc" }
 exit [expr {$failures ? 1 : 0}]

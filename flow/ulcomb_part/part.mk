@@ -46,6 +46,9 @@ part-floorplan: $(PART_DIR)/floorplan/$(PART).odb
 # A derivative's settings files, which config.tcl sources after its own
 PART_SETTINGS ?=
 export PART_SETTINGS
+# Stage scripts, which a respin may replace with its own
+PART_PLACE_TCL ?= flow/ulcomb_part/place.tcl
+PART_CLOCK_TCL ?= flow/ulcomb_part/clock.tcl
 PART_LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/ulcomb_part/config.tcl tools/layout_hooks.tcl $(PART_SETTINGS)
 
 $(PART_DIR)/floorplan/inputs.sha: FORCE | $(PART_NETLIST)
@@ -62,10 +65,10 @@ part-place: $(PART_DIR)/place/$(PART).odb
 
 $(PART_DIR)/place/inputs.sha: FORCE | $(PART_DIR)/floorplan/$(PART).odb
 	$(call content_stamp,$(PART_DIR)/floorplan/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
-	    flow/ulcomb_part/place.tcl,$(VT_LIST) $(DONT_USE))
+	    $(PART_PLACE_TCL),$(VT_LIST) $(DONT_USE))
 
 $(PART_DIR)/place/$(PART).odb: $(PART_DIR)/place/inputs.sha
-	$(call run_layout,flow/ulcomb_part/place.tcl,$(@D)/place.log,\
+	$(call run_layout,$(PART_PLACE_TCL),$(@D)/place.log,\
 	    FLOORPLAN_ODB=$(PART_DIR)/floorplan/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 
 ## part-picture-route picture of the routed partition from its GDS
@@ -167,10 +170,10 @@ part-clock: $(PART_DIR)/clock/$(PART).odb
 
 $(PART_DIR)/clock/inputs.sha: FORCE | $(PART_DIR)/place/$(PART).odb
 	$(call content_stamp,$(PART_DIR)/place/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
-	    flow/ulcomb_part/clock.tcl,$(VT_LIST) $(DONT_USE))
+	    $(PART_CLOCK_TCL),$(VT_LIST) $(DONT_USE))
 
 $(PART_DIR)/clock/$(PART).odb: $(PART_DIR)/clock/inputs.sha
-	$(call run_layout,flow/ulcomb_part/clock.tcl,$(@D)/clock.log,\
+	$(call run_layout,$(PART_CLOCK_TCL),$(@D)/clock.log,\
 	    PLACED_ODB=$(PART_DIR)/place/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 
 ## part-route       global and detailed routing, extracted timing at the slow and fast corners
@@ -185,13 +188,30 @@ $(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/inputs.sha
 	$(call run_layout,flow/ulcomb_part/route.tcl,$(@D)/route.log,\
 	    CLOCK_ODB=$(PART_DIR)/clock/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 
+## part-recover     recovery stage on the routed database, for a flow that names its script
+.PHONY: part-recover
+part-recover: $(PART_DIR)/recover/$(PART).odb
+
+PART_RECOVER_TCL ?=
+$(PART_DIR)/recover/inputs.sha: FORCE | $(PART_DIR)/route/$(PART).odb
+	@[ -n "$(PART_RECOVER_TCL)" ] || { echo "part-recover: this flow has no recovery stage"; exit 1; }
+	$(call content_stamp,$(PART_DIR)/route/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
+	    $(PART_RECOVER_TCL),$(VT_LIST) $(DONT_USE))
+
+$(PART_DIR)/recover/$(PART).odb: $(PART_DIR)/recover/inputs.sha
+	$(call run_layout,$(PART_RECOVER_TCL),$(@D)/recover.log,\
+	    ROUTED_ODB=$(PART_DIR)/route/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
+
 ## part-final       routed DEF and GDS where the sign-off configuration reads them
+# The last stage of the layout; a respin adds one after routing.
+PART_FINAL_STAGE ?= route
+
 .PHONY: part-final
 part-final: $(PART_DIR)/final/$(PART).gds
 
-$(PART_DIR)/final/$(PART).gds: $(PART_DIR)/route/$(PART).odb flow/common/gds.py
+$(PART_DIR)/final/$(PART).gds: $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART).odb flow/common/gds.py
 	@mkdir -p $(@D)
-	cp $(PART_DIR)/route/$(PART).def $(PART_DIR)/final/$(PART).def
+	cp $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART).def $(PART_DIR)/final/$(PART).def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(PART_DIR)/final/$(PART).def -rd out=$@ \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \

@@ -1,0 +1,109 @@
+# Power recovery respin of the partition (release 1.3): the late change's RTL through the
+# partition flow again, with spare clusters, a clock tree built for power and a recovery
+# stage on the routed database. The released flows and settings stay as they are.
+
+LP_PART_DIR := $(BUILD)/ulcomb_part_lp
+LP_SOURCE := $(LP_PART_DIR)/source
+LP_PATCHES = $(ECO_PATCHES) lp/lane_gate.patch
+
+## lp-source        copy of the RTL, benches, model and cases with the late change's and the respin's patches
+.PHONY: lp-source
+lp-source: $(LP_SOURCE)/applied
+
+$(LP_SOURCE)/inputs.sha: FORCE
+	$(call content_stamp,$(shell find rtl tb model tests -type f | sort) $(LP_PATCHES),)
+
+$(LP_SOURCE)/applied: $(LP_SOURCE)/inputs.sha
+	rm -rf $(LP_SOURCE)/rtl $(LP_SOURCE)/tb $(LP_SOURCE)/model $(LP_SOURCE)/tests
+	cp -r rtl tb model tests $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+LP_RTL = $(call design_files,designs/ulcomb_part_lp.json)
+LP_INC = $(call design_includes,designs/ulcomb_part_lp.json)
+
+## lp-bench         the respin's bench, every run of the design file, on its patched copy
+.PHONY: lp-bench
+lp-bench: lp-source
+	$(call run_bench,designs/ulcomb_part_lp.json,$(SIM_BUILD)/part_lp_bench,$(LP_RTL),$(LP_INC),pass)
+
+LP_SETTINGS := flow/lp/part.tcl
+LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PART_SETTINGS="$(LP_SETTINGS)" \
+    PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
+    PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
+
+## lp-part-STEP     a step of the partition flow for the respin (lp-part-final, lp-part-recover, ...)
+.PHONY: lp-part-%
+lp-part-%: lp-source
+	$(MAKE) part-$* $(LP_PART_VARS)
+
+# The top that takes the respin: release 1.2's top layout as it is, its GDS merged with
+# the respun partition's, and its benches on RTL with the respin's partition
+LP_TOP_DIR := $(BUILD)/ulcomb_top_lp
+LP_TOP_SOURCE := $(LP_TOP_DIR)/source
+LP_TOP_PATCHES = $(SC_PATCHES) lp/lane_gate.patch
+LP_TOP_JSON := designs/ulcomb_top_lp.json
+LP_PART_LEF = $(LP_PART_DIR)/abstract/ulcomb_part.lef
+LP_PART_GDS = $(LP_PART_DIR)/final/ulcomb_part.gds
+LP_TOP_START := $(BUILD)/ulcomb_top_scale/final
+
+## lp-top-source    copy of the RTL, benches, model and cases for the top with the respin's partition
+.PHONY: lp-top-source
+lp-top-source: $(LP_TOP_SOURCE)/applied
+
+$(LP_TOP_SOURCE)/inputs.sha: FORCE
+	$(call content_stamp,$(shell find rtl tb model tests -type f | sort) $(LP_TOP_PATCHES),)
+
+$(LP_TOP_SOURCE)/applied: $(LP_TOP_SOURCE)/inputs.sha
+	rm -rf $(LP_TOP_SOURCE)/rtl $(LP_TOP_SOURCE)/tb $(LP_TOP_SOURCE)/model $(LP_TOP_SOURCE)/tests
+	cp -r rtl tb model tests $(LP_TOP_SOURCE)/
+	for patch in $(LP_TOP_PATCHES); do patch -d $(LP_TOP_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+## lp-top-bench     the top's bench, every run, with the respin's partition RTL
+.PHONY: lp-top-bench
+lp-top-bench: lp-top-source
+	$(call run_bench,$(LP_TOP_JSON),$(SIM_BUILD)/top_lp_bench,$(call design_files,$(LP_TOP_JSON)),$(call design_includes,$(LP_TOP_JSON)),pass)
+
+## lp-top-final     release 1.2's top DEF and its GDS merged with the respun partition's
+.PHONY: lp-top-final
+lp-top-final: $(LP_TOP_DIR)/final/ulcomb_top.gds
+
+$(LP_TOP_DIR)/final/ulcomb_top.gds: $(LP_TOP_START)/ulcomb_top.gds $(LP_PART_GDS) $(LP_PART_LEF) flow/common/gds.py flow/ulcomb_top/gds_merge.py
+	@mkdir -p $(@D)
+	cp $(LP_TOP_START)/ulcomb_top.def $(@D)/ulcomb_top.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(@D)/ulcomb_top.def -rd out=$(@D)/ulcomb_top.cells.gds \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(LP_PART_LEF))" \
+	    -rd gds="$(CELL_GDS)" -rd empty="fakeram_256x64 ulcomb_part" -r flow/common/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd top=$(@D)/ulcomb_top.cells.gds -rd block=$(LP_PART_GDS) -rd out=$@ \
+	    -r flow/ulcomb_top/gds_merge.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	rm -f $(@D)/ulcomb_top.cells.gds
+
+## lp-top-unchanged the top's DEF byte for byte that of release 1.2's top, with a bad case that must fail
+.PHONY: lp-top-unchanged
+lp-top-unchanged: $(LP_TOP_DIR)/final/ulcomb_top.gds
+	@cmp $(LP_TOP_START)/ulcomb_top.def $(LP_TOP_DIR)/final/ulcomb_top.def \
+	    && echo "PASS lp_top_unchanged: DEF $$(sha256sum < $(LP_TOP_DIR)/final/ulcomb_top.def | cut -c1-12) equals release 1.2's top" \
+	    || { echo "FAIL lp_top_unchanged: the top's DEF differs from release 1.2's"; exit 1; }
+	@sed '0,/^COMPONENTS/s//COMPONENTS/; 0,/ PLACED ( [0-9]* /s// PLACED ( 1 /' $(LP_TOP_DIR)/final/ulcomb_top.def > $(LP_TOP_DIR)/final/moved.def; \
+	if cmp -s $(LP_TOP_START)/ulcomb_top.def $(LP_TOP_DIR)/final/moved.def; then \
+	    echo "selftest: the comparison passed a moved cell"; exit 1; else echo "selftest moved cell: fails as expected"; fi
+
+# The project's own checks that the respin is a drop-in
+LP_CHECK_DIR := $(BUILD)/checks_lp
+
+## lp-lef-compare   the respun partition's abstract against the released one: pins, supply pins, obstructions
+.PHONY: lp-lef-compare lp-lef-compare-selftest
+lp-lef-compare:
+	python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_PART_LEF) ulcomb_part
+
+# The check must fail when one supply strap of the released abstract moves by one
+# track, as a respin's grid would if its straps moved.
+lp-lef-compare-selftest:
+	@mkdir -p $(LP_CHECK_DIR)
+	@awk '/PIN VDD/ { pin = 1 } pin && /^ *RECT / && !done { $$3 = sprintf("%.3f", $$3 + 0.072); $$5 = sprintf("%.3f", $$5 + 0.072); done = 1 } { print }' \
+	    $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef > $(LP_CHECK_DIR)/moved_strap.lef
+	@if python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_CHECK_DIR)/moved_strap.lef ulcomb_part \
+	    > $(LP_CHECK_DIR)/moved_strap.log; then echo "selftest: the comparison passed a moved strap"; exit 1; fi
+	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
