@@ -56,3 +56,13 @@ proc finish_edits {} {
 proc write_route_markers {path bottom top} {
     detailed_route -check_only -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $path
 }
+
+# A try that can be taken back with its wiring: the clock stage of the respin builds
+# several trees this way and keeps one.
+proc begin_try {} {
+    begin_trial
+}
+
+proc undo_try {} {
+    end_trial -undo
+}
