@@ -66,3 +66,12 @@ proc begin_try {} {
 proc undo_try {} {
     end_trial -undo
 }
+
+# The same repair with margins of the caller's: the respin's recovery keeps more setup
+# in hand on the router's extraction, which read 8 ps better than sign-off's on the
+# partition's west inputs.
+proc repair_after_route_aim {rules setup_margin hold_margin} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
