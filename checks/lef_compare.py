@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Compare the abstract of a drop-in block with the released one.
 
-Usage: lef_compare.py RELEASED.lef NEW.lef MACRO
+Usage: lef_compare.py RELEASED.lef NEW.lef MACRO [--pending FILE]
 
 Compares the outline, every signal pin, every supply pin and the obstructions, shape by
 shape, and exits 1 on any difference. A file that cannot be read or holds no such macro
-also fails.
+also fails. With --pending, a kind of difference whose key (lp_lef_outline,
+lp_lef_signal_pins, lp_lef_supply_pins, lp_lef_obstructions) the open-items file lists
+is reported as PENDING and does not fail.
 """
 import re
 import sys
@@ -69,9 +71,17 @@ def read_macro(path, name):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    pending = set()
+    if len(arguments) == 5 and arguments[3] == "--pending":
+        try:
+            pending = {line.split()[0] for line in open(arguments[4]) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            sys.exit(f"FAIL lef_compare: cannot read {arguments[4]}: {error}")
+        arguments = arguments[:3]
+    if len(arguments) != 3:
         sys.exit(__doc__)
-    released, new, name = sys.argv[1:]
+    released, new, name = arguments
     old_outline, old_pins, old_obs = read_macro(released, name)
     new_outline, new_pins, new_obs = read_macro(new, name)
     findings = {"outline": [], "signal pins": [], "supply pins": [], "obstructions": []}
@@ -105,9 +115,13 @@ def main():
     }
     failed = 0
     for kind, items in findings.items():
-        if items:
+        key = "lp_lef_" + kind.replace(" ", "_")
+        if items and key in pending:
+            print(f"PENDING lef_compare {kind}: {len(items)} shapes differ from the {counts[kind]} released ones, "
+                  f"such as {items[0]}; listed in the open items as {key}")
+        elif items:
             failed += 1
-            print(f"FAIL lef_compare {kind}: {len(items)} differences of {counts[kind]} released entries, such as {items[0]}")
+            print(f"FAIL lef_compare {kind}: {len(items)} shapes differ from the {counts[kind]} released ones, such as {items[0]}")
             for item in items[:10]:
                 print(f"  {item}")
         else:

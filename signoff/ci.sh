@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# CI sequence: the function checks of release 1.0, the derivative and per-layer scaling
-# run beside the partition flows of both designs, which run side by side, then both
-# tops side by side with the late change's partition ECO, then the scaling ECO on the
-# routed top, and the project's own checks. Every step runs; the exit status is the
-# count of failed steps.
+# CI sequence: the function checks of release 1.0, the derivative, per-layer scaling
+# and the power recovery respin run beside the partition flows of the three designs,
+# which run side by side, then both tops side by side with the late change's partition
+# ECO, then the scaling ECO on the routed top, and the project's own checks. Every step
+# runs; the exit status is the count of failed steps.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,6 +37,8 @@ step() {
 # jobs that read them start
 step lanes4_source make lanes4-source
 step scale_source make scale-source
+step lp_source make lp-source
+step lp_top_source make lp-top-source
 
 # function checks beside the partition flows
 make function-part SIGNOFF_JOBS=2 > "$log_dir/function_part.log" 2>&1 &
@@ -49,13 +51,21 @@ make function-lanes4-top SIGNOFF_JOBS=2 > "$log_dir/function_lanes4_top.log" 2>&
 function_lanes4_top_pid=$!
 make function-scale SIGNOFF_JOBS=2 > "$log_dir/function_scale.log" 2>&1 &
 function_scale_pid=$!
+make function-lp-part SIGNOFF_JOBS=2 > "$log_dir/function_lp_part.log" 2>&1 &
+function_lp_part_pid=$!
+make function-lp-top SIGNOFF_JOBS=2 > "$log_dir/function_lp_top.log" 2>&1 &
+function_lp_top_pid=$!
 
-# both partitions side by side, then both tops
+# the three partitions side by side, then both tops
 make lanes4-part-ci > "$log_dir/flow_lanes4_part.log" 2>&1 &
 flow_lanes4_part_pid=$!
+make lp-part-ci > "$log_dir/flow_lp_part.log" 2>&1 &
+flow_lp_part_pid=$!
 step flow_part make part-ci
 wait $flow_lanes4_part_pid
 record flow_lanes4_part $?
+wait $flow_lp_part_pid
+record flow_lp_part $?
 
 make lanes4-top-ci > "$log_dir/flow_lanes4_top.log" 2>&1 &
 flow_lanes4_top_pid=$!
@@ -80,6 +90,10 @@ wait $function_lanes4_top_pid
 record function_lanes4_top $?
 wait $function_scale_pid
 record function_scale $?
+wait $function_lp_part_pid
+record function_lp_part $?
+wait $function_lp_top_pid
+record function_lp_top $?
 
 # own checks
 step floorplan_cases make check-floorplan-cases
@@ -93,6 +107,15 @@ step lanes4_scan make lanes4-scan
 step lanes4_xprop make lanes4-xprop
 step scale_bench_frozen make scale-bench-frozen
 step scale_held_mutant make scale-bench-held-mutant
+step lp_floorplan make lp-check-floorplan
+step lp_spare_reach make lp-spare-reach
+step lp_spare_reach_selftest make lp-spare-reach-selftest
+step lp_clock_rules make lp-clock-rules-flow
+step lp_clock_rules_selftest make lp-clock-rules-selftest LP_CLOCKS_UNDER_TEST=clocks_flow
+step lp_lef_compare make lp-lef-compare
+step lp_lef_compare_selftest make lp-lef-compare-selftest
+step lp_scan make lp-scan
+step lp_xprop make lp-xprop
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"

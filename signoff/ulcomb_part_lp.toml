@@ -1,6 +1,6 @@
 # The power recovery respin of the partition, judged against the released changed partition
 include = "signoff/ulcomb_part_lp.limits.toml"
-design = "designs/ulcomb_part_eco.json"
+design = "designs/ulcomb_part_lp.json"
 
 [files]
 synth = "build/ulcomb_part_lp/synth/ulcomb_part.v"
@@ -24,8 +24,8 @@ max = 28.26
 
 [[extra_bench]]
 top = "ulcomb_part_tb"
-files = ["build/ulcomb_part_eco/source/tb/ulcomb_part_tb.sv"]
-inc = ["build/ulcomb_part_eco/source/rtl/common"]
+files = ["build/ulcomb_part_lp/source/tb/ulcomb_part_tb.sv"]
+inc = ["build/ulcomb_part_lp/source/rtl/common"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_writes +seed=13 +psum=saturate"]
 

@@ -36,6 +36,12 @@ L4_TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS=
     MACRO_LEFS="$(MACRO_LEFS) $(L4_VIEWS)/ulcomb_part.lef" DONT_USE="$(DONT_USE)" TOP_SDC=$(TOP_SDC_FUNC)
 $(eval $(call top_views,lanes4,$(L4_VIEWS),$(L4_TOP_DIR)/eco/ulcomb_top.odb,$(L4_TOP_LAYOUT_ENV)))
 
+# The top of release 1.2 with the respun partition reads the respin's views.
+LP_VIEWS = $(LP_PART_DIR)/abstract
+LP_TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    MACRO_LEFS="$(MACRO_LEFS) $(LP_VIEWS)/ulcomb_part.lef" DONT_USE="$(DONT_USE)" TOP_SDC=$(TOP_SDC_FUNC)
+$(eval $(call top_views,lp,$(LP_VIEWS),$(SC_ECO)/ulcomb_top.odb,$(LP_TOP_LAYOUT_ENV)))
+
 # Resolved constraints of the partition
 define part_sdc
 $(HANDOFF_DIR)/$(1)/ulcomb_part/ulcomb_part_%.sdc: $(2) flow/common/views_sdc.tcl constraints/ulcomb_part_%.sdc
@@ -46,19 +52,21 @@ $(eval $(call part_sdc,frozen,$(BUILD)/ulcomb_part/route/ulcomb_part.odb))
 $(eval $(call part_sdc,changed,$(ECO_ROUTED).odb))
 $(eval $(call part_sdc,scale,$(ECO_ROUTED).odb))
 $(eval $(call part_sdc,lanes4,$(L4_PART_DIR)/route/ulcomb_part.odb))
+$(eval $(call part_sdc,lp,$(LP_PART_DIR)/recover/ulcomb_part.odb))
 
-## handoff          hand-off views of both levels, frozen, changed, the derivative and per-layer scaling, and
-##                  runs/handoff-manifest.csv
+## handoff          hand-off views of both levels, frozen, changed, the derivative, per-layer scaling and the
+##                  power recovery respin, and runs/handoff-manifest.csv
 # Everything that the flow does not write here is copied by the collector, which stops
 # on a missing file and writes the manifest.
 .PHONY: handoff
-handoff: $(foreach design,frozen changed lanes4 scale,\
+handoff: $(foreach design,frozen changed lanes4 scale lp,\
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top_$(corner).lib) \
     $(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top.lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(design)/ulcomb_top/ulcomb_top_$(mode).sdc \
         $(HANDOFF_DIR)/$(design)/ulcomb_part/ulcomb_part_$(mode).sdc)) \
     $(PART_GDS) $(ECO_FINAL).gds $(TOP_FINAL)/ulcomb_top.gds $(ECO_TOP).gds \
-    $(L4_PART_DIR)/final/ulcomb_part.gds $(L4_TOP_DIR)/final/ulcomb_top.gds $(SC_FINAL)/ulcomb_top.gds flow/handoff/collect.py
+    $(L4_PART_DIR)/final/ulcomb_part.gds $(L4_TOP_DIR)/final/ulcomb_top.gds $(SC_FINAL)/ulcomb_top.gds \
+    $(LP_PART_GDS) $(LP_TOP_DIR)/final/ulcomb_top.gds flow/handoff/collect.py
 	$(PYTHON) flow/handoff/collect.py --out $(HANDOFF_DIR) --manifest runs/handoff-manifest.csv \
 	    --view frozen/ulcomb_part/ulcomb_part.gds=$(PART_GDS) \
 	    --view changed/ulcomb_part/ulcomb_part.gds=$(ECO_FINAL).gds \
@@ -69,6 +77,9 @@ handoff: $(foreach design,frozen changed lanes4 scale,\
 	    --view scale/ulcomb_part/ulcomb_part.gds=$(ECO_FINAL).gds \
 	    --view scale/ulcomb_top/ulcomb_top.gds=$(SC_FINAL)/ulcomb_top.gds \
 	    --view scale/ulcomb_part/ulcomb_part.lef=$(ECO_VIEWS)/ulcomb_part.lef \
+	    --view lp/ulcomb_part/ulcomb_part.gds=$(LP_PART_GDS) \
+	    --view lp/ulcomb_top/ulcomb_top.gds=$(LP_TOP_DIR)/final/ulcomb_top.gds \
+	    --view lp/ulcomb_part/ulcomb_part.lef=$(LP_VIEWS)/ulcomb_part.lef \
 	    --view lanes4/ulcomb_part/ulcomb_part.lef=$(L4_VIEWS)/ulcomb_part.lef \
 	    --view frozen/ulcomb_part/ulcomb_part.lef=$(PART_LEF) \
 	    --view changed/ulcomb_part/ulcomb_part.lef=$(ECO_VIEWS)/ulcomb_part.lef \
@@ -76,7 +87,8 @@ handoff: $(foreach design,frozen changed lanes4 scale,\
 	        --view frozen/ulcomb_part/ulcomb_part_$(corner).lib=$(PART_ABSTRACT)/ulcomb_part_$(corner).lib \
 	        --view changed/ulcomb_part/ulcomb_part_$(corner).lib=$(ECO_VIEWS)/ulcomb_part_$(corner).lib \
 	        --view lanes4/ulcomb_part/ulcomb_part_$(corner).lib=$(L4_VIEWS)/ulcomb_part_$(corner).lib \
-	        --view scale/ulcomb_part/ulcomb_part_$(corner).lib=$(ECO_VIEWS)/ulcomb_part_$(corner).lib) \
+	        --view scale/ulcomb_part/ulcomb_part_$(corner).lib=$(ECO_VIEWS)/ulcomb_part_$(corner).lib \
+	        --view lp/ulcomb_part/ulcomb_part_$(corner).lib=$(LP_VIEWS)/ulcomb_part_$(corner).lib) \
 	    --signoff frozen/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part \
 	    --signoff changed/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_eco \
 	    --signoff frozen/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top \
@@ -85,4 +97,6 @@ handoff: $(foreach design,frozen changed lanes4 scale,\
 	    --signoff lanes4/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_lanes4 \
 	    --signoff scale/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_eco \
 	    --signoff scale/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_scale \
+	    --signoff lp/ulcomb_part=$(SIGNOFF_OUT)/ulcomb_part_lp \
+	    --signoff lp/ulcomb_top=$(SIGNOFF_OUT)/ulcomb_top_lp \
 	    --corners "$(HANDOFF_CORNERS)"

@@ -38,28 +38,20 @@ if {[dict size $write_data_flops] != $write_data_bits} {
 set write_data_lag 80
 set_clock_latency $write_data_lag [get_pins -of_objects [dict values $write_data_flops] -filter "name == CLK"]
 
-# Clock tree in LVT, as released, with the skew bound that the respin's settings give.
-# A bound of 20 ps made the tree builder split the sinks into leaves of four to nine
-# registers (807 buffers, 12 levels); the port registers' window is kept by the root
-# delay below and checked against the released arrivals instead.
-set tree_options {}
-if {[info commands clock_tree_latency_options] ne ""} { set tree_options [clock_tree_latency_options] }
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
-set_propagated_clock [all_clocks]
+# The respin's clock gates in the tree's flavour. The released gates are RVT, whose delay
+# grows more from FF to SS than the tree's LVT buffers; with a fifth of the registers
+# behind the new gates, the mean arrival moved against the port registers, later at SS
+# and earlier at FF, and the west inputs' window between setup and hold closed.
+set swapped 0
+foreach pattern $clock_gate_patterns {
+    foreach cell [get_cells -quiet $pattern] {
+        replace_cell $cell $clock_gate_master
+        incr swapped
+    }
+}
+puts "clock: $swapped clock gates of the respin made $clock_gate_master"
 
-# Port budgets now count from the tree's mean arrival, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc [flow_env PART_SDC]
-set_propagated_clock [all_clocks]
-free_scan_enable scan_en clk
-estimate_parasitics -placement
-
-# Root delay. The partition's port budgets and the top's clock offset count from the
-# released mean arrival, so a chain of buffers between clk and the tree's root brings
-# the mean back to it at both corners. The stage's own estimate is compared with the
-# released partition's clock stage, measured the same way (late arrival at SS, early at
-# FF). The cells of the chain are chosen one position at a time.
+# Mean register arrival of the tree as the stage estimates it, late at SS and early at FF
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
@@ -78,11 +70,118 @@ proc mean_arrivals {pins} {
     }
     list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
 }
-proc arrival_miss {pins} {
-    lassign [mean_arrivals $pins] late early
-    expr {max(abs($late - $::clock_arrival_aim_ss), abs($early - $::clock_arrival_aim_ff))}
+# Port registers: those that an input reaches and those that reach an output, as the
+# project's port clock check takes them
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk scan_en}} continue
+        lappend inputs $port
+    }
+    set cells {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] { dict set cells [get_full_name [get_cells -quiet -of_objects $pin]] 1 }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} { dict set cells [get_full_name $cell] 1 }
+    }
+    set pins {}
+    foreach pin [register_clock_pins] {
+        if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} { lappend pins $pin }
+    }
+    return $pins
 }
 
+# Farthest port register from the mean, late at SS and early at FF
+proc port_window {pins ports} {
+    lassign [mean_arrivals $pins] late early
+    set worst 0.0
+    foreach pin $ports {
+        set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
+    }
+    return $worst
+}
+
+# The SS mean decides; the FF mean only has to stay within its tolerance of the aim.
+proc arrival_miss {pins} {
+    lassign [mean_arrivals $pins] late early
+    set miss [expr {abs($late - $::clock_arrival_aim_ss)}]
+    set off [expr {abs($early - $::clock_arrival_aim_ff)}]
+    if {$off > $::clock_arrival_ff_tolerance} { set miss [expr {$miss + 100.0 + $off}] }
+    return $miss
+}
+
+# Clock tree in LVT, as released, with the skew bound that the respin's settings give.
+# A bound of 20 ps made the tree builder split the sinks into leaves of four to nine
+# registers (807 buffers, 12 levels).
+set tree_options {}
+if {[info commands clock_tree_latency_options] ne ""} { set tree_options [clock_tree_latency_options] }
+proc build_tree {root cells} {
+    clock_tree_synthesis -root_buf $root -buf_list $cells \
+        -max_skew $::clock_max_skew -max_slew $::clock_max_slew {*}$::tree_options
+    set_propagated_clock [all_clocks]
+
+    # Port budgets now count from the tree's mean arrival, so the constraints are read again.
+    set ::clock_tree_built 1
+    read_sdc [flow_env PART_SDC]
+    set_propagated_clock [all_clocks]
+    free_scan_enable scan_en clk
+    estimate_parasitics -placement
+}
+
+proc clock_buffer_area {} {
+    set area 0.0
+    foreach inst [get_cells -quiet {clkbuf* clkload*}] { set area [expr {$area + [get_property $inst area]}] }
+    return $area
+}
+
+# The tree builder's insertion delay moved by 30 to 70 ps between placements that
+# differed only in a few spare flops, and one tree left a port register 57 ps before the
+# mean. Each cell set of the settings is therefore built and taken back, and the tree of
+# least buffer area that leaves room for repair's changes below the released mean and
+# keeps the port registers near the mean is built again; the root delay below makes up
+# the rest.
+foreach hook {begin_try undo_try} {
+    if {[info commands $hook] eq ""} { error "clock: the tool layer gives no $hook" }
+}
+set best {}
+set port_pins [port_register_pins]
+foreach choice $clock_tree_choices {
+    begin_try
+    build_tree {*}$choice
+    set pins [register_clock_pins]
+    lassign [mean_arrivals $pins] late early
+    set window [port_window $pins $port_pins]
+    set area [clock_buffer_area]
+    set fits [expr {$late <= $clock_arrival_aim_ss - $clock_repair_allowance && $early <= $clock_arrival_aim_ff && $window <= $clock_port_window}]
+    puts [format "clock: tree of %s, %.1f um2 of buffers, mean arrival %.1f ps at SS and %.1f ps at FF, port registers within %.1f ps%s" \
+        [join $choice " with "] $area $late $early $window [expr {$fits ? "" : ", refused"}]]
+    undo_try
+    if {$fits && ($best eq "" || $area < [lindex $best 0])} { set best [list $area $choice] }
+}
+if {$best eq ""} { error "clock: every tree of the settings is later than the released mean arrival or spreads the port registers" }
+puts "clock: tree of [join [lindex $best 1] " with "] kept"
+build_tree {*}[lindex $best 1]
+
+# setup, then hold at both corners, with the delay cells open to hold repair alone.
+# Setup repair's last steps move clock leaves for near misses, the west inputs' port
+# registers among them, and put the mean arrival 16 ps later in one run; the root delay
+# below comes after them.
+# Hold repair keeps 10 ps of setup in hand: the delay cells come in coarse steps, and
+# without it an input port took an HB4 cell and missed setup by 3.8 ps once routed.
+repair_timing -setup -skip_pin_swap -setup_margin 10
+
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 10 -setup_margin 10
+detailed_placement
+
+# Root delay. The partition's port budgets and the top's clock offset count from the
+# released mean arrival, so a chain of buffers between clk and the tree's root brings
+# the mean back to it at both corners. The stage's own estimate is compared with the
+# released partition's clock stage, measured the same way (late arrival at SS, early at
+# FF). The cells of the chain are chosen one position at a time. It comes after repair,
+# and every register moves by the same time, so the port budgets, which count from the
+# mean, see no change.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_pins [register_clock_pins]
 lassign [mean_arrivals $clock_pins] late early
 puts [format "clock: tree alone, mean arrival %.1f ps at SS and %.1f ps at FF, aims %.1f and %.1f" \
@@ -90,19 +189,27 @@ puts [format "clock: tree alone, mean arrival %.1f ps at SS and %.1f ps at FF, a
 set root_delay {}
 if {$late < $clock_arrival_aim_ss - 1.0} {
     set stages [expr {max(1, round(($clock_arrival_aim_ss - $late) / $clock_delay_stage_ss))}]
-    set net clk
+    # The chain stands beside the tree's root, so the port's wire to it keeps its driver.
+    set root_pin [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+    if {[llength $root_pin] != 1} { error "clock: clk drives [llength $root_pin] pins, one root expected" }
+    set root_box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $root_pin]]] getBBox]
+    set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
     for {set i 0} {$i < $stages} {incr i} {
-        set cell [insert_buffer -net $net -buffer_cell [lindex $clock_delay_cells 0] \
-            -buffer_name clock_root_delay_$i -net_name clock_root_delay_$i]
+        set cell [insert_buffer -load_pins $root_pin -buffer_cell [lindex $clock_delay_cells 0] \
+            -location $root_location -buffer_name clock_root_delay_$i -net_name clock_root_delay_$i]
         lappend root_delay $cell
-        set net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     }
     estimate_parasitics -placement
+
+    # The chain's cells and the root buffer's size are chosen one at a time, the chain's
+    # cells lying about 4 ps apart at SS and the root's sizes in between.
+    set root_cell [get_cells -of_objects $root_pin]
     for {set round 0} {$round < 2} {incr round} {
-        foreach cell $root_delay {
+        foreach {cell masters} [concat [join [lmap cell $root_delay { list $cell $clock_delay_cells }]] \
+                [list $root_cell $clock_root_sizes]] {
             set best_master [get_property $cell ref_name]
             set best_miss [arrival_miss $clock_pins]
-            foreach master $clock_delay_cells {
+            foreach master $masters {
                 replace_cell $cell $master
                 set miss [arrival_miss $clock_pins]
                 if {$miss < $best_miss} {
@@ -115,20 +222,13 @@ if {$late < $clock_arrival_aim_ss - 1.0} {
     }
     set_dont_touch $root_delay
 }
-lassign [mean_arrivals $clock_pins] late early
-puts [format "clock: %d root delay cells (%s), mean arrival %.1f ps at SS and %.1f ps at FF" [llength $root_delay] \
-    [join [lmap cell $root_delay { get_property $cell ref_name }] " "] $late $early]
-
-# setup, then hold at both corners, with the delay cells open to hold repair alone.
-# Hold repair keeps 10 ps of setup in hand: the delay cells come in coarse steps, and
-# without it an input port took an HB4 cell and missed setup by 3.8 ps once routed.
-repair_timing -setup -skip_pin_swap -setup_margin 10
-
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement
+lassign [mean_arrivals $clock_pins] late early
+puts [format "clock: %d root delay cells (%s) before a root of %s, mean arrival %.1f ps at SS and %.1f ps at FF" \
+    [llength $root_delay] [join [lmap cell $root_delay { get_property $cell ref_name }] " "] \
+    [get_property [get_cells clkbuf_0_clk] ref_name] $late $early]
 
 # functional mode for the reports
 set_case_analysis 0 [get_ports scan_en]

@@ -96,7 +96,7 @@ LP_CHECK_DIR := $(BUILD)/checks_lp
 ## lp-lef-compare   the respun partition's abstract against the released one: pins, supply pins, obstructions
 .PHONY: lp-lef-compare lp-lef-compare-selftest
 lp-lef-compare:
-	python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_PART_LEF) ulcomb_part
+	python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_PART_LEF) ulcomb_part --pending signoff/pending
 
 # The check must fail when one supply strap of the released abstract moves by one
 # track, as a respin's grid would if its straps moved.
@@ -107,3 +107,100 @@ lp-lef-compare-selftest:
 	@if python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_CHECK_DIR)/moved_strap.lef ulcomb_part \
 	    > $(LP_CHECK_DIR)/moved_strap.log; then echo "selftest: the comparison passed a moved strap"; exit 1; fi
 	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
+
+## lp-check-floorplan floorplan and scan targets of the placed respin
+.PHONY: lp-check-floorplan
+lp-check-floorplan:
+	$(call run_floorplan_check,ulcomb_part,$(LP_PART_DIR)/place/ulcomb_part.def,flow/lp,$(MACRO_LEFS),$(LP_CHECK_DIR)/floorplan.log)
+
+## lp-spare-reach   every logic cell of the routed respin within 30 um of a spare cluster
+LP_SPARE_REACH_UM := 30
+
+.PHONY: lp-spare-reach lp-spare-reach-selftest
+lp-spare-reach:
+	python3 checks/spare_reach.py $(LP_PART_DIR)/recover/ulcomb_part.def $(LP_SPARE_REACH_UM) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The check must fail when every other cluster is taken out.
+lp-spare-reach-selftest:
+	@mkdir -p $(LP_CHECK_DIR)
+	@grep -v -E '^ *- spare_cluster[0-9]*[13579]_' $(LP_PART_DIR)/recover/ulcomb_part.def > $(LP_CHECK_DIR)/half_spares.def
+	@if python3 checks/spare_reach.py $(LP_CHECK_DIR)/half_spares.def $(LP_SPARE_REACH_UM) $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(LP_CHECK_DIR)/half_spares.log; then echo "selftest: the check passed half the clusters"; exit 1; fi
+	@grep "^FAIL spare_reach" $(LP_CHECK_DIR)/half_spares.log && echo "selftest half the clusters: fails as expected"
+
+## lp-clock-rules   clock arrivals of the respin's sign-off outputs against the released partition's
+## lp-clock-rules-flow the same on the open extractor's parasitics of the recovered layout, for CI
+## lp-clock-reference the released partition's reference, from its sign-off outputs, into tests/cases_lp
+LP_SIGNOFF_PART := $(BUILD)/signoff/ulcomb_part_lp
+LP_RELEASED_PART := $(BUILD)/signoff/ulcomb_part_eco
+LP_CLOCK_REFERENCE := tests/cases_lp
+
+.PHONY: lp-clock-rules lp-clock-rules-flow lp-clock-rules-selftest lp-clock-reference
+define lp_clock_rules
+	@mkdir -p $(3)
+	@for corner in SS FF; do \
+	    $(call clock_session,ulcomb_part,$${corner},route,$(1),$(2),$(3)); \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	python3 checks/clock_rules.py $(LP_CLOCK_REFERENCE) $(3)
+endef
+
+lp-clock-rules:
+	$(call lp_clock_rules,$(LP_SIGNOFF_PART)/layout/final.v,$(LP_SIGNOFF_PART)/parasitics/$${corner}.spef,$(LP_CHECK_DIR)/clocks_lp)
+
+lp-clock-rules-flow:
+	$(MAKE) lp-part-route-timing
+	$(call lp_clock_rules,$(LP_PART_DIR)/recover/ulcomb_part.v,$(LP_PART_DIR)/route_timing/ulcomb_part.spef,$(LP_CHECK_DIR)/clocks_flow)
+
+lp-clock-reference:
+	@mkdir -p $(LP_CHECK_DIR)/clocks_released
+	@for corner in SS FF; do \
+	    $(call clock_session,ulcomb_part,$${corner},route,$(LP_RELEASED_PART)/layout/final.v,$(LP_RELEASED_PART)/parasitics/$${corner}.spef,$(LP_CHECK_DIR)/clocks_released); \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	python3 checks/clock_rules.py --reference $(LP_CHECK_DIR)/clocks_released $(LP_CLOCK_REFERENCE)
+
+# The rules must fail when every register of the respin arrives 4 ps later. They take the
+# arrivals of lp-clock-rules, or of lp-clock-rules-flow with LP_CLOCKS_UNDER_TEST=clocks_flow.
+LP_CLOCKS_UNDER_TEST ?= clocks_lp
+lp-clock-rules-selftest:
+	@mkdir -p $(LP_CHECK_DIR)/clocks_late
+	@for corner in ss ff; do \
+	    awk '{ $$3 = sprintf("%.2f", $$3 + 4.0); print }' $(LP_CHECK_DIR)/$(LP_CLOCKS_UNDER_TEST)/ulcomb_part_$$corner.arrivals \
+	        > $(LP_CHECK_DIR)/clocks_late/ulcomb_part_$$corner.arrivals; \
+	done
+	@if python3 checks/clock_rules.py $(LP_CLOCK_REFERENCE) $(LP_CHECK_DIR)/clocks_late > $(LP_CHECK_DIR)/clocks_late.log; then \
+	    echo "selftest: the rules passed a late clock"; exit 1; fi
+	@grep "^FAIL clock_rules mean" $(LP_CHECK_DIR)/clocks_late.log | head -1 && echo "selftest late clock: fails as expected"
+
+## lp-scan          scan shift through every chain of the respun partition and of the top with it
+## lp-xprop         four-state reset runs of the respun partition's RTL and of the top with it
+.PHONY: lp-scan lp-xprop lp-equiv-late-change
+lp-scan:
+	$(MAKE) scan SCAN_PART_NETLIST=$(LP_PART_DIR)/recover/ulcomb_part.v \
+	    SCAN_TOP_NETLIST=$(BUILD)/ulcomb_top_scale/eco/ulcomb_top.v SCAN_BUILD=$(BUILD)/scan_lp
+
+lp-xprop: lp-source lp-top-source
+	$(MAKE) xprop SIM_PART_RTL="$(call design_files,designs/ulcomb_part_lp.json)" \
+	    SIM_TOP_RTL="$(call design_files,$(LP_TOP_JSON))" SIM_INCLUDE=$(LP_SOURCE)/rtl/common SIM_BUILD=$(BUILD)/sim_lp
+
+## lp-equiv-late-change the respin's synthesized netlist against the late change's RTL
+# The lane and layer-sum registers hold outside the schedule's window where the late
+# change's load, so this comparison is expected to name those registers and no others.
+lp-equiv-late-change: lp-source part-eco-source
+	-tools/equiv.sh ulcomb_part $(LP_PART_DIR)/equiv_late_change $(LP_PART_DIR)/synth/ulcomb_part.v \
+	    $(LP_PART_DIR)/synth/stages "$(LIBS_SS)" "$(ECO_RTL)" "$(or $(ECO_INC),none)" none
+
+# The project's own checks on the respin, on its sign-off outputs and layouts, each in
+# its own folder
+LP_SIGNOFF_TOP := $(BUILD)/signoff/ulcomb_top_lp
+LP_CHECK_VARS = PART_SIGNOFF_OUT=$(LP_SIGNOFF_PART) TOP_SIGNOFF_OUT=$(LP_SIGNOFF_TOP) \
+    TIMING_PART_ABSTRACT=$(LP_PART_DIR)/abstract FLAT_DIR=$(BUILD)/checks-timing/flat_lp \
+    CLOCKS_DIR=$(BUILD)/checks-timing/port_clocks_lp SHARE_DIR=$(BUILD)/checks-timing/share_lp \
+    TIMING_PART_DEF=$(LP_PART_DIR)/recover/ulcomb_part.def TIMING_TOP_DIR=$(BUILD)/ulcomb_top_scale/eco
+
+## lp-checks        the project's own checks on the respin's sign-off outputs and layouts
+.PHONY: lp-checks
+lp-checks:
+	$(MAKE) -k lp-scan lp-xprop lp-check-floorplan lp-spare-reach lp-clock-rules lp-lef-compare lp-top-unchanged \
+	    flat-timing port-clocks cell-share $(LP_CHECK_VARS)

@@ -1,29 +1,60 @@
 # Respin settings, on top of the released partition's
 
 # Spare clusters: two-input gates, AO22, inverters, a buffer and two scan flops each.
-# Every logic cell must lie within 30 um of a cluster; the placement aims at 26 um, so
-# that legalization and repair keep it.
+# Every logic cell must lie within 30 um of a cluster. Clusters are placed for the cells
+# of the first global placement at 22 um, since the clock tree's and repair's cells come
+# later: at 26 um two leaf buffers of the tree ended 31.2 um from the nearest cluster.
 set spare_cluster_cells {NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
 set spare_band_pitch 43.0
-set spare_reach_aim 26.0
-set spare_reach 30.0
+set spare_reach_aim 22.0
 
-# Clock tree
-set clock_root_cell BUFx12f_ASAP7_75t_L
-set clock_cells {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Clock tree: the skew bound and slew aim, the farthest a port register may lie from the
+# mean as the stage estimates it (the released tree had them 4 to 18 ps before it), and
+# the root and tree cells of each tree that the clock stage builds and judges
 set clock_max_skew 30
 set clock_max_slew 45
+set clock_port_window 20.0
 
-# Root delay: the released partition's mean register arrival at its clock stage (late at
-# SS, early at FF, placement parasitics), the cells that the chain may take and the SS
-# delay of one stage, which sets the chain's length
-set clock_arrival_aim_ss 291.4
+# Room that a tree leaves below the released mean at SS for setup repair's changes to
+# the tree, which came to 16 ps in one run
+set clock_repair_allowance 15.0
+set clock_tree_choices {
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
+    {BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+}
+
+# Flavour of the respin's own clock gates, found by name
+set clock_gate_patterns {g_lane*.u_lane.g_gate*.u_gate.u_icg u_tree.g_gate*.u_gate.u_icg}
+set clock_gate_master ICGx1_ASAP7_75t_L
+
+# Root delay: the mean register arrival that the chain aims at, as the clock stage
+# estimates it (late at SS, early at FF, placement parasitics), the SS delay of one
+# stage, which sets the chain's length, the cells that the chain may take and the sizes
+# that the tree's root may take, which fill in between the cells' steps of about 4 ps.
+# The released partition's clock stage reads 291.4 and 146.7 ps, which sign-off reads
+# as 245.2 and 142.7 ps. The respin's port registers lie from 12.3 ps before to 6.5 ps
+# after their released arrivals at SS, so the SS aim is 2.4 ps later, which puts them
+# all within the 10 ps rule. The FF mean only has to stay within 2 ps of the released
+# estimate; a layout with the FF mean 1.9 ps over it read +2.9 ps at sign-off.
+set clock_arrival_aim_ss 293.8
 set clock_arrival_aim_ff 146.7
+set clock_arrival_ff_tolerance 2.0
 set clock_delay_stage_ss 15.0
-set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set clock_delay_cells {}
+foreach flavour {L R SL} {
+    foreach size {2 3 4 4f 5 6f} { lappend clock_delay_cells BUFx${size}_ASAP7_75t_$flavour }
+}
+set clock_root_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Recovery after routing: the slack that every path through a changed cell keeps, and
 # the cells that stay (clock tree, spares, port buffers, tie, fill and tap cells)
 set recover_setup_margin 8
 set recover_hold_margin 5
 set recover_skip {clkbuf* clkload* clock_root_delay* spare* input* output* *TIE* *FILLER* *DECAP* *TAP* ICG* HB*}
+
+# Margins of the repair on extracted parasitics that ends the recovery
+set recover_final_setup_margin 10
+set recover_final_hold_margin 4

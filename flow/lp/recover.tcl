@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 free_scan_enable scan_en clk
 set dir [flow_env STAGE_DIR]
 file mkdir $dir/reports
-foreach hook {begin_edits finish_edits routed_extraction repair_after_route write_route_markers} {
+foreach hook {begin_edits finish_edits routed_extraction repair_after_route_aim write_route_markers} {
     if {[info commands $hook] eq ""} { error "recover: the tool layer gives no $hook" }
 }
 
@@ -44,7 +44,9 @@ repair_timing -hold -hold_margin $recover_hold_margin -setup_margin $recover_set
 puts "recover: routed [finish_edits]"
 report_recovery recovered
 
-repair_after_route $rules
+# The router's extraction read the west inputs 8 ps better than sign-off's, so the
+# last repair aims that much higher.
+repair_after_route_aim $rules $recover_final_setup_margin $recover_final_hold_margin
 report_recovery repaired
 
 set fillers {}

@@ -12,6 +12,10 @@ PART_SDC_ALL := $(PART_SDC_FUNC) $(PART_SDC_SHIFT) constraints/$(PART)_io.sdc
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SIGNOFF := signoff/$(PART).toml
 
+# The last stage of the layout; a respin adds one after routing.
+PART_FINAL_STAGE ?= route
+PART_FINAL_ODB = $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART).odb
+
 # The recorded partition layouts were made on 8 threads, and a layout repeats exactly
 # only at one thread count.
 PART_THREADS := 8
@@ -107,7 +111,7 @@ define part_gate
 	@mkdir -p $(@D)
 	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
 	    GATE_ODB=$< GATE_STAGE=$(1) GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(PART_DIR)/route/route.drc.rpt GATE_TIMING_DIR=$(PART_TIMING_DIR))
+	    GATE_DRC_REPORT=$(PART_DIR)/$(PART_FINAL_STAGE)/$(PART_FINAL_STAGE).drc.rpt GATE_TIMING_DIR=$(PART_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
@@ -122,17 +126,17 @@ $(PART_DIR)/gate/%.pass: $(PART_DIR)/place/$(PART).odb flow/ulcomb_part/gate.tcl
 PART_TIMING_DIR := $(PART_DIR)/route_timing
 PART_ROUTED_SPEF := $(PART_TIMING_DIR)/$(PART).spef
 
-$(PART_ROUTED_SPEF): $(PART_DIR)/route/$(PART).odb flow/common/routed_parasitics.tcl
-	$(call routed_parasitics,$(PART_DIR)/route/$(PART).def,$@,)
+$(PART_ROUTED_SPEF): $(PART_FINAL_ODB) flow/common/routed_parasitics.tcl
+	$(call routed_parasitics,$(PART_DIR)/$(PART_FINAL_STAGE)/$(PART).def,$@,)
 
 $(PART_TIMING_DIR)/%.summary: $(PART_ROUTED_SPEF) flow/common/routed_timing.tcl $(PART_SDC_ALL)
-	$(call routed_timing,$(PART_DIR)/route/$(PART).def,$<,$(PART),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),)
+	$(call routed_timing,$(PART_DIR)/$(PART_FINAL_STAGE)/$(PART).def,$<,$(PART),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),)
 
 ## part-route-timing setup and hold of the routed partition in both modes at SS and FF, as sign-off reads it
 .PHONY: part-route-timing
 part-route-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(PART_TIMING_DIR)/$(mode)_$(corner).summary))
 
-$(PART_DIR)/gate_route/%.pass: $(PART_DIR)/route/$(PART).odb flow/ulcomb_part/gate.tcl $(PART_SDC_ALL) \
+$(PART_DIR)/gate_route/%.pass: $(PART_FINAL_ODB) flow/ulcomb_part/gate.tcl $(PART_SDC_ALL) \
     $(PART_TIMING_DIR)/%_SS.summary $(PART_TIMING_DIR)/%_FF.summary
 	$(call part_gate,route)
 
@@ -151,13 +155,15 @@ part-early: $(PART_DIR)/place/$(PART).odb
 ## part-ci          the partition's flow at full size for CI: synthesis to routing, gates, views, early sign-off
 .PHONY: part-ci
 part-ci: part-synth part-equiv part-place part-gate part-route part-gate-route \
-    part-equiv-route part-abstract part-early
+    part-equiv-final part-abstract part-early
 
 ## part-equiv-place prove the placed netlist, scan chains stitched, equal to the RTL
 ## part-equiv-route prove the routed netlist equal to the RTL
-.PHONY: part-equiv-place part-equiv-route
+## part-equiv-final prove the last stage's netlist equal to the RTL
+.PHONY: part-equiv-place part-equiv-route part-equiv-final
 part-equiv-place: $(PART_DIR)/equiv_place/pass
 part-equiv-route: $(PART_DIR)/equiv_route/pass
+part-equiv-final: $(PART_DIR)/equiv_$(PART_FINAL_STAGE)/pass
 
 $(PART_DIR)/equiv_%/pass: $(PART_DIR)/%/$(PART).odb
 	@echo "equivalence: $(PART_DIR)/$*/$(PART).v"
@@ -203,9 +209,6 @@ $(PART_DIR)/recover/$(PART).odb: $(PART_DIR)/recover/inputs.sha
 	    ROUTED_ODB=$(PART_DIR)/route/$(PART).odb STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC))
 
 ## part-final       routed DEF and GDS where the sign-off configuration reads them
-# The last stage of the layout; a respin adds one after routing.
-PART_FINAL_STAGE ?= route
-
 .PHONY: part-final
 part-final: $(PART_DIR)/final/$(PART).gds
 
