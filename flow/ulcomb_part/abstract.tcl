@@ -8,15 +8,15 @@ set corner [flow_env PART_VIEW_CORNER]
 set out [flow_env STAGE_DIR]
 file mkdir $out
 
-# From the routed database the views carry the tree's latency and extracted wires; from
-# the placed one, ideal clocks and estimated wires.
+# From a routed database (routing or a stage after it) the views carry the tree's latency
+# and extracted wires; from the placed one, ideal clocks and estimated wires.
 set stage [flow_env VIEW_STAGE]
 load_stage [flow_env VIEW_ODB] $corner
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc [flow_env PART_SDC]
 set_platform_rc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
-if {$stage eq "route"} {
+if {$stage in {route recover}} {
     load_layout_hooks
     extract_routed [flow_env PLATFORM_DIR]/rcx_patterns.rules
 } else {
