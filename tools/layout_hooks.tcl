@@ -67,6 +67,10 @@ proc undo_try {} {
     end_trial -undo
 }
 
+proc keep_try {} {
+    end_trial -keep
+}
+
 # The same repair with margins of the caller's: the respin's recovery keeps more setup
 # in hand on the router's extraction, which read 8 ps better than sign-off's on the
 # partition's west inputs.
