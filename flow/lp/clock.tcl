@@ -115,9 +115,9 @@ proc arrival_miss {pins} {
 # registers (807 buffers, 12 levels).
 set tree_options {}
 if {[info commands clock_tree_latency_options] ne ""} { set tree_options [clock_tree_latency_options] }
-proc build_tree {root cells} {
+proc build_tree {root cells {options {}}} {
     clock_tree_synthesis -root_buf $root -buf_list $cells \
-        -max_skew $::clock_max_skew -max_slew $::clock_max_slew {*}$::tree_options
+        -max_skew $::clock_max_skew -max_slew $::clock_max_slew {*}$::tree_options {*}$options
     set_propagated_clock [all_clocks]
 
     # Port budgets now count from the tree's mean arrival, so the constraints are read again.

@@ -27,8 +27,14 @@ LP_INC = $(call design_includes,designs/ulcomb_part_lp.json)
 lp-bench: lp-source
 	$(call run_bench,designs/ulcomb_part_lp.json,$(SIM_BUILD)/part_lp_bench,$(LP_RTL),$(LP_INC),pass)
 
-LP_SETTINGS := flow/lp/part.tcl
+LP_SETTINGS := flow/lp/part.tcl flow/lp/top_edge.tcl
+# The respin's flow keeps each port's timing near the released partition's (its flow
+# constraints); sign-off judges it on the partition's own.
+LP_SDC_ALL := constraints/ulcomb_part_lp_flow.sdc constraints/ulcomb_part_lp_port_slack.tcl constraints/ulcomb_part_lp_top_slack.tcl \
+    constraints/ulcomb_part_func.sdc \
+    constraints/ulcomb_part_shift.sdc constraints/ulcomb_part_io.sdc
 LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PART_SETTINGS="$(LP_SETTINGS)" \
+    PART_SDC_FUNC=constraints/ulcomb_part_lp_flow.sdc PART_SDC_ALL="$(LP_SDC_ALL)" \
     PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
     PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
 
@@ -107,6 +113,26 @@ lp-lef-compare-selftest:
 	@if python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_CHECK_DIR)/moved_strap.lef ulcomb_part \
 	    > $(LP_CHECK_DIR)/moved_strap.log; then echo "selftest: the comparison passed a moved strap"; exit 1; fi
 	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
+
+## lp-edge-reference the top's signal wires inside the partition's outline, from release 1.2's top DEF, into flow/lp/top_edge.tcl
+.PHONY: lp-edge-reference
+lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef)" \
+	    -rd macro=ulcomb_part -rd layers="M3 M4 M5 M6" -rd gap=0.05 -rd out=flow/lp/top_edge.tcl -r flow/lp/top_edge.py \
+	    > $(BUILD)/lp_top_edge.log 2>&1 || { tail -20 $(BUILD)/lp_top_edge.log; exit 1; }
+	@grep "^top_edge" $(BUILD)/lp_top_edge.log
+
+## lp-port-reference the released changed partition's setup slack at each port, and the top's through each
+##                  partition pin, into constraints/ulcomb_part_lp_port_slack.tcl and ulcomb_part_lp_top_slack.tcl
+.PHONY: lp-port-reference
+lp-port-reference: $(BUILD)/ulcomb_part_eco/route/ulcomb_part.odb $(LP_TOP_START)/ulcomb_top.gds
+	$(call run_layout,flow/lp/port_slack.tcl,$(BUILD)/lp_port_slack/port_slack.log,\
+	    VIEW_ODB=$< OUT=constraints/ulcomb_part_lp_port_slack.tcl)
+	@grep "^port_slack" $(BUILD)/lp_port_slack/port_slack.log
+	$(call run_layout,flow/lp/top_port_slack.tcl,$(BUILD)/lp_port_slack/top_port_slack.log,\
+	    $(SC_LAYOUT_ENV) VIEW_ODB=$(SC_ECO)/ulcomb_top.odb OUT=constraints/ulcomb_part_lp_top_slack.tcl)
+	@grep "^top_port_slack" $(BUILD)/lp_port_slack/top_port_slack.log
 
 ## lp-check-floorplan floorplan and scan targets of the placed respin
 .PHONY: lp-check-floorplan

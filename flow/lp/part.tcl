@@ -9,8 +9,7 @@ set spare_band_pitch 43.0
 set spare_reach_aim 22.0
 
 # Clock tree: the skew bound and slew aim, the farthest a port register may lie from the
-# mean as the stage estimates it (the released tree had them 4 to 18 ps before it), and
-# the root and tree cells of each tree that the clock stage builds and judges
+# mean as the stage estimates it (the released tree had them 4 to 18 ps before it)
 set clock_max_skew 30
 set clock_max_slew 45
 set clock_port_window 20.0
@@ -18,13 +17,27 @@ set clock_port_window 20.0
 # Room that a tree leaves below the released mean at SS for setup repair's changes to
 # the tree, which came to 16 ps in one run
 set clock_repair_allowance 15.0
-set clock_tree_choices {
-    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
-    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
-    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
-    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
-    {BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
-}
+
+# Root and tree cells and tree builder options of each tree that the clock stage builds
+# and judges. The tree builder's mean arrival moved by 30 to 90 ps between placements
+# that differed in a few spare flops or a few edge blockages, with no cell set or option
+# early in all of them (nine trees on each of two such placements: 268.6 to 356.6 ps and
+# 281.6 to 331.8 ps at SS), so the stage tries each of these and keeps one that fits.
+set clock_cluster_small {-sink_clustering_size 24 -sink_clustering_max_diameter 40}
+set clock_tree_choices [list \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} \
+    {BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} \
+    [list BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $clock_cluster_small] \
+    [list BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} [concat -no_timing $clock_cluster_small]] \
+    [list BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $clock_cluster_small] \
+    [list BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} [concat -no_timing $clock_cluster_small]] \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -no_timing} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -no_timing} \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {-sink_clustering_size 16 -sink_clustering_max_diameter 30}} \
+]
 
 # Flavour of the respin's own clock gates, found by name
 set clock_gate_patterns {g_lane*.u_lane.g_gate*.u_gate.u_icg u_tree.g_gate*.u_gate.u_icg}
@@ -52,9 +65,10 @@ set clock_root_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
 # Recovery after routing: the slack that every path through a changed cell keeps, and
 # the cells that stay (clock tree, spares, port buffers, tie, fill and tap cells)
 set recover_setup_margin 8
-set recover_hold_margin 5
+set recover_hold_margin 2
 set recover_skip {clkbuf* clkload* clock_root_delay* spare* input* output* *TIE* *FILLER* *DECAP* *TAP* ICG* HB*}
 
-# Margins of the repair on extracted parasitics that ends the recovery
+# Margins of the repair on extracted parasitics that ends the recovery. Hold repair with
+# more margin put back the buffers that the recovery takes off the outputs' paths.
 set recover_final_setup_margin 10
-set recover_final_hold_margin 4
+set recover_final_hold_margin 2

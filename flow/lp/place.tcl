@@ -16,6 +16,28 @@ proc um {value} { expr {round($value * $::dbu)} }
 
 free_scan_enable scan_en clk
 
+# The top's router reached into the partition's edge band where the released abstract
+# left room, to meet the pins, and those wires stay where they are under the respin. So
+# the respin's own wires keep clear of them: each becomes a routing blockage here
+# (top_edge_shapes, from release 1.2's top DEF), and the recovery stage takes the
+# blockages out again before it writes the layout. Routed without them, the top with the
+# respin had 42 shorts and spacing faults on M5 and M6 at the partitions' edges; with the
+# band blocked wherever the released partition had no metal, the partition itself was
+# left with 199 routing faults at its pins.
+lassign $top_edge_outline outline_x outline_y
+if {[um $outline_x] != [[$block getDieArea] dx] || [um $outline_y] != [[$block getDieArea] dy]} {
+    error "place: the top's edge wires belong to a $outline_x x $outline_y um outline"
+}
+set blocked 0
+foreach shape $top_edge_shapes {
+    lassign $shape layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "place: no layer $layer_name" }
+    odb::dbObstruction_create $block $layer [um $x0] [um $y0] [um $x1] [um $y1]
+    incr blocked
+}
+puts "place: $blocked routing blockages where the top's wires enter the outline"
+
 # Each bank's tie cell serves its sixteen constant pins within 5 um, so repair leaves it.
 set_dont_touch [get_nets -quiet bank*_tie_lo]
 

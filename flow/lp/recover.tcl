@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 free_scan_enable scan_en clk
 set dir [flow_env STAGE_DIR]
 file mkdir $dir/reports
-foreach hook {begin_edits finish_edits routed_extraction repair_after_route_aim write_route_markers} {
+foreach hook {begin_edits finish_edits routed_extraction repair_after_route_aim write_route_markers begin_try undo_try keep_try} {
     if {[info commands $hook] eq ""} { error "recover: the tool layer gives no $hook" }
 }
 
@@ -37,8 +37,69 @@ report_recovery before
 # Cells on the clock tree, the spares, the port buffers and the hold and delay cells stay
 # as they are. The margins are kept on the router's extraction, which reads within a few
 # ps of sign-off's.
+# Cells on the ports' paths keep their size and flavour too: the top was closed on the
+# released partition's clock-to-output and input delays, not on the budgets, and with
+# them recovered the top missed setup behind psum_out_layer by 40 ps.
+set port_cells {}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk scan_en}} continue
+    lappend inputs $port
+}
+foreach cell [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+puts "recover: [dict size $port_cells] cells on the ports' paths kept"
+
 begin_edits
-recover_cells $recover_setup_margin $recover_hold_margin $recover_skip
+recover_cells $recover_setup_margin $recover_hold_margin $recover_skip $port_cells
+
+# Hold buffers ahead of the output ports' buffers go, the output buffer taking their
+# input, where the port keeps the hold margin without them. The respin's east port registers arrive 4 ps earlier against the mean
+# than the released ones at FF, and the routing stage's repair, which keeps 10 ps, put
+# buffers on 116 outputs; each added some 60 ps to the top's paths from the partition
+# at SS, and the top with the respin missed setup by 40 ps behind psum_out_layer.
+set chains 0
+set kept 0
+foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $port]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+    if {$driver eq "" || ![string match output* [get_full_name $driver]]} continue
+    set chain {}
+    set pin [get_pins -of_objects $driver -filter "direction == input"]
+    while 1 {
+        set source [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {$source eq "" || ![string match hold* [get_full_name $source]]} break
+        lappend chain [get_full_name $source]
+        set pin [get_pins -of_objects $source -filter "direction == input"]
+    }
+    if {![llength $chain]} continue
+    incr chains
+    begin_try
+    set block [ord::get_db_block]
+    set source [[[$block findInst [lindex $chain end]] findITerm A] getNet]
+    set buffer [$block findInst [get_full_name $driver]]
+    set input [$buffer findITerm A]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $source
+    $buffer setDoNotTouch 1
+    foreach name $chain {
+        set inst [$block findInst $name]
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} { odb::dbNet_destroy $out }
+    }
+    set slack [get_property $port slack_min]
+    if {[string is double -strict $slack] && $slack >= $recover_hold_margin} {
+        keep_try
+        incr kept
+    } else {
+        undo_try
+    }
+}
+puts "recover: hold buffers taken off $kept of $chains output ports that had them"
+
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $recover_hold_margin -setup_margin $recover_setup_margin
 puts "recover: routed [finish_edits]"
@@ -57,6 +118,18 @@ filler_placement $fillers
 global_connect
 check_placement
 write_route_markers $dir/recover.drc.rpt M2 M6
+
+# The blockages of the top's edge wires served the routing; the views show the wires
+# alone.
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+}
+if {$removed != [llength $top_edge_shapes]} {
+    error "recover: $removed routing blockages found, against [llength $top_edge_shapes] placed for the top's edge wires"
+}
+puts "recover: $removed blockages of the top's edge wires taken out"
 
 save_stage $dir $part_top
 routed_extraction $rules

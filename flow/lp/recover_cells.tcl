@@ -45,13 +45,14 @@ proc instance_slacks {inst} {
     list $setup $hold
 }
 
-proc recover_cells {setup_margin hold_margin skip_patterns} {
+proc recover_cells {setup_margin hold_margin skip_patterns {kept {}}} {
     set changed 0
     set tried 0
     set candidates {}
     foreach inst [get_cells *] {
         set master [get_property $inst ref_name]
         set name [get_full_name $inst]
+        if {[dict exists $kept $name]} continue
         set db_inst [[ord::get_db_block] findInst $name]
         if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
         set skip 0
