@@ -74,6 +74,19 @@ proc keep_try {} {
 # The same repair with margins of the caller's: the respin's recovery keeps more setup
 # in hand on the router's extraction, which read 8 ps better than sign-off's on the
 # partition's west inputs.
+# Setup repair on extracted parasitics as the views are timed: the partition's views are
+# written with the timer's default, which takes the inputs of a gate that carry one signal
+# as switching together, and a view's minimum period counts every path so. The respin's
+# recovery ends with it, setup alone, so that its views' minimum period stays below the
+# period that the top checks it against.
+proc repair_after_route_views {rules setup_margin} {
+    set_joint_inputs 1
+    set_extraction_rules_file $rules
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -skip_hold \
+        -extract_args [list -ext_model_file $rules]
+    set_joint_inputs 0
+}
+
 proc repair_after_route_aim {rules setup_margin hold_margin} {
     set_extraction_rules_file $rules
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
