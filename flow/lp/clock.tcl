@@ -140,7 +140,7 @@ proc clock_buffer_area {} {
 # least buffer area that leaves room for repair's changes below the released mean and
 # keeps the port registers near the mean is built again; the root delay below makes up
 # the rest.
-foreach hook {begin_try undo_try} {
+foreach hook {begin_try undo_try keep_try} {
     if {[info commands $hook] eq ""} { error "clock: the tool layer gives no $hook" }
 }
 set best {}
@@ -163,12 +163,12 @@ puts "clock: tree of [join [lindex $best 1] " with "] kept"
 build_tree {*}[lindex $best 1]
 
 # setup, then hold at both corners, with the delay cells open to hold repair alone.
-# Setup repair's last steps move clock leaves for near misses, the west inputs' port
-# registers among them, and put the mean arrival 16 ps later in one run; the root delay
-# below comes after them.
+# Setup repair's last steps moved clock leaves for near misses, the west inputs' port
+# registers among them, and put the mean arrival 16 ps later in one run, so they are left
+# out and the tree stays as judged; the root delay below comes after the repair.
 # Hold repair keeps 10 ps of setup in hand: the delay cells come in coarse steps, and
 # without it an input port took an HB4 cell and missed setup by 3.8 ps once routed.
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin 10
 
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -setup_margin 10
@@ -187,13 +187,38 @@ lassign [mean_arrivals $clock_pins] late early
 puts [format "clock: tree alone, mean arrival %.1f ps at SS and %.1f ps at FF, aims %.1f and %.1f" \
     $late $early $clock_arrival_aim_ss $clock_arrival_aim_ff]
 set root_delay {}
+set root_pin [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+if {[llength $root_pin] != 1} { error "clock: clk drives [llength $root_pin] pins, one root expected" }
+set root_cell [get_cells -of_objects $root_pin]
+
+# Each cell in turn takes the master of the list that brings the mean nearest the aims.
+proc choose_masters {cells_and_masters pins} {
+    foreach {cell masters} $cells_and_masters {
+        set best_master [get_property $cell ref_name]
+        set best_miss [arrival_miss $pins]
+        foreach master $masters {
+            replace_cell $cell $master
+            set miss [arrival_miss $pins]
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set best_master $master
+            }
+        }
+        replace_cell $cell $best_master
+    }
+    return [arrival_miss $pins]
+}
+
+# The root's size alone first. A tree whose mean is later against the aim at SS than at
+# FF got no chain that met the FF aim: one delay cell put the FF mean 4.1 ps over it.
+set miss [choose_masters [list $root_cell $clock_root_sizes] $clock_pins]
+lassign [mean_arrivals $clock_pins] late early
 if {$late < $clock_arrival_aim_ss - 1.0} {
     set stages [expr {max(1, round(($clock_arrival_aim_ss - $late) / $clock_delay_stage_ss))}]
     # The chain stands beside the tree's root, so the port's wire to it keeps its driver.
-    set root_pin [get_pins -of_objects [get_nets clk] -filter "direction == input"]
-    if {[llength $root_pin] != 1} { error "clock: clk drives [llength $root_pin] pins, one root expected" }
-    set root_box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $root_pin]]] getBBox]
+    set root_box [[[ord::get_db_block] findInst [get_full_name $root_cell]] getBBox]
     set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+    begin_try
     for {set i 0} {$i < $stages} {incr i} {
         set cell [insert_buffer -load_pins $root_pin -buffer_cell [lindex $clock_delay_cells 0] \
             -location $root_location -buffer_name clock_root_delay_$i -net_name clock_root_delay_$i]
@@ -203,24 +228,19 @@ if {$late < $clock_arrival_aim_ss - 1.0} {
 
     # The chain's cells and the root buffer's size are chosen one at a time, the chain's
     # cells lying about 4 ps apart at SS and the root's sizes in between.
-    set root_cell [get_cells -of_objects $root_pin]
     for {set round 0} {$round < 2} {incr round} {
-        foreach {cell masters} [concat [join [lmap cell $root_delay { list $cell $clock_delay_cells }]] \
-                [list $root_cell $clock_root_sizes]] {
-            set best_master [get_property $cell ref_name]
-            set best_miss [arrival_miss $clock_pins]
-            foreach master $masters {
-                replace_cell $cell $master
-                set miss [arrival_miss $clock_pins]
-                if {$miss < $best_miss} {
-                    set best_miss $miss
-                    set best_master $master
-                }
-            }
-            replace_cell $cell $best_master
-        }
+        set chain_miss [choose_masters [concat [join [lmap cell $root_delay { list $cell $clock_delay_cells }]] \
+            [list $root_cell $clock_root_sizes]] $clock_pins]
     }
-    set_dont_touch $root_delay
+    if {$chain_miss < $miss} {
+        keep_try
+        set_dont_touch $root_delay
+    } else {
+        puts [format "clock: a chain of %d misses the aims by %.1f ps, the root's size alone by %.1f ps; no chain" \
+            $stages $chain_miss $miss]
+        undo_try
+        set root_delay {}
+    }
 }
 detailed_placement
 check_placement

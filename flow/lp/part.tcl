@@ -12,17 +12,19 @@ set spare_reach_aim 22.0
 # mean as the stage estimates it (the released tree had them 4 to 18 ps before it)
 set clock_max_skew 30
 set clock_max_slew 45
-set clock_port_window 20.0
+set clock_port_window 24.0
 
-# Room that a tree leaves below the released mean at SS for setup repair's changes to
-# the tree, which came to 16 ps in one run
-set clock_repair_allowance 15.0
+# Room that a tree leaves below the released mean at SS for repair's changes to the
+# tree. Setup repair's last steps, which moved clock leaves and the mean by 16 ps in one
+# run, are left out.
+set clock_repair_allowance 5.0
 
 # Root and tree cells and tree builder options of each tree that the clock stage builds
 # and judges. The tree builder's mean arrival moved by 30 to 90 ps between placements
 # that differed in a few spare flops or a few edge blockages, with no cell set or option
 # early in all of them (nine trees on each of two such placements: 268.6 to 356.6 ps and
-# 281.6 to 331.8 ps at SS), so the stage tries each of these and keeps one that fits.
+# 281.6 to 331.8 ps at SS), so the stage tries each of these and keeps one that fits. The port window here is
+# the stage's estimate; sign-off's arrivals judge the clock rules.
 set clock_cluster_small {-sink_clustering_size 24 -sink_clustering_max_diameter 40}
 set clock_tree_choices [list \
     {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} \
@@ -37,6 +39,12 @@ set clock_tree_choices [list \
     {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -no_timing} \
     {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -no_timing} \
     {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {-sink_clustering_size 16 -sink_clustering_max_diameter 30}} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {-sink_clustering_size 16 -sink_clustering_max_diameter 30}} \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {-sink_clustering_size 20 -sink_clustering_max_diameter 35}} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {-sink_clustering_size 20 -sink_clustering_max_diameter 35}} \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {-sink_clustering_size 28 -sink_clustering_max_diameter 45}} \
+    {BUFx16f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {-no_timing -sink_clustering_size 16 -sink_clustering_max_diameter 30}} \
+    {BUFx12f_ASAP7_75t_L {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {-no_timing -sink_clustering_size 20 -sink_clustering_max_diameter 35}} \
 ]
 
 # Flavour of the respin's own clock gates, found by name
@@ -72,3 +80,7 @@ set recover_skip {clkbuf* clkload* clock_root_delay* spare* input* output* *TIE*
 # more margin put back the buffers that the recovery takes off the outputs' paths.
 set recover_final_setup_margin 10
 set recover_final_hold_margin 2
+
+# Setup margin of the last repair, with a gate's inputs taken as switching together as
+# the views are timed, so that the views' minimum period stays below the period
+set recover_view_setup_margin 2

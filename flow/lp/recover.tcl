@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 free_scan_enable scan_en clk
 set dir [flow_env STAGE_DIR]
 file mkdir $dir/reports
-foreach hook {begin_edits finish_edits routed_extraction repair_after_route_aim write_route_markers begin_try undo_try keep_try} {
+foreach hook {begin_edits finish_edits routed_extraction repair_after_route_aim repair_after_route_views write_route_markers begin_try undo_try keep_try} {
     if {[info commands $hook] eq ""} { error "recover: the tool layer gives no $hook" }
 }
 
@@ -109,6 +109,18 @@ report_recovery recovered
 # last repair aims that much higher.
 repair_after_route_aim $rules $recover_final_setup_margin $recover_final_hold_margin
 report_recovery repaired
+
+# The views are written on the partition's own constraints by the timer with a gate's
+# inputs taken as switching together, which reads some paths up to 15 ps slower than
+# sign-off's timer, and a view's minimum period counts every path. The top checks it
+# against the period: the respin's first views read 679.48 ps against 678.168 ps, with
+# 7.9 ps to spare on every path as sign-off's timer reads them. A last setup repair
+# therefore reads the paths as the views do.
+read_sdc constraints/ulcomb_part_func.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable scan_en clk
+repair_after_route_views $rules $recover_view_setup_margin
+report_recovery repaired_for_views
 
 set fillers {}
 foreach flavour {R L SL} {
