@@ -27,14 +27,6 @@ proc write_block_lef {path} {
     write_abstract_lef -edge_detail 1.0 $path
 }
 
-# The same abstract with the shapes in the edge band as they are, not grown to merge: the
-# respin keeps its wires clear of the top's, and merged, its shapes on either side of a
-# top wire covered that wire in the abstract (5 shorts and spacing faults in the top's
-# routing check).
-proc write_block_lef_detailed {path} {
-    write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $path
-}
-
 # The router's extraction of a routed database, with its timing model of the rules
 proc routed_extraction {rules} {
     set_extraction_rules_file $rules
