@@ -128,18 +128,23 @@ proc build_tree {root cells {options {}}} {
     estimate_parasitics -placement
 }
 
+proc clock_buffer_count {} {
+    llength [get_cells -quiet {clkbuf* clkload*}]
+}
+
 proc clock_buffer_area {} {
     set area 0.0
     foreach inst [get_cells -quiet {clkbuf* clkload*}] { set area [expr {$area + [get_property $inst area]}] }
     return $area
 }
 
-# The tree builder's insertion delay moved by 30 to 70 ps between placements that
-# differed only in a few spare flops, and one tree left a port register 57 ps before the
-# mean. Each cell set of the settings is therefore built and taken back, and the tree of
-# least buffer area that leaves room for repair's changes below the released mean and
-# keeps the port registers near the mean is built again; the root delay below makes up
-# the rest.
+# The tree builder's insertion delay moved by 30 to 90 ps between placements that
+# differed only in a few spare flops or blockages, and one tree left a port register
+# 57 ps before the mean. Each choice of the settings is therefore built and taken back,
+# and the tree of fewest buffers (then least buffer area) that leaves room for repair's
+# changes below the released mean and keeps the port registers near the mean is built
+# again; the root's size or a delay chain below makes up the rest. Fewest buffers, since
+# a tree of 557 small buffers drew 4.21 mW and one of 273 drew 3.26 mW.
 foreach hook {begin_try undo_try keep_try} {
     if {[info commands $hook] eq ""} { error "clock: the tool layer gives no $hook" }
 }
@@ -152,11 +157,13 @@ foreach choice $clock_tree_choices {
     lassign [mean_arrivals $pins] late early
     set window [port_window $pins $port_pins]
     set area [clock_buffer_area]
+    set count [clock_buffer_count]
     set fits [expr {$late <= $clock_arrival_aim_ss - $clock_repair_allowance && $early <= $clock_arrival_aim_ff && $window <= $clock_port_window}]
-    puts [format "clock: tree of %s, %.1f um2 of buffers, mean arrival %.1f ps at SS and %.1f ps at FF, port registers within %.1f ps%s" \
-        [join $choice " with "] $area $late $early $window [expr {$fits ? "" : ", refused"}]]
+    puts [format "clock: tree of %s, %d buffers, %.1f um2, mean arrival %.1f ps at SS and %.1f ps at FF, port registers within %.1f ps%s" \
+        [join $choice " with "] $count $area $late $early $window [expr {$fits ? "" : ", refused"}]]
     undo_try
-    if {$fits && ($best eq "" || $area < [lindex $best 0])} { set best [list $area $choice] }
+    set cost [expr {$count * 1000.0 + $area}]
+    if {$fits && ($best eq "" || $cost < [lindex $best 0])} { set best [list $cost $choice] }
 }
 if {$best eq ""} { error "clock: every tree of the settings is later than the released mean arrival or spreads the port registers" }
 puts "clock: tree of [join [lindex $best 1] " with "] kept"
@@ -209,10 +216,16 @@ proc choose_masters {cells_and_masters pins} {
     return [arrival_miss $pins]
 }
 
-# The root's size alone first. A tree whose mean is later against the aim at SS than at
-# FF got no chain that met the FF aim: one delay cell put the FF mean 4.1 ps over it.
-set miss [choose_masters [list $root_cell $clock_root_sizes] $clock_pins]
+# The root's size alone, and a chain of delay cells with the root's size, are each tried
+# from the tree as built, and the one nearer the aims is kept. A tree whose mean is later
+# against the aim at SS than at FF got no chain that met the FF aim (one delay cell put
+# the FF mean 4.1 ps over it), and the root's sizes alone step by up to 18 ps.
 lassign [mean_arrivals $clock_pins] late early
+begin_try
+set miss [choose_masters [list $root_cell $clock_root_sizes] $clock_pins]
+set root_alone [get_property $root_cell ref_name]
+undo_try
+set chain_miss inf
 if {$late < $clock_arrival_aim_ss - 1.0} {
     set stages [expr {max(1, round(($clock_arrival_aim_ss - $late) / $clock_delay_stage_ss))}]
     # The chain stands beside the tree's root, so the port's wire to it keeps its driver.
@@ -236,12 +249,17 @@ if {$late < $clock_arrival_aim_ss - 1.0} {
         keep_try
         set_dont_touch $root_delay
     } else {
-        puts [format "clock: a chain of %d misses the aims by %.1f ps, the root's size alone by %.1f ps; no chain" \
-            $stages $chain_miss $miss]
         undo_try
         set root_delay {}
     }
 }
+if {![llength $root_delay]} {
+    replace_cell $root_cell $root_alone
+    estimate_parasitics -placement
+}
+puts [format "clock: root of %s alone misses the aims by %.1f ps, a chain by %s; %s kept" $root_alone $miss \
+    [expr {$chain_miss eq "inf" ? "nothing (not tried)" : [format "%.1f ps" $chain_miss]}] \
+    [expr {[llength $root_delay] ? "the chain" : "the root alone"}]]
 detailed_placement
 check_placement
 estimate_parasitics -placement

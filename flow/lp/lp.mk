@@ -36,7 +36,7 @@ LP_SDC_ALL := constraints/ulcomb_part_lp_flow.sdc constraints/ulcomb_part_lp_por
 LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PART_SETTINGS="$(LP_SETTINGS)" \
     PART_SDC_FUNC=constraints/ulcomb_part_lp_flow.sdc PART_SDC_ALL="$(LP_SDC_ALL)" \
     PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
-    PART_VIEW_STAGE=recover PART_ABSTRACT_TCL=flow/lp/abstract.tcl PART_SIGNOFF=signoff/ulcomb_part_lp.toml
+    PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
 
 ## lp-part-STEP     a step of the partition flow for the respin (lp-part-final, lp-part-recover, ...)
 .PHONY: lp-part-%
@@ -126,7 +126,7 @@ lp-lef-compare-selftest:
 lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef)" \
-	    -rd macro=ulcomb_part -rd layers="M3 M4 M5 M6" -rd grow=0.02 -rd gap=0.05 -rd depth=1.0 -rd out=flow/lp/top_edge.tcl -r flow/lp/top_edge.py \
+	    -rd macro=ulcomb_part -rd layers="M3 M4 M5 M6" -rd grow=0.02 -rd inward=0.3 -rd gap=0.05 -rd depth=1.0 -rd out=flow/lp/top_edge.tcl -r flow/lp/top_edge.py \
 	    > $(BUILD)/lp_top_edge.log 2>&1 || { tail -20 $(BUILD)/lp_top_edge.log; exit 1; }
 	@grep "^top_edge" $(BUILD)/lp_top_edge.log
 

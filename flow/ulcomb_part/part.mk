@@ -92,18 +92,16 @@ $(PART_DIR)/place/$(PART).png: $(PART_DIR)/place/$(PART).odb flow/common/picture
 	    || { tail -20 $(PART_DIR)/place/picture.log; exit 1; }
 
 ## part-abstract    LEF and per-corner Liberty of the partition for the top
-# The views follow the routed database; PART_VIEW_STAGE=place gives the early ones. A
-# respin may write them with a script of its own.
+# The views follow the routed database; PART_VIEW_STAGE=place gives the early ones.
 PART_VIEW_STAGE ?= route
-PART_ABSTRACT_TCL ?= flow/ulcomb_part/abstract.tcl
 
 .PHONY: part-abstract
 part-abstract: $(PART_DIR)/abstract/$(PART).lef $(PART_DIR)/abstract/$(PART)_TT.lib $(PART_DIR)/abstract/$(PART)_FF.lib
 
 $(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/$(PART)_SS.lib
 
-$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb $(PART_ABSTRACT_TCL) tools/layout_hooks.tcl $(PART_SDC_ALL)
-	$(call run_layout,$(PART_ABSTRACT_TCL),$(@D)/abstract_$*.log,\
+$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb flow/ulcomb_part/abstract.tcl tools/layout_hooks.tcl $(PART_SDC_ALL)
+	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
 	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
 
 # CI gate of the placed or routed partition in one mode. A constraint that matches nothing
