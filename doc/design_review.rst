@@ -536,3 +536,63 @@ of its design, the seven new ones among them, and its mutant check (27 of 30, 19
 the one of S7, which keeps the held word through ``presetn``, so ``make
 scale-bench-held-mutant`` builds it on purpose: run lshift_reset_apb fails on it at
 the first read of ``LSHIFT0`` after ``presetn`` (0x17161514 against 0x0A0A0A0A).
+
+Review of the power recovery respin
+-----------------------------------
+
+The respin's section of the plan had a review of its own. One reviewer, given
+the requirements and the plan, worked the measures, the spare cells and the
+drop-in rules through the partition and its place under the top. Copy-to-copy
+skew, IR drop, the SLVT share, utilization, mutants, coverage and equivalence
+with clock gates showed no fault. Four cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan gated a lane's sample operand as if it held for many cycles.
+       The schedule turns each lane between its two antennas in every
+       compute cycle, so the operand takes a new sample each cycle, and the
+       measure gates nothing.
+     - major
+     - The statement is removed. The split of power by unit and register
+       group is measured on the released layout first, and the measures
+       follow from it.
+     - the baseline power run and the respin's power run (*Power recovery
+       respin* record in runs/)
+   * - P2
+     - 28 spare flops with their clocks tied low and on no chain fail the
+       floorplan check's scan rules and sign-off's check of unclocked
+       registers, and a later fix would add a flop that no chain tests.
+     - major
+     - Spare flops are scan flops with D tied low, clocked from the nearest
+       leaf and stitched into the chains.
+     - ``make lp-check-floorplan`` and the scan shift of the respun
+       partition's netlist
+   * - P3
+     - The budgets count from the mean arrival of all registers (245.2 ps
+       at SS), the port registers arrive at 226.7 to 241.4 ps. With the port
+       registers kept and the others 7 ps later, the mean moves +6.4 ps and
+       the worst path (+5.5 ps, a west input) ends at -0.9 ps.
+     - major
+     - The mean stays within 3 ps of the released one at SS and FF, each port
+       register within 10 ps of its released arrival, each within 30 ps of
+       the mean.
+     - ``make lp-clock-rules``, the respun partition's sign-off and flat
+       timing
+   * - P4
+     - The ``[frozen]`` pin checks compare signal pins only. An M6 supply
+       strap moved by the respin passes them, and the reused top's vias then
+       land on nothing.
+     - minor
+     - A project check compares the respun partition's abstract with the
+       released one (pins, supply pins, obstructions) and fails on any
+       difference.
+     - ``make lp-lef-compare`` with its bad case, and the grid check of
+       ``ulcomb_top_lp``

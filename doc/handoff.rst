@@ -6,7 +6,8 @@ which holds four copies of the hard partition ``ulcomb_part``. ``make handoff``
 writes the views of both levels into ``build/handoff``, once for the frozen
 design, once for the design with the late change (the saturating
 partial-sum add), once for the derivative for one 50 MHz carrier (four
-lanes) and once for the changed top with per-layer output scaling, from the committed files and the build and sign-off runs that they
+lanes), once for the changed top with per-layer output scaling and once for
+the power recovery respin of the partition under that top, from the committed files and the build and sign-off runs that they
 make. It lists every file with its size, checksum, origin and the
 commit in ``runs/handoff-manifest.csv``. The GDS streams carry no write time,
 so one layout always gives the same checksum.
@@ -15,7 +16,7 @@ Views
 -----
 
 Each folder ``build/handoff/DESIGN/LEVEL`` (``DESIGN`` is ``frozen``,
-``changed``, ``lanes4`` or ``scale``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``)
+``changed``, ``lanes4``, ``scale`` or ``lp``, ``LEVEL`` is ``ulcomb_part`` or ``ulcomb_top``)
 holds these files.
 
 ==================  =================================  ================================================
@@ -129,6 +130,30 @@ and 10 lockup latches. The top's own segment of each scan chain grows from 106
 to 133 flops to 143 to 144, so chain ``k`` is 1,627 to 1,631 flops long in all,
 and the order of the partitions in each chain is unchanged. The run record
 *Per-layer output scaling on the routed top* (runs/) gives the stage.
+
+The power recovery respin
+-------------------------
+
+The views under ``lp`` are those of release 1.3: the respun partition
+(``lp/ulcomb_part``) and release 1.2's top with it in its four places
+(``lp/ulcomb_top``). The partition has the late change's function, ports,
+pins and pin order, outline, supply pins, routing layers, clocks, modes and
+budgets; its clock gates, clock tree, placement and cells are new, and it
+carries 37 spare clusters (*Plan of the uplink combiner*, section Power
+recovery respin of the partition). The top's DEF is release 1.2's byte for
+byte and its GDS is that layout with the respun partition's GDS merged in; its
+netlist and SPEF are release 1.2's, and its Liberty models are written again
+with the respun partition's views. An integrator who has placed release 1.2's
+block keeps its outline, pins, grid and bump plan.
+
+Three things differ at the partition's boundary. Its abstract's shapes in the
+1 um edge band are the respin's own, written as they are and not merged: the
+respin keeps clear of release 1.2's top wires that reach into that band, and
+its obstructions differ from the released abstract's (an open item,
+``signoff/pending``). The scan chains are stitched anew, so their lengths
+differ: LP_CHAINS. And the views' port timing is the respin's own, which
+the flow kept within half the top's slack of the released partition's at each
+port.
 
 Limits of the views
 -------------------

@@ -694,6 +694,186 @@ port timing. At least 95% of the start's standard cells stay where they
 were. New flops are scan flops in the top's own segment of the chains, which
 stays within one flop of the same length in all 16 chains.
 
+Power recovery respin of the partition
+--------------------------------------
+
+A second tape-out of the partition lowers its logic power, with its function,
+latency, pipeline and port timing unchanged. The respun partition
+(``ulcomb_part_lp``) is a drop-in under the top with per-layer scaling: the
+released outline, pins, pin order, supply pins, routing layers and clock
+arrivals stay, so that top's layout is taken as it is, its GDS merged with
+the new partition's. Releases 1.0 to 1.2 keep their own flows and settings.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the sign-off command's power check on the released changed
+partition (the *Power recovery respin* record in runs/): 92.92 mW on the
+partition bench's ``workload`` run, of which the banks take 61.52 mW (their
+Liberty and the power plan's 3 mW each), so the logic takes 31.40 mW. The
+per-instance table, summed by ``flow/lp/power_split.py``:
+
+.. list-table:: Baseline logic power by cell kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Power
+   * - Registers
+     - 5,937
+     - 10.17
+   * - Gates
+     - 20,380
+     - 9.05
+   * - Buffers and inverters (repair, ports, flop outputs)
+     - 9,279
+     - 6.42
+   * - Clock tree buffers
+     - 807
+     - 5.48
+   * - Hold delay cells
+     - 1,676
+     - 0.20
+   * - Clock gates
+     - 82
+     - 0.08
+
+The lanes take 16.7 mW, 6.7 mW of it in their 2,432 registers. Every lane
+and layer-sum register is clocked in every cycle, and their data moves in a
+third of them. In the weight-load cycles of the run (about a third) the
+schedule holds its step, so the lanes' operands hold and the registers load
+the value they already have. That is the one register group that loads
+without use. The groups that hold their value (sample buffers, bank read and
+merge registers, both middle stages) are gated already. Leakage at the
+typical corner is 0.08 mW for all standard cells, and the internal power of
+a cell differs by 2 to 8% between flavours, so flavour changes save little.
+A leaf cluster of the released tree holds 4 to 9 registers in most places
+(575 leaves, 12 levels), because a skew bound of 20 ps kept the tree builder
+from merging them.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Measures, expected and measured saving of logic power
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Measure
+     - Expected
+     - Measured (see the record)
+   * - Clock gates on the lanes and the layer sums, open while a step of
+       the last seven cycles is in their pipeline (``lp/lane_gate.patch``)
+     - 1.4 to 1.8 mW
+     - 1.10 mW: registers 10.17 to 8.86 mW, the gates themselves 0.08 to
+       0.29 mW
+   * - A clock tree of fewer, fuller leaves: a skew bound of 30 ps in place
+       of 20 ps, no BUFx4 leaves, one gate for each register group so that
+       gated branches stay leaves
+     - 1.0 to 1.5 mW
+     - 1.84 mW: clock buffers 5.48 to 3.64 mW (807 to 296 buffers)
+   * - Flavour and size recovery on the routed database, every path through a
+       changed cell keeping 8 ps of setup at SS and 2 ps of hold at FF; the
+       cells on the ports' paths are kept
+     - 0.5 to 1.0 mW
+     - 0.83 mW with the new placement and repair: gates 9.05 to 8.60 mW,
+       buffers and inverters 6.42 to 5.96 mW, hold cells 0.20 to 0.28 mW
+
+The gates' enable is the OR of the schedule's last seven step flags. A lane's
+operand register loads the step of three cycles before, its partial products
+and sum follow, and the layer sums load the step of seven cycles before, so
+every register that feeds a layer sum loads in every cycle that the ungated
+design would use. Outside those cycles the registers hold, where the ungated
+design loaded products that the accumulator's clear throws away. With one
+gate for all 300 registers of a lane, the gated branches needed deeper trees,
+and the tree's mean arrival came 52 ps late with 918 buffers. One gate for
+each group of 16 to 58 registers (nine a lane, six in the layer sums) keeps
+each gated branch a leaf. The new gates are LVT, like the tree's buffers. With
+the RVT gates of the wrapper, whose delay grows more from FF to SS, a fifth of
+the registers moved the mean against the port registers, later at SS and
+earlier at FF, and the west inputs missed setup by 7 ps once their hold was
+mended.
+
+The tree builder's insertion delay moved by 30 to 90 ps between placements
+that differed only in a few spare flops or edge blockages, and no cell set or
+option of the tree builder came out early on all of them. The clock stage
+therefore builds a tree with each of twelve choices (five cell sets, smaller
+sink clusters, the tree builder without its timing view), takes each back,
+and keeps the one of fewest buffers that leaves 5 ps below the released
+mean for repair and keeps every port register within 24 ps of the mean (the
+stage's estimate). A tree of 557 small buffers drew 4.21 mW, one of 273
+drew 3.26 mW, so the count decides before the area.
+
+Clock rules
+~~~~~~~~~~~
+
+The top's clock offset was set against the released partition's insertion,
+and the partition's port budgets count from the mean arrival of its
+registers. The respun partition therefore keeps, at SS and at FF:
+
+* the mean arrival of all registers within 3 ps of the released 245.2 ps (SS)
+  and 142.7 ps (FF);
+* every port register within 10 ps of its released arrival;
+* every port register within 30 ps of the mean.
+
+The tree alone comes out earlier than the released one, so after repair the
+clock stage brings the stage's mean estimate (late at SS, early at FF) to an
+aim: it tries the tree's root in each of four sizes alone, and a chain of
+buffers beside the root with the root's size, and keeps the one nearer the
+aim.
+The released partition's clock stage reads 291.4 ps and 146.7 ps, and its
+sign-off 245.2 ps and 142.7 ps. The respin's port registers spread from
+12.3 ps before to 6.5 ps after their released arrivals at SS, so the aim is
+2.4 ps (SS) and 1.0 ps (FF) later than the released estimate, which centres
+them under the 10 ps rule. ``make lp-clock-rules`` judges the three rules on
+sign-off's parasitics against the released partition's arrivals, which
+``make lp-clock-reference`` writes into ``tests/cases_lp``.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters hold a NAND2, a NOR2, an AO22, two inverters, a BUFx2, two
+scan flops and a tie cell. They are placed after the first global placement:
+one in each bank channel, six along the middle of the band, and one more at
+each cell still farther than 22 um from a cluster. The aim is closer than the
+30 um rule because the tree's and repair's cells come later; at 26 um two
+leaf buffers of the tree ended 31.2 um from the nearest cluster. The flops have D tied low,
+SE on the scan enable and CLK on ``clk``, so the tree clocks them from the
+nearest leaf and the chains take them like any other flop. The gates and ties
+are kept from repair. Every logic cell must lie within 30 um of a cluster
+(``make lp-spare-reach``).
+
+Drop-in rules
+~~~~~~~~~~~~~
+
+The sign-off configuration of the respin keeps ports, pins, pin order and
+outline against the released changed partition's final layout. Its abstract
+must equal the released one in outline, signal pins, supply pins and
+obstructions (``make lp-lef-compare``), and the top's DEF must equal release
+1.2's byte for byte (``make lp-top-unchanged``).
+
+Two things that the abstract does not hold bind the respin as well. The top's
+router reached into each partition's 1 um edge band, where the released
+abstract shows the partition's own shapes, to meet the pins: 230 pieces of
+the top's signal wiring on M3 to M6 lie inside the outline, apart from the
+pins. They stay where they are, so the respin's placement stage puts a
+routing blockage on each, reaching out to the nearest edge and cut back from
+the pins (``flow/lp/top_edge.tcl``, written by ``make lp-edge-reference``
+from release 1.2's top DEF), and the recovery stage takes the blockages out
+before it writes the layout. The reach to the edge is for the abstract, which
+covers each layer from the inside out to the partition's outermost shape: a
+respin wire between a top wire and the edge would cover the top wire there. The respin's own shapes in the
+band therefore differ from the released ones, and its abstract's obstructions
+with them. And the top was closed on the released partition's port timing,
+which beat the budgets by 12 to 98 ps at SS, not on the budgets alone: a path
+from ``psum_out_layer`` through the per-layer scaling ran 40 ps over on the
+respin's first layout. The respin's flow constraints
+(``constraints/ulcomb_part_lp_flow.sdc``) therefore set each signal port's
+budget to the released partition's timing at that port plus 5 ps, from the
+released layout's slack on the router's extraction (``make
+lp-port-reference``); sign-off judges the respin on the partition's own
+budgets, and the views are written on them, since a view's minimum period
+counts the port paths against their budgets.
+
 Estimates
 ---------
 

@@ -80,7 +80,7 @@ lp-top-bench: lp-top-source
 
 ## lp-top-final     release 1.2's top DEF and its GDS merged with the respun partition's
 .PHONY: lp-top-final
-lp-top-final: $(LP_TOP_DIR)/final/ulcomb_top.gds
+lp-top-final: $(LP_TOP_DIR)/final/ulcomb_top.gds lp-top-source
 
 $(LP_TOP_DIR)/final/ulcomb_top.gds: $(LP_TOP_START)/ulcomb_top.gds $(LP_PART_GDS) $(LP_PART_LEF) flow/common/gds.py flow/ulcomb_top/gds_merge.py
 	@mkdir -p $(@D)

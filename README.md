@@ -29,27 +29,34 @@ partition: its whole sign-off and own checks on the design files of commit
 5a98dbf (records *Sign-off of the top with per-layer scaling* and *Per-layer
 output scaling on the routed top*), repeated with every figure and layout
 equal by the clean-clone `make signoff` of commit 5c3cde5 (record
-*Clean-clone sign-off at 5c3cde5 (release 1.2)*). Slack is the worst over SS, TT and FF; figures that touch the memories
+*Clean-clone sign-off at 5c3cde5 (release 1.2)*). The column of release 1.3 is the
+power recovery respin of the partition under release 1.2's top: the whole sign-off of
+both its levels and its own checks on the design files of commit 8c356b2 (record *Power
+recovery respin* in `runs/`); its baseline, 31.40 mW of logic power in the released
+changed partition, is the same record's power run of release 1.2's partition. Slack is the worst over SS, TT and FF; figures that touch the memories
 rest on their typical-only view and are estimates. The full tables, with the
 frozen design, are in *Release history* (`runs/`).
 
-| Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (1.2) |
-|---|---|---|---|---|
-| Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s | 16 cycles, 92.16 M vectors/s |
-| Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles |
-| SRAMs | 72 | 72 | 72 | 72 |
-| Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's |
-| Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um |
-| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's |
-| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps |
-| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps |
-| Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 11.5 ps | 28.2 ps |
-| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% | 0.33% / 1.62% (VDD 1.37%) |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) |
-| Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 | top 27/30, 19/20 |
-| Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 143 to 144 flops |
-| ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.06% of the top's cells |
+| Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (1.2) | Power recovery respin (1.3) |
+|---|---|---|---|---|---|
+| Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s | 16 cycles, 92.16 M vectors/s | 16 cycles, 92.16 M vectors/s |
+| Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
+| SRAMs | 72 | 72 | 72 | 72 | 72 |
+| Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's | the late change's; 62.1% routed |
+| Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um | release 1.2's top, unchanged |
+| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +1.7 / +3.6 ps |
+| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps | +5.7 / +14.6 ps |
+| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps | +1.7 / +9.4 ps |
+| Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 11.5 ps | 28.2 ps | 28.2 ps |
+| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% | 5.8% |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% | 0.33% / 1.62% (VDD 1.37%) | 0.41% / 1.55% (VDD 1.37%) |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) | 100% / 100% |
+| Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 | top 27/30, 19/20 | 29/30, 20/20 / 28/30, 19/20 |
+| Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 143 to 144 flops | shifted through every chain; partition chains 375 to 377 flops |
+| ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.06% of the top's cells | n/a (partition laid out anew, top's DEF unchanged) |
+| Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.63 mW (-12.0%) |
+| Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.14 mW |
+| Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.14 mW | 403.43 mW | 388.31 mW |
 
 ## Status
 
@@ -58,6 +65,8 @@ frozen design, are in *Release history* (`runs/`).
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
+
+| 1.3 (not yet named) | 8c356b2 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.63 mW against 31.40 mW, -12.0%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; flat timing, port clocks, SLVT share, scan shift and four-state runs of the respin pass | P3's rule on each port register: 36 of 446 more than 10 ps from their released arrival at SS (worst -15.9 ps), 16 at FF; the abstract's obstructions differ from the released ones (3,127 shapes); CI and the clean-clone `make signoff` not yet run on it |
 
 Open items with their figures are in `signoff/pending`:
 
