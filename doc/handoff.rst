@@ -151,7 +151,7 @@ Three things differ at the partition's boundary. Its abstract's shapes in the
 respin keeps clear of release 1.2's top wires that reach into that band, and
 its obstructions differ from the released abstract's (an open item,
 ``signoff/pending``). The scan chains are stitched anew, so their lengths
-differ: LP_CHAINS. And the views' port timing is the respin's own, which
+differ: 375 to 377 flops in each of the partition's chains, 1,644 to 1,648 in each chain of the top. And the views' port timing is the respin's own, which
 the flow kept within half the top's slack of the released partition's at each
 port.
 

@@ -219,5 +219,5 @@ folders; the layout repeats exactly at 8, which the flow uses.
        buffers and drew 4.21 mW, against 273 buffers and 3.26 mW in the
        run above. 3 faults left at the top, at ``u_part0``'s west edge.
    * - Blockages 0.3 um further inward; trees ranked by buffer count
-     - RUN_FINAL_POWER
-     - RUN_FINAL_NOTE
+     - 27.63 mW
+     - The final layout (DEF 50907754582b, the same at 4 and 8 threads): both levels SIGNOFF PASS; 36 port registers more than 10 ps from their released arrival (open item).
