@@ -33,9 +33,13 @@ LP_SETTINGS := flow/lp/part.tcl flow/lp/top_edge.tcl
 LP_SDC_ALL := constraints/ulcomb_part_lp_flow.sdc constraints/ulcomb_part_lp_port_slack.tcl constraints/ulcomb_part_lp_top_slack.tcl \
     constraints/ulcomb_part_func.sdc \
     constraints/ulcomb_part_shift.sdc constraints/ulcomb_part_io.sdc
+# Files that the recovery stage reads beside its script
+LP_RECOVER_INPUTS := flow/lp/recover_cells.tcl flow/lp/port_clocks.tcl \
+    tests/cases_lp/released_clocks_ss.txt tests/cases_lp/released_clocks_ff.txt
 LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PART_SETTINGS="$(LP_SETTINGS)" \
     PART_SDC_FUNC=constraints/ulcomb_part_lp_flow.sdc PART_SDC_ALL="$(LP_SDC_ALL)" \
     PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
+    PART_RECOVER_INPUTS="$(LP_RECOVER_INPUTS)" \
     PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
 
 ## lp-part-STEP     a step of the partition flow for the respin (lp-part-final, lp-part-recover, ...)

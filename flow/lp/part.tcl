@@ -74,7 +74,7 @@ set clock_root_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
 # the cells that stay (clock tree, spares, port buffers, tie, fill and tap cells)
 set recover_setup_margin 8
 set recover_hold_margin 2
-set recover_skip {clkbuf* clkload* clock_root_delay* spare* input* output* *TIE* *FILLER* *DECAP* *TAP* ICG* HB*}
+set recover_skip {clkbuf* clkload* clock_root_delay* port_clock_delay* spare* input* output* *TIE* *FILLER* *DECAP* *TAP* ICG* HB*}
 
 # Margins of the repair on extracted parasitics that ends the recovery. Hold repair with
 # more margin put back the buffers that the recovery takes off the outputs' paths.
@@ -84,3 +84,25 @@ set recover_final_hold_margin 2
 # Setup margin of the last repair, with a gate's inputs taken as switching together as
 # the views are timed, so that the views' minimum period stays below the period
 set recover_view_setup_margin 2
+
+# Port registers' clocks after routing: the released partition's arrivals (the clock rules
+# check's reference), the offset at either corner below which a port register moves onto a
+# buffer of its own, and the offset within which the buffer must bring its registers at
+# both corners. The rule is 10 ps on the check's arrivals, which read up to 1.3 ps below
+# the stage's at SS and up to 2.1 ps above them at FF. One buffer serves registers whose
+# SS offsets lie within the spread; the cells are the tree's LVT and RVT buffers, and a
+# leaf buffer may take any size of them, with its sinks' slew at SS within the bound (ps):
+# sign-off allows 60 ps at TT, where slews are smaller.
+set port_clock_reference tests/cases_lp
+set port_clock_threshold 8.0
+set port_clock_aim 7.0
+set port_clock_spread 6.0
+set port_clock_cells {}
+foreach flavour {L R} {
+    foreach size {2 3 4 4f 5 6f} { lappend port_clock_cells BUFx${size}_ASAP7_75t_$flavour }
+}
+set port_clock_max_slew 55.0
+set port_clock_leaf_cells {}
+foreach flavour {L R} {
+    foreach size {4 4f 5 6f 8 10 12f 16f} { lappend port_clock_leaf_cells BUFx${size}_ASAP7_75t_$flavour }
+}

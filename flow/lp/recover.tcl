@@ -4,6 +4,7 @@
 source flow/common/setup.tcl
 source flow/ulcomb_part/config.tcl
 source flow/lp/recover_cells.tcl
+source flow/lp/port_clocks.tcl
 
 define_corners SS FF
 foreach corner {SS FF} {
@@ -33,6 +34,14 @@ proc report_recovery {name} {
     report_power -corner SS > [flow_env STAGE_DIR]/reports/$name.power.rpt
 }
 report_recovery before
+
+# Early port registers onto buffers of their own (the drop-in rule on port clocks), first,
+# so that the recovery and the repairs see their clocks as they stay
+begin_edits
+align_port_clocks $port_clock_reference $port_clock_cells $port_clock_leaf_cells $port_clock_max_slew $port_clock_threshold $port_clock_aim $port_clock_spread
+puts "recover: routed [finish_edits]"
+report_port_clocks $port_clock_reference $port_clock_threshold
+report_recovery port_clocks
 
 # Cells on the clock tree, the spares, the port buffers and the hold and delay cells stay
 # as they are. The margins are kept on the router's extraction, which reads within a few
@@ -129,7 +138,14 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-write_route_markers $dir/recover.drc.rpt M2 M6
+# The router's check with the blockages of the top's edge wires in place: a respin wire
+# that reaches into one counts there. Its count is printed; the check of the layout as it
+# is saved, without them, follows below.
+write_route_markers $dir/recover.keepout.rpt M2 M6
+set handle [open $dir/recover.keepout.rpt]
+set keepout [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "recover: $keepout router markers with the blockages of the top's edge wires in place"
 
 # The blockages of the top's edge wires served the routing; the views show the wires
 # alone.
@@ -142,9 +158,11 @@ if {$removed != [llength $top_edge_shapes]} {
     error "recover: $removed routing blockages found, against [llength $top_edge_shapes] placed for the top's edge wires"
 }
 puts "recover: $removed blockages of the top's edge wires taken out"
+write_route_markers $dir/recover.drc.rpt M2 M6
 
 save_stage $dir $part_top
 routed_extraction $rules
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing $dir recover
+report_port_clocks $port_clock_reference 10.0
 report_design_area

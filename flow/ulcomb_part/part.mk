@@ -199,10 +199,12 @@ $(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/inputs.sha
 part-recover: $(PART_DIR)/recover/$(PART).odb
 
 PART_RECOVER_TCL ?=
+# files that the recovery script reads beside itself
+PART_RECOVER_INPUTS ?=
 $(PART_DIR)/recover/inputs.sha: FORCE | $(PART_DIR)/route/$(PART).odb
 	@[ -n "$(PART_RECOVER_TCL)" ] || { echo "part-recover: this flow has no recovery stage"; exit 1; }
 	$(call content_stamp,$(PART_DIR)/route/$(PART).def $(PART_SDC_ALL) $(PART_LAYOUT_COMMON) \
-	    $(PART_RECOVER_TCL),$(VT_LIST) $(DONT_USE))
+	    $(PART_RECOVER_TCL) $(PART_RECOVER_INPUTS),$(VT_LIST) $(DONT_USE))
 
 $(PART_DIR)/recover/$(PART).odb: $(PART_DIR)/recover/inputs.sha
 	$(call run_layout,$(PART_RECOVER_TCL),$(@D)/recover.log,\
