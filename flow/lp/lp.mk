@@ -113,6 +113,7 @@ LP_CHECK_DIR := $(BUILD)/checks_lp
 ## lp-lef-compare   the respun partition's abstract against the released one: pins, supply pins, obstructions
 .PHONY: lp-lef-compare lp-lef-compare-selftest
 lp-lef-compare:
+	$(MAKE) lp-part-abstract
 	python3 checks/lef_compare.py $(BUILD)/ulcomb_part_eco/abstract/ulcomb_part.lef $(LP_PART_LEF) ulcomb_part --pending signoff/pending
 
 # The check must fail when one supply strap of the released abstract moves by one
