@@ -147,13 +147,15 @@ with the respun partition's views. An integrator who has placed release 1.2's
 block keeps its outline, pins, grid and bump plan.
 
 Three things differ at the partition's boundary. Its abstract's shapes in the
-1 um edge band are the respin's own, written as they are and not merged: the
-respin keeps clear of release 1.2's top wires that reach into that band, and
-its obstructions differ from the released abstract's (an open item,
-``signoff/pending``). The scan chains are stitched anew, so their lengths
-differ: 375 to 377 flops in each of the partition's chains, 1,644 to 1,648 in each chain of the top. And the views' port timing is the respin's own, which
+1 um edge band are the respin's own: the respin keeps clear of release 1.2's
+top wires that reach into that band, and its obstructions differ from the
+released abstract's (an open item, ``signoff/pending``). The scan chains are
+stitched anew, so their lengths differ: 375 to 377 flops in each of the
+partition's chains, 1,643 to 1,652 in each chain of the top (scan shift of
+the layout of b753512). And the views' port timing is the respin's own, which
 the flow kept within half the top's slack of the released partition's at each
-port.
+port. The port registers' clocks stay within 10 ps of their released arrivals
+(worst -7.9 ps at SS, -7.5 ps at FF, *Power recovery respin* record).
 
 Limits of the views
 -------------------

@@ -765,18 +765,18 @@ Measures
        the last seven cycles is in their pipeline (``lp/lane_gate.patch``)
      - 1.4 to 1.8 mW
      - 1.10 mW: registers 10.17 to 8.86 mW, the gates themselves 0.08 to
-       0.29 mW
+       0.29 mW (layout of b753512)
    * - A clock tree of fewer, fuller leaves: a skew bound of 30 ps in place
        of 20 ps, no BUFx4 leaves, one gate for each register group so that
        gated branches stay leaves
      - 1.0 to 1.5 mW
-     - 1.84 mW: clock buffers 5.48 to 3.64 mW (807 to 296 buffers)
+     - 1.87 mW: clock buffers 5.48 to 3.61 mW (807 to 296 buffers)
    * - Flavour and size recovery on the routed database, every path through a
        changed cell keeping 8 ps of setup at SS and 2 ps of hold at FF; the
        cells on the ports' paths are kept
      - 0.5 to 1.0 mW
-     - 0.83 mW with the new placement and repair: gates 9.05 to 8.60 mW,
-       buffers and inverters 6.42 to 5.96 mW, hold cells 0.20 to 0.28 mW
+     - 0.77 mW with the new placement and repair: gates 9.05 to 8.61 mW,
+       buffers and inverters 6.42 to 6.02 mW, hold cells 0.20 to 0.27 mW
 
 The gates' enable is the OR of the schedule's last seven step flags. A lane's
 operand register loads the step of three cycles before, its partial products
@@ -796,7 +796,7 @@ mended.
 The tree builder's insertion delay moved by 30 to 90 ps between placements
 that differed only in a few spare flops or edge blockages, and no cell set or
 option of the tree builder came out early on all of them. The clock stage
-therefore builds a tree with each of twelve choices (five cell sets, smaller
+therefore builds a tree with each of eighteen choices (five cell sets, smaller
 sink clusters, the tree builder without its timing view), takes each back,
 and keeps the one of fewest buffers that leaves 5 ps below the released
 mean for repair and keeps every port register within 24 ps of the mean (the
@@ -824,7 +824,19 @@ The released partition's clock stage reads 291.4 ps and 146.7 ps, and its
 sign-off 245.2 ps and 142.7 ps. The respin's port registers spread from
 12.3 ps before to 6.5 ps after their released arrivals at SS, so the aim is
 2.4 ps (SS) and 1.0 ps (FF) later than the released estimate, which centres
-them under the 10 ps rule. ``make lp-clock-rules`` judges the three rules on
+them under the 10 ps rule. The tree builder still left 36 port registers 10
+to 16 ps early on the east and north edges of the first signed-off layout, so
+the recovery stage, on the routed database, reads each port register's
+arrival at SS and FF as the check does (midway between early and late, from
+the router's extraction, which read within 1.3 ps of sign-off's at SS and 0.3
+to 2.1 ps below it at FF) and gives each leaf buffer of a register more than
+8 ps off the size and flavour (LVT or RVT) that bring its port registers
+nearest, with its sinks' slew at SS within 55 ps (sign-off allows 60 ps at
+TT); a register still early after that would get a buffer of its own. On the
+layout of b753512 that resized 16 leaf buffers and added none, and the worst
+port register read -7.9 ps at SS and -7.5 ps at FF. A register moved to
+another leaf instead changed both leaves' loads, and the registers left on a
+leaf that lost some came 8 ps earlier. ``make lp-clock-rules`` judges the three rules on
 sign-off's parasitics against the released partition's arrivals, which
 ``make lp-clock-reference`` writes into ``tests/cases_lp``.
 
@@ -853,13 +865,17 @@ obstructions (``make lp-lef-compare``), and the top's DEF must equal release
 
 Two things that the abstract does not hold bind the respin as well. The top's
 router reached into each partition's 1 um edge band, where the released
-abstract shows the partition's own shapes, to meet the pins: 230 pieces of
-the top's signal wiring on M3 to M6 lie inside the outline, apart from the
-pins. They stay where they are, so the respin's placement stage puts a
+abstract shows the partition's own shapes, to meet the pins: the top's
+signal wiring on M3 to M6 inside the outline, apart from the pins, makes 166
+rectangles once grown and merged. They stay where they are, so the respin's placement stage puts a
 routing blockage on each, reaching out to the nearest edge and cut back from
 the pins (``flow/lp/top_edge.tcl``, written by ``make lp-edge-reference``
 from release 1.2's top DEF), and the recovery stage takes the blockages out
-before it writes the layout. The reach to the edge is for the abstract, which
+before it writes the layout. The router's check of the saved layout is written once they
+are out; a check with them in place, counted apart in the stage's log, shows
+where a respin wire still reaches into one (4 markers on the final layout, at
+M6 pins on the east edge, where the router came down to M5 under the pin),
+and the top's sign-off with the respin judges whether it meets a top wire. The reach to the edge is for the abstract, which
 covers each layer from the inside out to the partition's outermost shape: a
 respin wire between a top wire and the edge would cover the top wire there. The respin's own shapes in the
 band therefore differ from the released ones, and its abstract's obstructions
@@ -868,9 +884,11 @@ which beat the budgets by 12 to 98 ps at SS, not on the budgets alone: a path
 from ``psum_out_layer`` through the per-layer scaling ran 40 ps over on the
 respin's first layout. The respin's flow constraints
 (``constraints/ulcomb_part_lp_flow.sdc``) therefore set each signal port's
-budget to the released partition's timing at that port plus 5 ps, from the
-released layout's slack on the router's extraction (``make
-lp-port-reference``); sign-off judges the respin on the partition's own
+budget to the released partition's timing at that port plus half of the
+top's slack through that pin less 4 ps (half, since a path between two
+partitions passes two of them), never more than the partition's own budget,
+from the released layout's slack on the router's extraction and release
+1.2's top (``make lp-port-reference``); sign-off judges the respin on the partition's own
 budgets, and the views are written on them, since a view's minimum period
 counts the port paths against their budgets.
 

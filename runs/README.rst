@@ -210,3 +210,21 @@ after.
      - 0
      - 0 outside the stock rules
      - every layout checksum and recorded figure equal; 3 h 25 min 9 s
+   * - ulcomb_part_lp-power
+     - c9f6115, the late change and ``lp/lane_gate.patch``; flow of 8c356b2
+     - power recovery respin to GDS, whole sign-off of ``ulcomb_part_lp`` and ``ulcomb_top_lp`` (SIGNOFF PASS, 29 checks each)
+     - +1.7 (partition), +5.7 (top)
+     - 0
+     - +3.6 (partition), +14.6 (top)
+     - 0
+     - 0 outside the stock rules
+     - logic power 27.63 mW (baseline 31.40); 36 port registers more than 10 ps from their released clock arrival at SS, 16 at FF
+   * - ulcomb_part_lp-power
+     - the same RTL; flow of b753512
+     - the recovery stage resizes the leaf buffers of early port registers; whole sign-off of both levels again (SIGNOFF PASS, 29 checks each) and the own checks
+     - +4.1 (partition), +6.6 (top), +5.1 (flat)
+     - 0
+     - +2.4 (partition), +14.6 (top), +7.9 (flat, FF)
+     - 0
+     - 0 outside the stock rules
+     - logic power 27.66 mW (-11.9%); 33,377 cells, 62.1%; SLVT 5.8% (chip 6.2%); IR 0.41% / top VDD 1.37%, VSS 1.55%; every port register within 7.9 ps of its released arrival; top 388.45 mW

@@ -219,5 +219,179 @@ folders; the layout repeats exactly at 8, which the flow uses.
        buffers and drew 4.21 mW, against 273 buffers and 3.26 mW in the
        run above. 3 faults left at the top, at ``u_part0``'s west edge.
    * - Blockages 0.3 um further inward; trees ranked by buffer count
+       (design files of 8c356b2)
      - 27.63 mW
-     - The final layout (DEF 50907754582b, the same at 4 and 8 threads): both levels SIGNOFF PASS; 36 port registers more than 10 ps from their released arrival (open item).
+     - Layout DEF 50907754582b, the same at 4 and 8 threads: both levels
+       SIGNOFF PASS, but 36 port registers more than 10 ps from their
+       released arrival at SS (worst -15.9 ps) and 16 at FF (worst
+       -11.5 ps), all early, on the east and north edges; and 4 router
+       markers where a respin wire under an M6 pin on the east edge reaches
+       into a blockage of the top's wires, which CI's routing gate counted.
+   * - Early port registers onto a buffer of their own after routing
+     - not signed off
+     - The smallest buffer adds 15 to 20 ps at SS: 111 registers 8 to 12 ps
+       early had no cell that fit, and 30 stayed beyond 10 ps (the router's
+       extraction).
+   * - Early port registers moved to a later leaf buffer nearby
+     - not signed off
+     - The leaves that lost registers drove less and came earlier: the
+       registers left on one came 8 ps earlier, and the worst stayed at
+       -16.0 ps.
+   * - Each leaf buffer of a port register beyond 8 ps takes the size and
+       flavour that bring its port registers nearest, its sinks' slew at SS
+       within 55 ps (design files of b753512)
+     - 27.66 mW
+     - The final layout (DEF 897d47fb7082): 16 leaf buffers changed, no
+       buffer added; both levels SIGNOFF PASS and every clock rule met
+       (worst port register -7.9 ps at SS, -7.5 ps at FF). The router's
+       check of the saved layout, once the blockages are out, has no
+       marker; the 4 markers against the blockages are counted apart.
+
+Sign-off of the final layout
+----------------------------
+
+Both levels on the design files of b753512 (``signoff run ... -j 12
+--record``), the partition first, then the top with its GDS and views::
+
+    PASS  slack        ... setup/func/SS 0.004144 ns (at least 0), smp_in_data[60] to smp_west_data[60]$_DFF_P_/D
+    PASS  clocks       ... slew/func/TT 35.47 ps (at most 60); port_skew/func/SS/clk 0.026001 ns (at most 0.033908)
+    PASS  ir           ... drop/VDD 0.41114 % (at most 1); drop/VSS 0.361 % (at most 1)
+    PASS  power        ... 89.17 mW on the run test=workload,seed=1,psum=saturate, mode func, corner TT
+    figures: ... power_mw=89.172 ... setup_slack_ns=0.004144 hold_slack_ns=0.002365 ... logic_power_mw=27.664
+    SIGNOFF PASS ulcomb_part_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  slack        ... min_period/func/SS 0.002354 ns (at least 0), u_part0/clk
+    PASS  ir           ... drop/VDD 1.3674 % (at most 2); drop/VSS 1.5546 % (at most 2), at u_part3
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=388.45 ... setup_slack_ns=0.006648 hold_slack_ns=0.014641 ...
+    SIGNOFF PASS ulcomb_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on the same outputs (``make lp-checks``): the clock
+rules (``make lp-clock-rules``)::
+
+    PASS clock_rules mean ss: 244.0 ps over 6011 registers, released 245.1 ps over 5937, -1.1 ps, limit 3 ps
+    PASS clock_rules ports ss: 446 port registers against their released arrival, worst -7.9 ps at write_weight[21]$_DFFE_PP_/CLK, 0 beyond 10 ps
+    PASS clock_rules window ss: 468 port registers, farthest -26.0 ps from the mean at spare_cluster30_6/CLK, limit 30 ps
+    PASS clock_rules mean ff: 140.4 ps over 6011 registers, released 142.6 ps over 5937, -2.3 ps, limit 3 ps
+    PASS clock_rules ports ff: 446 port registers against their released arrival, worst -7.5 ps at smp_out_data[40]$_DFF_P_/CLK, 0 beyond 10 ps
+    PASS clock_rules window ff: 468 port registers, farthest -11.2 ps from the mean at spare_cluster0_7/CLK, limit 30 ps
+
+flat timing over both levels on sign-off's parasitics (func SS setup +5.1 ps,
+hold +27.6 ps; func FF hold +7.9 ps; shift passes in both corners), port
+register clocks at the top (28.2 ps from the mean at SS, limit 30 ps), the
+chip's SLVT share (6.2%), scan shift through every chain of both levels
+(partition chains of 375 to 377 flops), the four-state reset runs of both
+levels, the floorplan check, the spare reach (28.0 um, limit 30 um) and the
+top's DEF (c55d11dbb58a, release 1.2's) pass. The abstract comparison passes
+on outline, signal pins and supply pins; its obstructions differ (3,400
+shapes differ, against 3,000 released ones), an open item
+(``lp_lef_obstructions`` in ``signoff/pending``).
+
+Equivalence with the late change
+--------------------------------
+
+Sign-off's equivalence check proves the respin's netlist equal to its own RTL.
+``make lp-equiv-late-change`` compares it with the late change's RTL as well;
+on the design files of b753512 the equivalence tool ended inconclusive::
+
+    [eqcheck] diagnosis: registers without partner (clock gates): candidate g_lane[3].u_lane.g_gate[8].u_gate.u_icg, ... and 74 more
+    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    equivalence: no proof (exit 2)
+
+The gated lane and layer-sum registers hold in cycles where the late change's registers load, so
+no register pairs with its counterpart there, and the 78 new clock gates have
+none. The comparison stays unproved; the locked bench stands for it.
+
+Before and after
+----------------
+
+Baseline: release 1.2's changed partition (the baseline power run above, its
+sign-off rows in ``runs/signoff.csv``) and release 1.2's top with per-layer
+scaling. Respin: the design files of b753512, the sign-off runs above. SLVT
+shares are the project's cell count (``make cell-share``, run on the released
+partition's final DEF with the respin's check settings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Baseline
+     - Respin
+     - Change
+   * - Partition power, banks at 3 mW each (mW)
+     - 92.92
+     - 89.17
+     - -3.75
+   * - Logic power (mW)
+     - 31.40
+     - 27.66
+     - -3.74 (-11.9%; bound 28.26)
+   * - Registers (mW)
+     - 10.17
+     - 8.86
+     - -1.31
+   * - Clock tree buffers (mW, count)
+     - 5.48 (807)
+     - 3.61 (296)
+     - -1.87
+   * - Clock gates (mW, count)
+     - 0.08 (82)
+     - 0.29 (160)
+     - +0.21
+   * - Gates (mW)
+     - 9.05
+     - 8.61
+     - -0.44
+   * - Buffers and inverters (mW)
+     - 6.42
+     - 6.02
+     - -0.40
+   * - Hold and delay cells (mW, count)
+     - 0.20 (1,676)
+     - 0.27 (1,949)
+     - +0.07
+   * - Internal / switching / leakage (mW, banks' Liberty included)
+     - 29.26 / 13.51 / 2.14
+     - 26.29 / 12.79 / 2.09
+     - -2.97 / -0.72 / -0.05
+   * - Top power, banks at 3 mW each (mW)
+     - 403.43
+     - 388.45
+     - -14.98
+   * - Mean register clock arrival, SS / FF (ps)
+     - 245.1 / 142.6
+     - 244.0 / 140.4
+     - -1.1 / -2.3
+   * - Worst port register against its released arrival, SS / FF (ps)
+     - 0 / 0
+     - -7.9 / -7.5
+     - limit 10
+   * - Partition setup / hold (ps)
+     - +5.5 / +9.9
+     - +4.1 / +2.4
+     - 
+   * - Top setup / hold (ps)
+     - +11.0 / +14.6
+     - +6.6 / +14.6
+     - 
+   * - Flat setup / hold, both levels (ps)
+     - +10.9 / +9.9
+     - +5.1 / +7.9
+     - 
+   * - Partition cells after synthesis (sign-off figure) / cell area (um2)
+     - 33,106 / 5,664.4
+     - 33,377 / 5,633.8
+     - +271 / -30.5
+   * - Partition utilization
+     - 62.2%
+     - 62.1%
+     - 
+   * - SLVT share, partition / chip
+     - 21.4% / 20.4%
+     - 5.8% / 6.2%
+     - 
+   * - Static IR drop, partition / top VDD / top VSS
+     - 0.33% / 1.37% / 1.62%
+     - 0.41% / 1.37% / 1.55%
+     - 

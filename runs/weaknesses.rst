@@ -66,3 +66,38 @@ scaling on the routed top*), none a miss against a target:
   and symbol runs check those.
 - The register walk of case ``datapath`` changed beyond the ``ID`` read: it meets
   registers at 0x020 and 0x024 where it met errors before.
+
+
+Weaknesses of the power recovery respin, from the sign-off runs of both its levels and
+its own checks on the design files of b753512 (*Power recovery respin*):
+
+- Logic power is 27.66 mW against a bound of 28.26 mW: 0.60 mW, under 2% of the
+  baseline, to spare. The clock tree alone moved the figure by 0.8 mW between trees
+  of one settings file (273 and 557 buffers).
+- The partition's margins are thin: setup +4.1 ps at SS on a west input
+  (``smp_in_data[60]``), hold +2.4 ps; the top's views give a minimum period of
+  u_part0's clock 2.4 ps inside the period. Flat timing over both levels reads setup
+  +5.1 ps and hold +7.9 ps.
+- The tree builder's insertion delay moved by 30 to 90 ps between placements that
+  differed only in a few spare flops or edge blockages. The clock stage builds
+  eighteen trees and keeps one; a change upstream may leave none that fits, and the
+  stage then stops.
+- The port registers' clock rule is met by resizing 16 leaf buffers after routing
+  (worst -7.9 ps at SS against the 10 ps rule). The stage reads the arrivals on the
+  router's extraction, which read within 1.3 ps of sign-off's at SS and up to 2.1 ps
+  below it at FF on one layout; those differences were not measured on others.
+- Four respin wires, where the router came down to M5 under an M6 pin on the east
+  edge, reach into the blockages of release 1.2's top wires. The router's check of
+  the saved layout does not count them, since the blockages are taken out before it;
+  the top's sign-off with the respin (routing, LVS and DRC on sampled windows) passes.
+- The abstract's obstructions differ from the released one's (3,400 shapes differ,
+  against 3,000 released): an open item (``lp_lef_obstructions``).
+- The respin's netlist was compared with the late change's RTL by the equivalence
+  tool: inconclusive (exit 2), since the gated lane and layer-sum registers hold in
+  cycles where the late change's registers load, so no register pairs with its counterpart; the 78 new clock
+  gates have no partner. The locked bench, whose twelve runs pass at sign-off, stands for that
+  comparison; the netlist against the respin's own RTL is proved at sign-off.
+- The views are written by a timer that takes a gate's inputs as switching together,
+  up to 15 ps slower than sign-off's timer on some paths, and the last setup repair
+  reads them so: it sizes up cells that sign-off's timer would not need.
+- DRC of both levels is judged on sampled windows (58 of the partition's 286).

@@ -31,7 +31,7 @@ output scaling on the routed top*), repeated with every figure and layout
 equal by the clean-clone `make signoff` of commit 5c3cde5 (record
 *Clean-clone sign-off at 5c3cde5 (release 1.2)*). The column of release 1.3 is the
 power recovery respin of the partition under release 1.2's top: the whole sign-off of
-both its levels and its own checks on the design files of commit 8c356b2 (record *Power
+both its levels and its own checks on the design files of commit b753512 (record *Power
 recovery respin* in `runs/`); its baseline, 31.40 mW of logic power in the released
 changed partition, is the same record's power run of release 1.2's partition. Slack is the worst over SS, TT and FF; figures that touch the memories
 rest on their typical-only view and are estimates. The full tables, with the
@@ -44,19 +44,20 @@ frozen design, are in *Release history* (`runs/`).
 | SRAMs | 72 | 72 | 72 | 72 | 72 |
 | Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's | the late change's; 62.1% routed |
 | Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um | release 1.2's top, unchanged |
-| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +1.7 / +3.6 ps |
-| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps | +5.7 / +14.6 ps |
-| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps | +1.7 / +9.4 ps |
+| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +4.1 / +2.4 ps |
+| Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps | +6.6 / +14.6 ps |
+| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps | +5.1 / +7.9 ps |
 | Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 11.5 ps | 28.2 ps | 28.2 ps |
-| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% | 5.8% |
+| Respin's port registers against their released clock arrival, SS / FF | within 10 ps | n/a | n/a | n/a | -7.9 / -7.5 ps (mean -1.1 / -2.3 ps, limit 3 ps) |
+| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% | 6.2% (partition 5.8%, released 21.4%) |
 | Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% | 0.33% / 1.62% (VDD 1.37%) | 0.41% / 1.55% (VDD 1.37%) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) | 100% / 100% |
 | Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 | top 27/30, 19/20 | 29/30, 20/20 / 28/30, 19/20 |
 | Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 143 to 144 flops | shifted through every chain; partition chains 375 to 377 flops |
 | ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.06% of the top's cells | n/a (partition laid out anew, top's DEF unchanged) |
-| Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.63 mW (-12.0%) |
-| Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.14 mW |
-| Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.14 mW | 403.43 mW | 388.31 mW |
+| Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.66 mW (-11.9%) |
+| Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.17 mW |
+| Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.14 mW | 403.43 mW | 388.45 mW |
 
 ## Status
 
@@ -65,8 +66,7 @@ frozen design, are in *Release history* (`runs/`).
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
-
-| 1.3 (not yet named) | 8c356b2 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.63 mW against 31.40 mW, -12.0%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; flat timing, port clocks, SLVT share, scan shift and four-state runs of the respin pass | P3's rule on each port register: 36 of 446 more than 10 ps from their released arrival at SS (worst -15.9 ps), 16 at FF; the abstract's obstructions differ from the released ones (3,127 shapes); CI and the clean-clone `make signoff` not yet run on it |
+| 1.3 (not yet named) | b753512 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the clean-clone `make signoff` not yet run on it |
 
 Open items with their figures are in `signoff/pending`:
 
@@ -75,7 +75,13 @@ Open items with their figures are in `signoff/pending`:
   layout is the frozen top's byte for byte, as the late change intends. `make
   top-eco-unchanged` stands in (a byte comparison of the two DEFs, with a bad
   case that fails) and passes in `make signoff`. Tried again with the command
-  at 1.6d on commits 0345da9, fd87b0b, 68826fb and e9e8f8a: the same stop.
+  at 1.6d on commits 0345da9, fd87b0b, 68826fb, e9e8f8a, 5c3cde5, b6c819c and
+  b753512: the same stop.
+- `lp_lef_obstructions`: the respun partition's abstract differs from the
+  released one in its obstructions (3,400 shapes differ, against 3,000
+  released), since the respin keeps clear of release 1.2's top wires in the
+  edge band; outline, signal pins and supply pins are equal, and the top with
+  it passes sign-off.
 - `top_place_slack`: the placed top of release 1.0, on estimated wires, is
   under 0.05 ps short at SS in func; the routed top meets timing.
 
@@ -92,18 +98,20 @@ which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks of both levels
-of release 1.0, of the derivative and of the top with per-layer scaling, both
-designs' flows at full size as far as they go (synthesis, equivalence,
-floorplan, placement, clock tree, routing), the late change's partition ECO,
+of release 1.0, of the derivative, of the top with per-layer scaling and of
+the power recovery respin, the partition flows at full size as far as they go
+(synthesis, equivalence, floorplan, placement, clock tree, routing, and the
+respin's recovery stage), the late change's partition ECO,
 the scaling ECO on the routed top through repair with its timing gate,
 unmoved count and equivalence, the early sign-off of each level, and the
 project's own checks (floorplan and scan targets, scan shift through every
-chain, four-state reset check), levels side by side at pinned thread counts.
+chain, four-state reset check, and the respin's clock rules, abstract
+comparison and spare reach), levels side by side at pinned thread counts.
 `make signoff` rebuilds release 1.0, the late change, the top with per-layer
-scaling and the derivative from a clean build folder to GDS, runs the whole
-sign-off of each of the seven levels, the stand-in for the changed top's
-frozen check and the own checks, and writes the hand-off (*Hand-off views*,
-`doc/`).
+scaling, the derivative and the respin with its top from a clean build folder
+to GDS, runs the whole sign-off of each of the nine levels, the stand-in for
+the changed top's frozen check and the own checks, and writes the hand-off
+(*Hand-off views*, `doc/`).
 
 The build folder `build/` is not part of the repository. It should be a link
 to a folder outside the checkout (for example under /var/cache). Results are
@@ -130,3 +138,4 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `runs/` | run table and records, release history, known weaknesses, pictures, `signoff.csv`, hand-off manifest |
 | `eco/` | patches of the late change and of per-layer output scaling, netlist difference, frozen cells removed |
 | `lanes4/` | patches of the derivative, applied to a copy in the build folder |
+| `lp/` | the power recovery respin's RTL patch (lane and layer-sum clock gates), applied to a copy in the build folder |
