@@ -66,7 +66,7 @@ frozen design, are in *Release history* (`runs/`).
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
-| 1.3 (not yet named) | b753512 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the clean-clone `make signoff` not yet run on it |
+| 1.3 (not yet named) | b753512 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; CI passed on 34fa08e; the clean-clone `make signoff` of 356dbfd is running |
 
 Open items with their figures are in `signoff/pending`:
 
@@ -88,7 +88,11 @@ Open items with their figures are in `signoff/pending`:
 The known weaknesses, each with its figure, are listed in *Known weaknesses*
 (`runs/`). CI (`.ci/run`) passed from a clean clone with the change on commits d8e981a
 (22 of 22 steps, 17 min 50 s) and 5c3cde5 (24 of 24 steps, 18 min 55 s); in both
-the ECO stage gave the recorded final DEF (c55d11dbb58a).
+the ECO stage gave the recorded final DEF (c55d11dbb58a). With the respin it
+passed on commit 34fa08e (38 of 38 steps, 29 min 19 s, its last 13 minutes
+beside a clean-clone `make signoff`): the respin's flow gave the signed-off
+DEF (897d47fb7082), its clock rules read -7.9 ps (SS) and -7.5 ps (FF), and
+the abstract comparison listed its obstructions as the open item.
 
 ## Building
 
