@@ -300,7 +300,14 @@ on the design files of b753512 the equivalence tool ended inconclusive::
 
 The gated lane and layer-sum registers hold in cycles where the late change's registers load, so
 no register pairs with its counterpart there, and the 78 new clock gates have
-none. The comparison stays unproved; the locked bench stands for it.
+none. A second try, by hand on a copy of the same job with the reset named
+(``rst_n`` low for 4 ticks, 900 s of budget), ended inconclusive too::
+
+    [eqcheck] diagnosis: no trace: no run was found that reaches a case in which the designs part
+    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 660 s; no-proof no relation between the registers was found
+
+The comparison stays unproved (neither try found a run in which the designs
+differ, which is no proof); the locked bench stands for it.
 
 Before and after
 ----------------
