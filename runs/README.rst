@@ -228,3 +228,12 @@ after.
      - 0
      - 0 outside the stock rules
      - logic power 27.66 mW (-11.9%); 33,377 cells, 62.1%; SLVT 5.8% (chip 6.2%); IR 0.41% / top VDD 1.37%, VSS 1.55%; every port register within 7.9 ps of its released arrival; top 388.45 mW
+   * - release-1.3-signoff
+     - c9f6115 and the changes; the respin at 356dbfd
+     - ``make signoff`` from a clean clone of 356dbfd: five designs rebuilt to GDS, nine whole sign-off runs (PASS on all but the changed top, OPEN on its frozen tool item), own checks, stand-in and hand-off
+     - +4.1 / +6.6 (respin partition, top), the others as recorded
+     - 0
+     - +2.4 / +14.6 (respin partition, top), the others as recorded
+     - 0
+     - 0 outside the stock rules
+     - every layout checksum and recorded figure equal; 110 hand-off views; 2 h 11 min 14 s

@@ -32,7 +32,9 @@ equal by the clean-clone `make signoff` of commit 5c3cde5 (record
 *Clean-clone sign-off at 5c3cde5 (release 1.2)*). The column of release 1.3 is the
 power recovery respin of the partition under release 1.2's top: the whole sign-off of
 both its levels and its own checks on the design files of commit b753512 (record *Power
-recovery respin* in `runs/`); its baseline, 31.40 mW of logic power in the released
+recovery respin* in `runs/`), repeated with every figure and layout equal by the
+clean-clone `make signoff` of commit 356dbfd (record *Clean-clone sign-off at 356dbfd
+(release 1.3)*); its baseline, 31.40 mW of logic power in the released
 changed partition, is the same record's power run of release 1.2's partition. Slack is the worst over SS, TT and FF; figures that touch the memories
 rest on their typical-only view and are estimates. The full tables, with the
 frozen design, are in *Release history* (`runs/`).
@@ -66,7 +68,7 @@ frozen design, are in *Release history* (`runs/`).
 | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
-| 1.3 (not yet named) | b753512 | power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (29 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (29 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; CI passed on 34fa08e; the clean-clone `make signoff` of 356dbfd not yet recorded, so release 1.3 is not named |
+| 1.3 (the commit that first names it here) | 356dbfd | releases 1.0 to 1.2 rebuilt to the same layouts with every recorded figure; power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (30 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass; hand-off views; CI on 34fa08e; clean-clone `make signoff` at 356dbfd (2 h 11 min, exit 0) | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the same tool item |
 
 Open items with their figures are in `signoff/pending`:
 
