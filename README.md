@@ -94,7 +94,8 @@ the ECO stage gave the recorded final DEF (c55d11dbb58a). With the respin it
 passed on commit 34fa08e (38 of 38 steps, 29 min 19 s, its last 13 minutes
 beside a clean-clone `make signoff`): the respin's flow gave the signed-off
 DEF (897d47fb7082), its clock rules read -7.9 ps (SS) and -7.5 ps (FF), and
-the abstract comparison listed its obstructions as the open item.
+the abstract comparison listed its obstructions as the open item. It passed again on commit 2b16c26, which names release 1.3 (38 of 38
+steps, 29 min 55 s).
 
 ## Building
 
