@@ -76,18 +76,22 @@ combiner*, section Timing).
 The weight stream is AXI4-Stream, one section a packet, at most 16,384 bytes
 a section. A longer section is discarded and counted as malformed, and a
 malformed section never affects the ones after it. A full weight set of
-``m``-bit mantissas takes about 2m x 32,768 core cycles to load (0.40 ms at 9
-bits, 0.53 ms at 12 bits).
+``m``-bit mantissas loads in 0.40 ms at 9 bits and 0.53 ms at 12 bits (the
+bound is in the *Interface of the uplink combiner*, section Beamforming-weight
+sections).
 
 APB
 ---
 
 The block decodes a 12-bit byte address (``apb_paddr[11:0]``), so the chip's
-APB interconnect gives it a 4 KB window. It uses eight 32-bit registers from
-offset 0x000 to 0x01C, listed in the *Interface of the uplink combiner*,
-section APB registers. Transfers complete without wait states, and an access
-outside the map completes with ``apb_pslverr`` high. ``ID`` reads 0x554C0108
-in the planned build with 8 lanes, whose low byte gives the lane count.
+APB interconnect gives it a 4 KB window. Its registers are listed in the
+*Interface of the uplink combiner*, section APB registers, and the top with
+per-layer scaling adds those of section Per-layer output scaling. Transfers
+complete without wait states, and an access outside the map completes with
+``apb_pslverr`` high. ``ID`` tells the delivered designs apart, and its low
+byte gives the lane count. Its value for each design is given in the same
+document, in section APB registers (release 1.0) and in the sections of the
+derivative and of per-layer output scaling.
 
 Hand-off views
 --------------

@@ -17,8 +17,8 @@ vector takes ``V`` = 128 / ``LANES`` cycles of the core clock (16 at 8 lanes,
 Number formats
 --------------
 
-All values are two's complement. A complex value packs I in the low half and
-Q in the high half of its field.
+The quantities in the table are two's complement. A complex value packs I in
+the low half and Q in the high half of its field.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,10 @@ is dropped whole, counted in ``EARLY``, and sets ``STATUS.EARLY_SEEN``. This
 includes a cycle with ``fft_valid`` and ``fft_first`` high during beats 1 to
 15 of an accepted vector: its 16 cycles are ignored, and the accepted vector
 keeps whatever the bus carries in its remaining beats. A dropped vector does
-not advance the subcarrier count, and its ``fft_symbol`` is ignored.
+not advance the subcarrier count, and its ``fft_symbol`` is ignored. A start
+``V`` or more cycles after the last accepted start is accepted, also inside
+the cycles of a dropped vector, and each earlier start counts once in
+``EARLY``.
 
 The combiner counts subcarriers from the last vector marked with
 ``fft_symbol``. Subcarrier ``n`` lies in PRB ``n / 12`` and in PRB group
@@ -247,15 +250,16 @@ first. A section holds at most 16,384 bytes.
      - Ignored
 
 The payload follows the header. For each group in order it holds, for block
-floating point, a 4-bit exponent and then, for each antenna in order, the I
-and the Q mantissa of ``m`` bits each. For modulation compression there is no
-exponent and each I and Q is an ``m``-bit code. The payload is padded with
+floating point, a 4-bit unsigned exponent (0 to 15) and then, for each
+antenna in order, the I and the Q mantissa of ``m`` bits each (two's
+complement). For modulation compression there is no exponent and each I and
+Q is an ``m``-bit code (two's complement). The payload is padded with
 zero bits to a whole byte, and ``length`` is 8 plus the payload bytes.
 
 The method and width ``m`` are the ``COMP`` setting that the core holds in
 the cycle when the section's first beat is accepted at the port (the cycle of
 ``bfw_tvalid`` and ``bfw_tready``), even if the section buffer stores the beat
-later. The core's copy follows a write to ``COMP`` within about 16 ``pclk``
+later. The core's copy follows a write to ``COMP`` within 16 ``pclk``
 cycles, and a section whose first beat is accepted before then is parsed
 with the previous setting. ``STATUS.CFG_MATCH`` and ``APPLIED`` show the
 setting in force, so software knows when a new setting takes effect for the
@@ -282,17 +286,19 @@ writing a weight, when:
 * a beat has a ``bfw_tkeep`` that the rules above do not allow;
 * it is longer than 16,384 bytes. Its first 2,048 beats are stored like
   those of any section, and from its 2,049th beat the section is discarded
-  through its ``bfw_tlast`` while ``bfw_tready`` stays high.
+  through its ``bfw_tlast`` while ``bfw_tready`` stays high. It is counted
+  when the parser reaches it, which can be before its ``bfw_tlast``.
 
 A malformed section never affects the sections that follow it.
 
-Sections are parsed in arrival order at one payload bit per core clock cycle,
-plus about 25 cycles per section. A full
-weight set of 32,768 weights at ``m`` bits takes about ``2m x 32,768`` cycles
-(0.40 ms at 9 bits, 0.53 ms at 12 bits). That holds while each partition can
-take a weight at least every ``2m`` cycles; for small ``m`` the write port's
-rate (one weight in flight per partition) bounds the load instead, and
-widths of 1 or 2 bits take about 5 cycles per weight.
+Sections are parsed in arrival order in at most one core clock cycle per
+payload bit, exponents and padding included, plus 27 cycles per section. A
+full weight set of 32,768 weights at ``m`` bits has a little over ``2m x
+32,768`` payload bits, which take 0.40 ms at 9 bits and 0.53 ms at 12 bits.
+This bound holds while each partition can take a weight at least every
+``2m`` cycles. For widths of 1 and 2 bits the write port's rate (one weight
+in flight per partition) bounds the load instead, at most 5.1 cycles per
+weight.
 
 The section buffer holds 256 rows of 64 bytes. Every section starts on a new
 row, so a section of ``length`` bytes takes ``ceil(length / 64)`` rows, and
@@ -318,8 +324,9 @@ delay the parse, by those few cycles.
 After each core reset the combiner discards every accepted beat up to and
 including the first one with ``bfw_tlast``, because it cannot tell a new
 section from the tail of one cut by the reset. ``STATUS.SYNC_WAIT`` is high
-while it does so. The source must send a one-beat packet with ``bfw_tlast``
-after each core reset, ahead of its first section.
+from the core reset until that beat has been accepted. The source must send
+a one-beat packet with ``bfw_tlast`` after each core reset, ahead of its
+first section.
 
 Weight memory and updates
 -------------------------
@@ -337,7 +344,8 @@ the word. Vectors combined while a load is in progress can mix old and new
 weights, and only those between loads are consistent with one weight set.
 ``STATUS.LOAD_BUSY`` is high from the first accepted beat of a section until
 its last weight has been accepted by its partition, and that weight is
-visible ``W_LATE`` cycles later.
+visible ``W_LATE`` cycles later. For a section that writes no weight, it is
+high until the parser has finished the section.
 
 APB registers
 -------------
@@ -345,7 +353,8 @@ APB registers
 Transfers complete without wait states. ``apb_pready`` is low while
 ``presetn`` is asserted, so no transfer completes in reset. An access to an
 address outside the map, or a write to a read-only register, completes with
-``apb_pslverr`` high and changes nothing; such a read returns 0.
+``apb_pslverr`` high and changes nothing, and such a read returns 0. An
+address whose bits 1:0 are not 0 is outside the map.
 
 .. list-table::
    :header-rows: 1
@@ -402,11 +411,16 @@ Bits not listed read as 0 and are ignored on writes. The reset values hold
 from ``presetn``; the core's status and ``APPLIED`` replace them within 16
 ``pclk`` cycles once the handshake runs. ``CFG_WAIT`` is high
 after a core reset until the first configuration transfer has reached the core.
-``CFG_MATCH`` is high when the core has received the values that ``COMP``,
-``GROUP`` and ``SCALE`` show. In ``APPLIED``, ``WIDTH`` and ``METHOD`` show the
-``COMP`` that the core holds, which applies to sections whose first beat is
-accepted from then on; ``PRBS`` and ``SHIFT`` show the values applied at the
-last vector marked with ``fft_symbol`` and read 0 until the first such vector
+``CFG_MATCH`` is high when the core holds the values that ``COMP``,
+``GROUP`` and ``SCALE`` show and no configuration transfer with other values
+can still reach it. So once software reads ``CFG_MATCH`` = 1 after its last
+write, every section whose first beat is accepted and every vector marked
+with ``fft_symbol`` from then on uses those values, until the next write or
+reset. In ``APPLIED``, ``WIDTH`` and ``METHOD`` show the ``COMP`` that the
+core holds, which applies to sections whose first beat is accepted from then
+on, and read 0 until the first configuration transfer after a core reset has
+reached the core. ``PRBS`` and ``SHIFT`` show the values applied at the last
+vector marked with ``fft_symbol`` and read 0 until the first such vector
 after a core reset. Status, counts and ``APPLIED`` are copies that the core
 returns by handshake, at most 16 ``pclk`` cycles old. The sticky bits and
 counts are cleared only by a core reset. While the core is held in reset,
@@ -418,10 +432,10 @@ Configuration is carried to the core by a handshake that runs all the time:
 the APB side sends all three registers again each time the previous transfer
 is acknowledged. The core applies ``COMP`` at the first beat of each new
 section, and ``GROUP`` and ``SCALE`` at each vector marked with
-``fft_symbol``. After a core reset the core ignores a transfer that was
-already in flight when it left reset and takes its first configuration from
-the next one, so it starts from the values that APB holds after the core
-leaves reset, at most two round trips (about 16 ``pclk`` cycles) later.
+``fft_symbol``. After a core reset the core ignores the transfer that is
+pending when the release is seen and takes its first configuration from the
+next one, so it starts from the values that APB holds when ``rst_n`` rises,
+or later ones, within 16 ``pclk`` cycles.
 
 Resets
 ------
@@ -449,9 +463,11 @@ Resets
 Both resets are asynchronous at the pins and synchronized into their domains.
 Assertion takes effect within 3 cycles of the domain's clock, and release is
 seen by the logic 3 cycles after the pin rises. The partitions see a core
-reset one cycle after the top's own logic, and its release two cycles after.
-A low level of ``rst_n`` at a single rising edge of ``clk`` is a complete core
-reset.
+reset and its release two cycles after the top's own logic. A low level of
+``rst_n`` at a single rising edge of ``clk`` is a complete core reset, and a
+low level of ``presetn`` at a single rising edge of ``pclk`` is a complete APB
+reset. A pulse of either reset that no rising edge of its clock sees may have
+no effect.
 
 With ``test_mode`` high, ``rst_n`` and ``presetn`` bypass the synchronizers.
 Assertion takes effect at the first rising edge of the domain's clock at which
@@ -463,10 +479,13 @@ up after the first edge with ``presetn`` high completes without wait states.
 
 After ``presetn`` alone, the first status copy may be the one that the core
 held when ``presetn`` was asserted, and a fresh copy follows within 16
-``pclk`` cycles of the release. If ``presetn`` is asserted while the core is
-held in reset, ``STATUS``, ``MALFORMED``, ``EARLY`` and ``APPLIED`` read
-their reset values from the release of ``presetn`` until the core leaves
-reset.
+``pclk`` cycles of the release. If ``rst_n`` pulses while ``presetn`` is
+asserted, the first copy after the release of ``presetn`` may be one from
+before that pulse, and a fresh copy follows within 16 ``pclk`` cycles. If
+``presetn`` is asserted while the core is held in reset, ``STATUS``,
+``MALFORMED``, ``EARLY``, ``APPLIED`` and, with per-layer scaling,
+``LSHIFT_APPLIED0`` and ``LSHIFT_APPLIED1`` read their reset values from the
+release of ``presetn`` until the core leaves reset.
 
 Partition ports
 ---------------
@@ -794,9 +813,8 @@ The registers of the table in section APB registers change as follows.
        ``SHIFT``. A read returns layer 0's committed shift in bits 4:0.
    * - ``STATUS``
      - bit 4 ``LSHIFT_HELD`` is high while a written ``LSHIFT0`` waits for its
-       ``LSHIFT1``. ``CFG_MATCH`` is high when the core holds ``COMP``,
-       ``GROUP`` and the eight committed shifts. A held word does not count
-       until it is committed.
+       ``LSHIFT1``. ``CFG_MATCH`` covers the eight committed shifts in place
+       of ``SCALE``. A held word does not count until it is committed.
    * - ``APPLIED``
      - ``SHIFT`` (28:24) is layer 0's applied shift.
 
