@@ -54,7 +54,7 @@ lp-part-%: lp-source
 lp-part-abstract: lp-source
 	$(MAKE) part-abstract $(LP_PART_VARS) PART_SDC_FUNC=constraints/ulcomb_part_func.sdc
 
-# The top that takes the respin: release 1.2's top layout as it is, its GDS merged with
+# The top that takes the respin: the top with per-layer scaling as it is, its GDS merged with
 # the respun partition's, and its benches on RTL with the respin's partition
 LP_TOP_DIR := $(BUILD)/ulcomb_top_lp
 LP_TOP_SOURCE := $(LP_TOP_DIR)/source
@@ -82,7 +82,7 @@ $(LP_TOP_SOURCE)/applied: $(LP_TOP_SOURCE)/inputs.sha
 lp-top-bench: lp-top-source
 	$(call run_bench,$(LP_TOP_JSON),$(SIM_BUILD)/top_lp_bench,$(call design_files,$(LP_TOP_JSON)),$(call design_includes,$(LP_TOP_JSON)),pass)
 
-## lp-top-final     release 1.2's top DEF and its GDS merged with the respun partition's
+## lp-top-final     the top DEF with per-layer scaling and its GDS merged with the respun partition's
 .PHONY: lp-top-final
 lp-top-final: $(LP_TOP_DIR)/final/ulcomb_top.gds lp-top-source
 
@@ -97,12 +97,12 @@ $(LP_TOP_DIR)/final/ulcomb_top.gds: $(LP_TOP_START)/ulcomb_top.gds $(LP_PART_GDS
 	    -r flow/ulcomb_top/gds_merge.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	rm -f $(@D)/ulcomb_top.cells.gds
 
-## lp-top-unchanged the top's DEF byte for byte that of release 1.2's top, with a bad case that must fail
+## lp-top-unchanged the top's DEF byte for byte that of the top with per-layer scaling, with a bad case that must fail
 .PHONY: lp-top-unchanged
 lp-top-unchanged: $(LP_TOP_DIR)/final/ulcomb_top.gds
 	@cmp $(LP_TOP_START)/ulcomb_top.def $(LP_TOP_DIR)/final/ulcomb_top.def \
-	    && echo "PASS lp_top_unchanged: DEF $$(sha256sum < $(LP_TOP_DIR)/final/ulcomb_top.def | cut -c1-12) equals release 1.2's top" \
-	    || { echo "FAIL lp_top_unchanged: the top's DEF differs from release 1.2's"; exit 1; }
+	    && echo "PASS lp_top_unchanged: DEF $$(sha256sum < $(LP_TOP_DIR)/final/ulcomb_top.def | cut -c1-12) equals the top with per-layer scaling" \
+	    || { echo "FAIL lp_top_unchanged: the top's DEF differs from the top with per-layer scaling"; exit 1; }
 	@sed '0,/^COMPONENTS/s//COMPONENTS/; 0,/ PLACED ( [0-9]* /s// PLACED ( 1 /' $(LP_TOP_DIR)/final/ulcomb_top.def > $(LP_TOP_DIR)/final/moved.def; \
 	if cmp -s $(LP_TOP_START)/ulcomb_top.def $(LP_TOP_DIR)/final/moved.def; then \
 	    echo "selftest: the comparison passed a moved cell"; exit 1; else echo "selftest moved cell: fails as expected"; fi
@@ -126,7 +126,7 @@ lp-lef-compare-selftest:
 	    > $(LP_CHECK_DIR)/moved_strap.log; then echo "selftest: the comparison passed a moved strap"; exit 1; fi
 	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
 
-## lp-edge-reference the top's signal wires inside the partition's outline, from release 1.2's top DEF, into flow/lp/top_edge.tcl
+## lp-edge-reference the top's signal wires inside the partition's outline, from the top DEF with per-layer scaling, into flow/lp/top_edge.tcl
 .PHONY: lp-edge-reference
 lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
