@@ -70,7 +70,7 @@
       "+test=spacing",
       "+test=datapath +then=sat_pos,sat_neg,sat_wrap,sat_limits",
       "+test=backpressure",
-      "+test=comp_change",
+      "+test=comp_change +then=cfg_match",
       "+test=test_mode"
     ]
   },

@@ -64,7 +64,7 @@
       "+test=reset_core +then=reset_apb,reset_pulse,test_mode",
       "+test=load_flow +then=malformed,widths,spacing",
       "+test=datapath +then=sat_pos,sat_neg,sat_wrap,sat_limits",
-      "+test=backpressure +then=comp_change",
+      "+test=backpressure +then=comp_change,cfg_match",
       "+test=lshift_workload",
       "+test=lshift_pairing",
       "+test=lshift_regs",

@@ -4,7 +4,7 @@
 # the tree itself stays release 1.0's.
 
 L4_SOURCE := $(BUILD)/lanes4/source
-L4_PATCHES := eco/psum_add_saturate.patch lanes4/lanes4.patch lanes4/cfg_match_rtl.patch eco/top_bench_case_chain.patch lanes4/top_bench_cases.patch
+L4_PATCHES := eco/psum_add_saturate.patch lanes4/lanes4.patch lanes4/cfg_match_rtl.patch eco/top_bench_case_chain.patch lanes4/top_bench_cases.patch lanes4/cfg_match_bench.patch
 
 ## lanes4-source    copy of the RTL, benches, model and cases with the derivative's patches applied
 .PHONY: lanes4-source

@@ -4,7 +4,7 @@
 
 SC_DIR := $(BUILD)/ulcomb_top_scale
 SC_SOURCE := $(SC_DIR)/source
-SC_PATCHES = $(ECO_PATCHES) $(wildcard eco/lshift_rtl.patch eco/cfg_match_rtl.patch eco/lshift_bench.patch eco/lshift_cases.patch)
+SC_PATCHES = $(ECO_PATCHES) $(wildcard eco/lshift_rtl.patch eco/cfg_match_rtl.patch eco/lshift_bench.patch eco/cfg_match_bench.patch eco/lshift_cases.patch)
 SC_JSON := designs/ulcomb_top_scale.json
 
 ## scale-source     copy of the RTL, benches, model and cases with the late change's and the scaling patches applied
