@@ -107,6 +107,8 @@ step lanes4_scan make lanes4-scan
 step lanes4_xprop make lanes4-xprop
 step scale_bench_frozen make scale-bench-frozen
 step scale_held_mutant make scale-bench-held-mutant
+step scale_cfg_match_unmended make scale-bench-cfg-match-unmended
+step lanes4_cfg_match_unmended make lanes4-top-bench-cfg-match-unmended
 step lp_floorplan make lp-check-floorplan
 step lp_spare_reach make lp-spare-reach
 step lp_spare_reach_selftest make lp-spare-reach-selftest

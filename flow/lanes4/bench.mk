@@ -49,3 +49,24 @@ lanes4-top-bench-wrap: BENCH_RUNS = +test=datapath +then=sat_pos,sat_neg,sat_wra
     +test=sat_neg;+test=sat_wrap;+test=sat_limits;+test=comp_change +then=sat_limits
 lanes4-top-bench-wrap: lanes4-source $(L4_WRAP)/applied
 	$(call run_bench,$(L4_TOP_JSON),$(SIM_BUILD)/lanes4_top_bench_wrap,$(call l4_wrap_files,$(L4_TOP_JSON)),$(L4_WRAP)/rtl/common,fail)
+
+## lanes4-top-bench-cfg-match-unmended  the run cfg_match on the derivative's RTL without the CFG_MATCH mend, where it must fail
+# The copy takes every patch of the derivative's copy but the mend, so the bench is the
+# same. The COMP and GROUP cases must each show a wrong layer sample.
+L4_UNMENDED := $(BUILD)/lanes4/unmended
+.PHONY: lanes4-top-bench-cfg-match-unmended
+lanes4-top-bench-cfg-match-unmended: BENCH_RUNS = +test=cfg_match
+lanes4-top-bench-cfg-match-unmended: lanes4-source
+	rm -rf $(L4_UNMENDED)/source
+	mkdir -p $(L4_UNMENDED)/source
+	cp -r rtl tb model tests $(L4_UNMENDED)/source/
+	for patch in $(filter-out lanes4/cfg_match_rtl.patch,$(L4_PATCHES)); do \
+	    patch -d $(L4_UNMENDED)/source -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@! grep -q config_current $(L4_UNMENDED)/source/rtl/top/apb_regs.v || { echo "unmended copy: the mend is in"; exit 1; }
+	$(call run_bench,$(L4_TOP_JSON),$(L4_UNMENDED)/bench,$(patsubst $(L4_SOURCE)/%,$(L4_UNMENDED)/source/%,$(call l4_files,$(L4_TOP_JSON))),$(L4_UNMENDED)/source/rtl/common,fail)
+	@grep ' tries, ' $(L4_UNMENDED)/bench/run1.log
+	@for name in COMP GROUP; do \
+	    grep -q "^$$name try .*lyr_data .*, expected" $(L4_UNMENDED)/bench/run1.log \
+	        || { echo "lanes4-top-bench-cfg-match-unmended: no wrong layer sample in case $$name"; exit 1; }; \
+	done
+	@echo "lanes4-top-bench-cfg-match-unmended: both cases fail on a wrong layer sample"

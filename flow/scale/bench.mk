@@ -48,3 +48,24 @@ scale-bench-held-mutant: scale-source
 	@grep -q "held_shifts <= held_shifts;" $(SC_MUTANT)/rtl/top/apb_regs.v || { echo "held mutant: the edit found no reset of the held word"; exit 1; }
 	@grep -q "lshift_held <= lshift_held;" $(SC_MUTANT)/rtl/top/apb_regs.v || { echo "held mutant: the edit found no reset of the flag"; exit 1; }
 	$(call run_bench,$(SC_JSON),$(SC_MUTANT)/bench,$(subst $(SC_SOURCE)/rtl,$(SC_MUTANT)/rtl,$(SC_RTL)),$(SC_MUTANT)/rtl/common,fail)
+
+## scale-bench-cfg-match-unmended  the run cfg_match on the scaling RTL without the CFG_MATCH mend, where it must fail
+# The copy takes every patch of the scaling copy but the mend, so the bench is the same.
+# Each of the three cases must show a wrong layer sample.
+SC_UNMENDED := $(SC_SIM)/unmended
+.PHONY: scale-bench-cfg-match-unmended
+scale-bench-cfg-match-unmended: BENCH_RUNS = +test=cfg_match
+scale-bench-cfg-match-unmended: scale-source
+	rm -rf $(SC_UNMENDED)/source
+	mkdir -p $(SC_UNMENDED)/source
+	cp -r rtl tb model tests $(SC_UNMENDED)/source/
+	for patch in $(filter-out eco/cfg_match_rtl.patch,$(SC_PATCHES)); do \
+	    patch -d $(SC_UNMENDED)/source -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@! grep -q config_current $(SC_UNMENDED)/source/rtl/top/apb_regs.v || { echo "unmended copy: the mend is in"; exit 1; }
+	$(call run_bench,$(SC_JSON),$(SC_UNMENDED)/bench,$(subst $(SC_SOURCE)/,$(SC_UNMENDED)/source/,$(SC_RTL)),$(SC_UNMENDED)/source/rtl/common,fail)
+	@grep ' tries, ' $(SC_UNMENDED)/bench/run1.log
+	@for name in COMP GROUP LSHIFT; do \
+	    grep -q "^$$name try .*lyr_data .*, expected" $(SC_UNMENDED)/bench/run1.log \
+	        || { echo "scale-bench-cfg-match-unmended: no wrong layer sample in case $$name"; exit 1; }; \
+	done
+	@echo "scale-bench-cfg-match-unmended: every case fails on a wrong layer sample"
