@@ -40,6 +40,7 @@ LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PAR
     PART_SDC_FUNC=constraints/ulcomb_part_lp_flow.sdc PART_SDC_ALL="$(LP_SDC_ALL)" \
     PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
     PART_RECOVER_INPUTS="$(LP_RECOVER_INPUTS)" \
+    PART_DRC_REPORTS="$(LP_PART_DIR)/recover/recover.drc.rpt $(LP_PART_DIR)/recover/recover.saved.drc.rpt" \
     PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
 
 ## lp-part-STEP     a step of the partition flow for the respin (lp-part-final, lp-part-recover, ...)

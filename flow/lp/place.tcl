@@ -38,6 +38,70 @@ foreach shape $top_edge_shapes {
 }
 puts "place: $blocked routing blockages where the top's wires enter the outline"
 
+# A pin on M6, the top routing layer, is reached along M6 or by a via from M5 below it.
+# Along M6 a supply stripe's wide spacing or another blockage can close the way, so under
+# every M6 signal pin on the east and west edges the M5 blockage gives up its inward
+# reach, the 0.3 um that make lp-edge-reference adds beyond the top's wire that each
+# piece stands for. The opening spans the pin and 0.15 um beside it: a via stack onto the
+# pin runs up to 0.06 um past it, and a wide blockage keeps 0.072 um spacing.
+set die [$block getDieArea]
+set reach [um 0.3]
+set beside [um 0.15]
+set landings {east {} west {}}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            set span [list [expr {[$box yMin] - $beside}] [expr {[$box yMax] + $beside}]]
+            if {[$box xMax] == [$die xMax]} { dict lappend landings east $span }
+            if {[$box xMin] == [$die xMin]} { dict lappend landings west $span }
+        }
+    }
+}
+set opened 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] ne "M5" || [$box dx] <= $reach} continue
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x1 == [$die xMax]} {
+        set side east
+        set strip [list $x0 [expr {$x0 + $reach}]]
+        set rest [list [expr {$x0 + $reach}] $x1]
+    } elseif {$x0 == [$die xMin]} {
+        set side west
+        set strip [list [expr {$x1 - $reach}] $x1]
+        set rest [list $x0 [expr {$x1 - $reach}]]
+    } else {
+        continue
+    }
+    set cuts {}
+    foreach span [lsort -integer -index 0 [dict get $landings $side]] {
+        lassign $span low high
+        if {$high <= $y0 || $low >= $y1} continue
+        set low [expr {max($low, $y0)}]
+        set high [expr {min($high, $y1)}]
+        if {[llength $cuts] && $low <= [lindex $cuts end 1]} {
+            lset cuts end 1 [expr {max($high, [lindex $cuts end 1])}]
+        } else {
+            lappend cuts [list $low $high]
+        }
+    }
+    if {![llength $cuts]} continue
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [lindex $rest 0] $y0 [lindex $rest 1] $y1
+    set bottom $y0
+    foreach cut $cuts {
+        lassign $cut low high
+        if {$low > $bottom} { odb::dbObstruction_create $block $layer [lindex $strip 0] $bottom [lindex $strip 1] $low }
+        set bottom $high
+        incr opened
+    }
+    if {$bottom < $y1} { odb::dbObstruction_create $block $layer [lindex $strip 0] $bottom [lindex $strip 1] $y1 }
+}
+puts "place: $opened openings for vias onto M6 pins, [llength [$block getObstructions]] routing blockages"
+
 # Each bank's tie cell serves its sixteen constant pins within 5 um, so repair leaves it.
 set_dont_touch [get_nets -quiet bank*_tie_lo]
 

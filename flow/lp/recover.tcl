@@ -138,27 +138,52 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-# The router's check with the blockages of the top's edge wires in place: a respin wire
-# that reaches into one counts there. Its count is printed; the check of the layout as it
-# is saved, without them, follows below.
-write_route_markers $dir/recover.keepout.rpt M2 M6
-set handle [open $dir/recover.keepout.rpt]
-set keepout [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "recover: $keepout router markers with the blockages of the top's edge wires in place"
+
+# The router's check with the blockages of the top's edge wires in place is the stage's
+# own, which the partition's gate judges: a respin wire that reaches into a blockage
+# counts there. The check of the layout as saved, without them, follows below.
+proc count_markers {path} {
+    set handle [open $path]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+write_route_markers $dir/recover.drc.rpt M2 M6
+puts "recover: [count_markers $dir/recover.drc.rpt] router markers with the blockages of the top's edge wires in place"
 
 # The blockages of the top's edge wires served the routing; the views show the wires
-# alone.
+# alone. Each blockage must lie inside one of the top's edge shapes of its layer, and
+# each shape must still hold one (placement opened some under the M6 pins).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set held {}
 set removed 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set inside ""
+    set index 0
+    foreach shape $top_edge_shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer eq [[$box getTechLayer] getName] &&
+            [$box xMin] >= round($x0 * $dbu) && [$box yMin] >= round($y0 * $dbu) &&
+            [$box xMax] <= round($x1 * $dbu) && [$box yMax] <= round($y1 * $dbu)} {
+            set inside $index
+            dict set held $index 1
+            break
+        }
+        incr index
+    }
+    if {$inside eq ""} {
+        error "recover: a routing blockage at ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax]) lies outside the top's edge wires"
+    }
     odb::dbObstruction_destroy $obstruction
     incr removed
 }
-if {$removed != [llength $top_edge_shapes]} {
-    error "recover: $removed routing blockages found, against [llength $top_edge_shapes] placed for the top's edge wires"
+if {[dict size $held] != [llength $top_edge_shapes]} {
+    error "recover: [dict size $held] of [llength $top_edge_shapes] shapes of the top's edge wires hold a routing blockage"
 }
 puts "recover: $removed blockages of the top's edge wires taken out"
-write_route_markers $dir/recover.drc.rpt M2 M6
+write_route_markers $dir/recover.saved.drc.rpt M2 M6
+puts "recover: [count_markers $dir/recover.saved.drc.rpt] router markers on the layout as saved"
 
 save_stage $dir $part_top
 routed_extraction $rules

@@ -90,15 +90,17 @@ if {$stage eq "route"} {
     }
     verdict routed [expr {[llength $unrouted] == 0}] \
         [expr {[llength $unrouted] ? "[llength $unrouted] nets without wires, such as [lindex $unrouted 0]" : "every signal net has wires"}]
-    set report [flow_env GATE_DRC_REPORT]
-    set markers 0
-    if {![file exists $report]} {
-        verdict router_drc 0 "no report $report"
-    } else {
+    # A flow may name more than one check of its last stage, and each must be clean.
+    foreach report [flow_env GATE_DRC_REPORT] {
+        set markers 0
+        if {![file exists $report]} {
+            verdict router_drc 0 "no report $report"
+            continue
+        }
         set file [open $report]
         foreach line [split [read $file] \n] { if {[string match "violation type*" $line]} { incr markers } }
         close $file
-        verdict router_drc [expr {$markers == 0}] "$markers router violations"
+        verdict router_drc [expr {$markers == 0}] "$markers router violations in [file tail $report]"
     }
 }
 

@@ -104,6 +104,9 @@ $(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb f
 	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
 	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
 
+# The router's checks of the last stage that the routed gate judges
+PART_DRC_REPORTS ?= $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART_FINAL_STAGE).drc.rpt
+
 # CI gate of the placed or routed partition in one mode. A constraint that matches nothing
 # shows as a warning of the timer while the constraints are read.
 define part_gate
@@ -111,7 +114,7 @@ define part_gate
 	@mkdir -p $(@D)
 	-$(call run_layout,flow/ulcomb_part/gate.tcl,$(@D)/$*.log,\
 	    GATE_ODB=$< GATE_STAGE=$(1) GATE_SDC=constraints/$(PART)_$*.sdc GATE_MODE=$* GATE_DIR=$(@D) \
-	    GATE_DRC_REPORT=$(PART_DIR)/$(PART_FINAL_STAGE)/$(PART_FINAL_STAGE).drc.rpt GATE_TIMING_DIR=$(PART_TIMING_DIR))
+	    GATE_DRC_REPORT="$(PART_DRC_REPORTS)" GATE_TIMING_DIR=$(PART_TIMING_DIR))
 	@grep -h "^gate" $(@D)/$*.log
 	@if grep -E "STA-(0349|0350|0351|0352|0353|0366)|not found" $(@D)/$*.log; then \
 	    echo "gate $*: a constraint matches nothing"; exit 1; fi
