@@ -114,6 +114,10 @@ step lp_clock_rules make lp-clock-rules-flow
 step lp_clock_rules_selftest make lp-clock-rules-selftest LP_CLOCKS_UNDER_TEST=clocks_flow
 step lp_lef_compare make lp-lef-compare
 step lp_lef_compare_selftest make lp-lef-compare-selftest
+# The respin's edge wiring against the changed top that CI lays out, whose DEF the
+# release copies as its final one
+step lp_edge_spacing make lp-edge-spacing LP_EDGE_TOP_DEF=build/ulcomb_top_scale/eco/ulcomb_top.def
+step lp_edge_spacing_selftest make lp-edge-spacing-selftest LP_EDGE_TOP_DEF=build/ulcomb_top_scale/eco/ulcomb_top.def
 step lp_scan make lp-scan
 step lp_xprop make lp-xprop
 

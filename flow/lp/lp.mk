@@ -136,6 +136,29 @@ lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	    > $(BUILD)/lp_top_edge.log 2>&1 || { tail -20 $(BUILD)/lp_top_edge.log; exit 1; }
 	@grep "^top_edge" $(BUILD)/lp_top_edge.log
 
+## lp-edge-spacing  the respun partition's final wiring against the top's wires in each instance's outline, on
+##                  each layer's spacing rule; LP_EDGE_TOP_DEF names the top's DEF
+# The recovery stage's DEF is the final one (part-final copies it), and CI has it.
+LP_EDGE_TOP_DEF ?= $(LP_TOP_START)/ulcomb_top.def
+LP_FINAL_DEF := $(LP_PART_DIR)/recover/ulcomb_part.def
+
+.PHONY: lp-edge-spacing lp-edge-spacing-selftest
+lp-edge-spacing:
+	@mkdir -p $(LP_CHECK_DIR)
+	python3 checks/edge_spacing.py $(LP_FINAL_DEF) $(LP_EDGE_TOP_DEF) $(TECH_LEF) ulcomb_part \
+	    --out $(LP_CHECK_DIR)/edge_spacing.rpt
+
+# The check must fail when a wire of psum_out_data[42] is laid over the pin of
+# psum_out_data[44] next to it, where the top's wire of that pin's net lands.
+lp-edge-spacing-selftest:
+	@mkdir -p $(LP_CHECK_DIR)
+	@awk '/^ *- / { net = ($$2 == "psum_out_data[42]") } net && /\+ ROUTED/ && !/;$$/ && !done { print; print "      NEW M6 ( 215250 65104 ) ( 215730 * )"; done = 1; next } { print }' \
+	    $(LP_FINAL_DEF) > $(LP_CHECK_DIR)/wire_on_pin.def
+	@if python3 checks/edge_spacing.py $(LP_CHECK_DIR)/wire_on_pin.def $(LP_EDGE_TOP_DEF) $(TECH_LEF) ulcomb_part \
+	    > $(LP_CHECK_DIR)/wire_on_pin.log; then echo "selftest: the check passed a wire over another net's pin"; exit 1; fi
+	@grep -q "^SHORT .* M6 psum_out_data\[42\]" $(LP_CHECK_DIR)/wire_on_pin.log \
+	    && { grep "^SHORT" $(LP_CHECK_DIR)/wire_on_pin.log; echo "selftest wire on a pin: fails as expected"; }
+
 ## lp-port-reference the released changed partition's setup slack at each port, and the top's through each
 ##                  partition pin, into constraints/ulcomb_part_lp_port_slack.tcl and ulcomb_part_lp_top_slack.tcl
 .PHONY: lp-port-reference
@@ -242,4 +265,4 @@ LP_CHECK_VARS = PART_SIGNOFF_OUT=$(LP_SIGNOFF_PART) TOP_SIGNOFF_OUT=$(LP_SIGNOFF
 .PHONY: lp-checks
 lp-checks:
 	$(MAKE) -k lp-scan lp-xprop lp-check-floorplan lp-spare-reach lp-clock-rules lp-lef-compare lp-top-unchanged \
-	    flat-timing port-clocks cell-share $(LP_CHECK_VARS)
+	    lp-edge-spacing flat-timing port-clocks cell-share $(LP_CHECK_VARS)
