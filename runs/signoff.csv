@@ -86,23 +86,24 @@ ulcomb_top_eco,throughput_mvectors_per_s,92.16
 ulcomb_top_eco,timed_endpoints,10234
 ulcomb_top_eco,vector_cycles_times_lanes,128
 ulcomb_top_eco,wire_length_um,260227
+ulcomb_top_lanes4,bench_cfg_match_pclk_cycles,10
 ulcomb_top_lanes4,bench_lanes,4
 ulcomb_top_lanes4,bench_vector_cycles,32
-ulcomb_top_lanes4,cell_area_um2,1561.01
+ulcomb_top_lanes4,cell_area_um2,1545.2
 ulcomb_top_lanes4,core_area_um2,47682.4
 ulcomb_top_lanes4,die_area_um2,155347
-ulcomb_top_lanes4,excepted_endpoints,852
+ulcomb_top_lanes4,excepted_endpoints,856
 ulcomb_top_lanes4,exceptions,16
-ulcomb_top_lanes4,hold_slack_ns,0.010667
+ulcomb_top_lanes4,hold_slack_ns,0.013201
 ulcomb_top_lanes4,max_delays_ns,10.678
 ulcomb_top_lanes4,period_ns,0.678168
-ulcomb_top_lanes4,power_mw,340.14
-ulcomb_top_lanes4,setup_slack_ns,0.013544
-ulcomb_top_lanes4,synth_cells,6596
+ulcomb_top_lanes4,power_mw,340.085
+ulcomb_top_lanes4,setup_slack_ns,0.035223
+ulcomb_top_lanes4,synth_cells,6635
 ulcomb_top_lanes4,throughput_mvectors_per_s,46.08
-ulcomb_top_lanes4,timed_endpoints,10234
+ulcomb_top_lanes4,timed_endpoints,10242
 ulcomb_top_lanes4,vector_cycles_times_lanes,128
-ulcomb_top_lanes4,wire_length_um,252668
+ulcomb_top_lanes4,wire_length_um,250838
 ulcomb_top_lp,bench_lanes,8
 ulcomb_top_lp,bench_vector_cycles,16
 ulcomb_top_lp,cell_area_um2,1958.47
@@ -120,20 +121,21 @@ ulcomb_top_lp,throughput_mvectors_per_s,92.16
 ulcomb_top_lp,timed_endpoints,12524
 ulcomb_top_lp,vector_cycles_times_lanes,128
 ulcomb_top_lp,wire_length_um,306345
+ulcomb_top_scale,bench_cfg_match_pclk_cycles,10
 ulcomb_top_scale,bench_lanes,8
 ulcomb_top_scale,bench_vector_cycles,16
-ulcomb_top_scale,cell_area_um2,1958.47
+ulcomb_top_scale,cell_area_um2,1962.76
 ulcomb_top_scale,core_area_um2,49898.6
 ulcomb_top_scale,die_area_um2,171552
-ulcomb_top_scale,excepted_endpoints,1724
+ulcomb_top_scale,excepted_endpoints,1728
 ulcomb_top_scale,exceptions,16
-ulcomb_top_scale,hold_slack_ns,0.014641
+ulcomb_top_scale,hold_slack_ns,0.013551
 ulcomb_top_scale,max_delays_ns,10.678
 ulcomb_top_scale,period_ns,0.678168
-ulcomb_top_scale,power_mw,403.432
-ulcomb_top_scale,setup_slack_ns,0.010992
-ulcomb_top_scale,synth_cells,8345
+ulcomb_top_scale,power_mw,403.416
+ulcomb_top_scale,setup_slack_ns,0.003189
+ulcomb_top_scale,synth_cells,8398
 ulcomb_top_scale,throughput_mvectors_per_s,92.16
-ulcomb_top_scale,timed_endpoints,12524
+ulcomb_top_scale,timed_endpoints,12532
 ulcomb_top_scale,vector_cycles_times_lanes,128
-ulcomb_top_scale,wire_length_um,306345
+ulcomb_top_scale,wire_length_um,308133
