@@ -128,6 +128,10 @@ lp-lef-compare-selftest:
 	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
 
 ## lp-edge-reference the top's signal wires inside the partition's outline, from the top DEF with per-layer scaling, into flow/lp/top_edge.tcl
+# The committed references (top_edge.tcl and ulcomb_part_lp_top_slack.tcl) were written
+# from release 1.2's top, which the respin was laid out against. The top with the
+# mended CFG_MATCH moved some of its edge wires, and lp-edge-spacing measures the respin
+# against those as they now stand.
 .PHONY: lp-edge-reference
 lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -19,7 +19,7 @@ free_scan_enable scan_en clk
 # The top's router reached into the partition's edge band where the released abstract
 # left room, to meet the pins, and those wires stay where they are under the respin. So
 # the respin's own wires keep clear of them: each becomes a routing blockage here
-# (top_edge_shapes, from the top DEF with per-layer scaling), and the recovery stage takes the
+# (top_edge_shapes, from release 1.2's top DEF), and the recovery stage takes the
 # blockages out again before it writes the layout. Routed without them, the top with the
 # respin had 42 shorts and spacing faults on M5 and M6 at the partitions' edges; with the
 # band blocked wherever the released partition had no metal, the partition itself was
