@@ -39,7 +39,8 @@ L4_TOP_RTL = $(filter-out $(L4_SOURCE)/rtl/part/%,$(call design_files,designs/ul
     $(L4_SOURCE)/rtl/part/ulcomb_part.v
 L4_TOP_VARS = $(L4_PART_VARS) TOP_DIR=$(L4_TOP_DIR) TOP_JSON=designs/ulcomb_top_lanes4.json \
     TOP_RTL="$(L4_TOP_RTL)" PART_ABSTRACT=$(L4_PART_DIR)/abstract PART_GDS=$(L4_PART_DIR)/final/ulcomb_part.gds \
-    TOP_SIGNOFF=signoff/ulcomb_top_lanes4.toml TOP_PENDING_KEY=lanes4_top CHECK_DIR=$(BUILD)/checks_lanes4 TOP_LAST_STAGE=eco
+    TOP_SIGNOFF=signoff/ulcomb_top_lanes4.toml TOP_PENDING_KEY=lanes4_top CHECK_DIR=$(BUILD)/checks_lanes4 TOP_LAST_STAGE=eco \
+    TOP_PORT_CLOCK_LIMIT=25
 
 ## lanes4-part-STEP  a step of the partition flow for the derivative (lanes4-part-final, lanes4-part-ci, ...)
 ## lanes4-top-STEP   a step of the top flow for the derivative (lanes4-top-final, lanes4-top-ci, ...)

@@ -36,6 +36,63 @@ set hold_cells {*/HB*xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
 report_checks -path_delay min -corner FF -group_path_count 40 -format end > $dir/reports/before.hold.rpt
 begin_edits
+
+# Late or early port registers of a design that sets TOP_PORT_CLOCK_LIMIT (ps): each of
+# their clk leaf buffers takes the size and flavour that brings its port registers
+# nearest the mean arrival of the clk registers, with its sinks' slew within 60 ps.
+# The rebuilt derivative top had its lyr_* registers 30.6 ps after the mean, on one
+# leaf, against the plan's 30 ps.
+set port_clock_limit [flow_env TOP_PORT_CLOCK_LIMIT none]
+if {$port_clock_limit ne "none"} {
+    set leaf_cells {}
+    foreach flavour {L SL} {
+        foreach size {6f 8 10 12f 16f 20 24} { lappend leaf_cells BUFx${size}_ASAP7_75t_$flavour }
+    }
+    set clk_pins [register_clock_pins clk]
+    set port_pins {}
+    foreach pin [port_register_clock_pins] {
+        if {[lsearch -exact $clk_pins $pin] >= 0} { lappend port_pins $pin }
+    }
+    proc leaf_offset {pins members} {
+        set mean [lindex [arrival_spread $pins] 0]
+        set worst 0.0
+        foreach pin $members {
+            set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+        return $worst
+    }
+    set leaves {}
+    set mean [lindex [arrival_spread $clk_pins] 0]
+    foreach pin $port_pins {
+        if {abs([get_property $pin arrival_max_rise] - $mean) <= $port_clock_limit} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match clkbuf_leaf_* [get_full_name $driver]]} { dict set leaves [get_full_name $driver] 1 }
+    }
+    foreach name [dict keys $leaves] {
+        set driver [get_cells $name]
+        set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+        set sinks [get_pins -of_objects $net -filter "direction == input"]
+        set members [lmap pin $sinks { expr {[lsearch -exact $port_pins $pin] >= 0 ? $pin : [continue]} }]
+        set master [get_property $driver ref_name]
+        set best [list $master [leaf_offset $clk_pins $members]]
+        foreach cell $leaf_cells {
+            if {$cell eq $master} continue
+            begin_try
+            replace_cell $driver $cell
+            set worst [leaf_offset $clk_pins $members]
+            set slew 0.0
+            foreach pin $sinks { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+            undo_try
+            if {$slew <= 60.0 && abs($worst) < abs([lindex $best 1]) - 1.0} { set best [list $cell $worst] }
+        }
+        lassign $best cell worst
+        if {$cell eq $master} continue
+        replace_cell $driver $cell
+        puts [format "eco: leaf %s from %s to %s, %d port registers, widest offset %.1f ps" $name $master $cell [llength $members] $worst]
+    }
+}
+
 repair_timing -hold -hold_margin 10 -setup_margin 10
 puts "eco: routed [finish_edits]"
 

@@ -230,6 +230,9 @@ $(TOP_TIMING_DIR)/%.summary: $(TOP_ROUTED_SPEF) flow/common/routed_timing.tcl $(
 	$(call routed_timing,$(TOP_LAST).def,$<,$(TOP),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_LAYOUT_ENV))
 
 ## top-hold-eco     buffers ahead of the routed top's ends that the open extractor shows short of hold at FF
+# A design that sets TOP_PORT_CLOCK_LIMIT (ps) also resizes the clk leaf buffers of port
+# registers beyond it from the mean arrival.
+TOP_PORT_CLOCK_LIMIT ?=
 # A design takes this stage by naming eco as TOP_LAST_STAGE.
 .PHONY: top-hold-eco
 top-hold-eco: $(TOP_DIR)/eco/$(TOP).odb
@@ -239,7 +242,7 @@ $(TOP_DIR)/eco/route.spef: $(TOP_ROUTED) flow/common/routed_parasitics.tcl
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/route.spef flow/ulcomb_top/hold_eco.tcl flow/ulcomb_top/crossing_hold.tcl $(TOP_SDC_FUNC)
 	$(call run_top_layout,flow/ulcomb_top/hold_eco.tcl,$(@D)/eco.log,\
-	    $(TOP_LAYOUT_ENV) ROUTED_ODB=$(TOP_ROUTED) ECO_SPEF=$< STAGE_DIR=$(@D))
+	    $(TOP_LAYOUT_ENV) ROUTED_ODB=$(TOP_ROUTED) ECO_SPEF=$< STAGE_DIR=$(@D) TOP_PORT_CLOCK_LIMIT=$(TOP_PORT_CLOCK_LIMIT))
 
 ## top-route-timing setup and hold of the routed top in both modes at SS and FF, as sign-off reads it
 .PHONY: top-route-timing
