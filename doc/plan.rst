@@ -871,11 +871,17 @@ rectangles once grown and merged. They stay where they are, so the respin's plac
 routing blockage on each, reaching out to the nearest edge and cut back from
 the pins (``flow/lp/top_edge.tcl``, written by ``make lp-edge-reference``
 from release 1.2's top DEF), and the recovery stage takes the blockages out
-before it writes the layout. The router's check of the saved layout is written once they
-are out; a check with them in place, counted apart in the stage's log, shows
-where a respin wire still reaches into one (4 markers on the final layout, at
-M6 pins on the east edge, where the router came down to M5 under the pin),
-and the top's sign-off with the respin judges whether it meets a top wire. The reach to the edge is for the abstract, which
+before it writes the layout. An M6 pin on the east or west edge is reached
+along M6 or by a via from M5, and where M6 was closed beside the pin the M5
+blockage below closed the via too. So placement opens each M5 blockage under
+an M6 signal pin by its inward reach of 0.3 um, which stops where the grown top
+wire may begin. The router's check with the blockages in place is the one
+that the partition's gate judges, and the check of the saved layout follows;
+both have no marker. The top with the mended ``CFG_MATCH`` moved some of its
+edge wires, and the respin keeps the references of release 1.2's top, so
+``make lp-edge-spacing`` measures every respin shape within 0.2 um of a top
+wire in the four partitions of the final top against the layer's spacing.
+The reach to the edge is for the abstract, which
 covers each layer from the inside out to the partition's outermost shape: a
 respin wire between a top wire and the edge would cover the top wire there. The respin's own shapes in the
 band therefore differ from the released ones, and its abstract's obstructions

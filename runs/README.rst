@@ -237,3 +237,30 @@ after.
      - 0
      - 0 outside the stock rules
      - every layout checksum and recorded figure equal; 110 hand-off views; 2 h 11 min 14 s
+   * - cfg-match-mend
+     - 8507472 (the late change, per-layer scaling and ``eco/cfg_match_rtl.patch``)
+     - the ECO stage on the changed top's routed layout again, with the mend; whole sign-off of ``ulcomb_top_scale`` (SIGNOFF PASS, 30 checks)
+     - +3.2
+     - 0
+     - +13.6
+     - 0
+     - 0 outside the stock rules
+     - 99.02% of start cells unmoved; 403.42 mW; CFG_MATCH within 10 pclk cycles; flat +0.0 (at a scan lockup latch) / +9.9
+   * - cfg-match-mend
+     - 8507472 (the derivative and ``lanes4/cfg_match_rtl.patch``)
+     - derivative top rebuilt from synthesis; whole sign-off of ``ulcomb_top_lanes4`` (SIGNOFF PASS, 29 checks); its port-clock check failed
+     - +35.2
+     - 0
+     - +13.2
+     - 0
+     - 0 outside the stock rules
+     - ``lyr_*`` port registers 30.6 ps after the mean at SS (limit 30 ps); 340.09 mW
+   * - cfg-match-mend
+     - 21063aa (respin flow with the restored gate and the openings under M6 pins, references of the mended top)
+     - respin on the mended top's references, to its recovery stage
+     - +4.8 (router's extraction)
+     - 0
+     - +5.6
+     - 0
+     - 1 router marker with the blockages in place
+     - 12 port registers beyond 10 ps of their released clock arrival (worst +13.1 ps); the respin went back to release 1.2's references

@@ -123,3 +123,91 @@ SIGNOFF PASS, 29 checks, in the same build, with their recorded figures)::
 
 The surviving control mutant of both tops is the reset of ``status_ack`` in
 ``cfg_sync`` (stuck at 1), as before the mend.
+
+The derivative top's own port-clock check then failed on its sign-off outputs: the
+``lyr_*`` port registers, on one leaf (``clkbuf_leaf_59_clk``), came 30.6 ps after the
+mean arrival of the ``clk`` registers at SS, against the plan's 30 ps (released
+derivative 11.5 ps). Its hold ECO stage now resizes the leaf buffer of every port
+register beyond 25 ps from the mean, to the size and flavour that brings its port
+registers nearest with the sinks' slew within 60 ps (``TOP_PORT_CLOCK_LIMIT``, which
+only the derivative sets). The leaf went from LVT to SLVT ``BUFx12f`` (26.7 ps by the
+stage's estimate), and the routed top kept func setup +35.2 ps at SS and hold +13.2 ps
+at FF on the open extractor. Final DEF ``9cf2d26b5d03``.
+
+The respin under the mended top
+-------------------------------
+
+The respin partition keeps clear of the top's wires inside its edge band by routing
+blockages written from the top's DEF (``make lp-edge-reference``), and its port budgets
+count half of the top's slack through each pin (``make lp-port-reference``). Written
+from the mended top, the references changed (177 blockage rectangles against 166, and
+the top's slack through ``psum_out_layer[0]`` from 28.3 to 19.9 ps), and the respin laid
+out on them missed its own rules: one router marker where a blockage grown beside the
+top's M5 wire came within 0.052 um of the pin ``scan_out[15]``, and 12 port registers
+more than 10 ps from their released clock arrival (worst +13.1 ps on the router's
+extraction, against -9.0 ps). The respin therefore keeps the references of release
+1.2's top, and its wiring is measured against the mended top's wires instead:
+
+::
+
+    PASS edge_spacing: 809 places within 0.2 um of the top's wires in 4 instances, each at or above its layer's spacing
+
+The nearest lie at the rule (0.032 um on M6, 0.024 um on M5, from the technology
+LEF), and none is closer. The top's sign-off with the respin judges the rest.
+
+The respin's routing gate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since b753512 the recovery stage wrote the router's check with the blockages of the
+top's edge wires in place to a report that it only counted, and the partition's gate
+read the check written after the blockages were taken out. That hid 4 M5 shorts
+against the blockages on the released layout (DEF 897d47fb7082), all under M6 pins on
+the east edge (partition coordinates, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Marker on M5
+   * - ``psum_out_data[6]``
+     - (215.280, 58.165) to (215.304, 58.259)
+   * - ``psum_out_data[24]``
+     - (215.280, 61.621) to (215.304, 61.705)
+   * - ``psum_out_data[44]``
+     - (215.280, 65.077) to (215.304, 65.171)
+   * - ``smp_out_data[122]``
+     - (215.280, 81.269) to (215.304, 81.353)
+
+The router could not reach these pins along M6: at ``[6]`` and ``[24]`` a blockage lay
+on the pin's own track, and at ``[44]`` and ``[122]`` a VSS stripe ending at x 215.178
+um kept its wide-metal spacing of 0.072 um. It came up from M5 instead, into the M5
+blockage, which reached 0.3 um past the top's wire. The gate now judges the check with
+the blockages in place (``recover.drc.rpt``) and the check of the saved layout
+(``recover.saved.drc.rpt``), and it fails on the released layout (``gate FAIL func
+router_drc: 4 router violations``). Placement opens the M5 blockage under every M6
+signal pin on the east and west edges by that inward reach, which ends where the grown
+top wire may begin, and the recovery stage checks that every blockage it takes out lies
+inside a shape of the top's edge wires.
+
+Measured in the final top against the top's M5 wires, the four places keep 0.264 um
+(``u_part3``) and 0.88 to 2.79 um (the other partitions) on the released layout and on
+the new one, against the rule of 0.024 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (DEF 897d47fb7082)
+     - Now (DEF fbabe7993ed7)
+   * - Router markers, blockages in place / as saved
+     - 4 / 0
+     - 0 / 0
+   * - Routed setup at func SS / hold at func FF, open extractor
+     - +4.1 / +2.4 ps
+     - +3.1 / +3.4 ps
+   * - Recovery stage, router's extraction, setup / hold
+     - +2.2 / +4.9 ps
+     - +2.3 / +5.0 ps
+   * - Worst port register against its released arrival
+     - -8.9 ps
+     - -9.0 ps

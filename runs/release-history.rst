@@ -2,8 +2,9 @@ Release history
 ===============
 
 The README gives the status of the present release. This record keeps what it said of
-releases 1.0 and 1.1 when each was named, with the tables of targets and results of the
-frozen and changed design and of the derivative, and the status list of release 1.1.
+releases 1.0, 1.1 and 1.3 when each was named, with the tables of targets and results of
+the frozen and changed design and of the derivative, the status list of release 1.1,
+and the tables of release 1.3, which also hold release 1.2's column.
 Where it says "this README", it means the README of that release.
 
 Release 1.0
@@ -362,4 +363,38 @@ Open (each miss with its figure in ``signoff/pending``):
 - ``top_place_slack``: the placed top, on estimated wires, is under 0.05 ps
   short at SS in func; the routed top meets timing.
 
+Release 1.3
+-----------
 
+Release 1.3 is commit 2b16c26, with the design files of 356dbfd. Its README gave these
+targets and results (per-layer scaling and the respin on release 1.2's top, before the
+``CFG_MATCH`` mend) and this status, as Markdown tables::
+
+    | Target (specification) | Required | 100 MHz design, late change (1.1) | Derivative (1.1) | Per-layer scaling (1.2) | Power recovery respin (1.3) |
+    |---|---|---|---|---|---|
+    | Throughput | one vector per 128 / `LANES` cycles | 16 cycles, 92.16 M vectors/s | 32 cycles, 46.08 M vectors/s | 16 cycles, 92.16 M vectors/s | 16 cycles, 92.16 M vectors/s |
+    | Partition crossing latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
+    | SRAMs | 72 | 72 | 72 | 72 | 72 |
+    | Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's | the late change's; 62.1% routed |
+    | Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um | release 1.2's top, unchanged |
+    | Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +4.1 / +2.4 ps |
+    | Top setup / hold | closed | +33.7 / +5.3 ps | +13.5 / +10.7 ps | +11.0 / +14.6 ps | +6.6 / +14.6 ps |
+    | Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +10.9 / +9.9 ps | +5.1 / +7.9 ps |
+    | Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 11.5 ps | 28.2 ps | 28.2 ps |
+    | Respin's port registers against their released clock arrival, SS / FF | within 10 ps | n/a | n/a | n/a | -7.9 / -7.5 ps (mean -1.1 / -2.3 ps, limit 3 ps) |
+    | SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.2% | 20.4% | 6.2% (partition 5.8%, released 21.4%) |
+    | Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.52% | 0.33% / 1.62% (VDD 1.37%) | 0.41% / 1.55% (VDD 1.37%) |
+    | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) | 100% / 100% |
+    | Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 27/30, 19/20 | top 27/30, 19/20 | 29/30, 20/20 / 28/30, 19/20 |
+    | Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 143 to 144 flops | shifted through every chain; partition chains 375 to 377 flops |
+    | ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.06% of the top's cells | n/a (partition laid out anew, top's DEF unchanged) |
+    | Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.66 mW (-11.9%) |
+    | Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.17 mW |
+    | Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.14 mW | 403.43 mW | 388.45 mW |
+
+    | Release | Commit of its design files | Closed | Open |
+    |---|---|---|---|
+    | 1.0 (commit e0bd97d) | 72b63f6 | frozen design SIGNOFF PASS at both levels; late change's partition SIGNOFF PASS with `[frozen]`; flat timing; clean-clone `make signoff` at 72b63f6 | changed top SIGNOFF OPEN on the tool item `ulcomb_top_eco:frozen` alone |
+    | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
+    | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
+    | 1.3 (the commit that first names it here) | 356dbfd | releases 1.0 to 1.2 rebuilt to the same layouts with every recorded figure; power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (30 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass; hand-off views; CI on 34fa08e; clean-clone `make signoff` at 356dbfd (2 h 11 min, exit 0) | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the same tool item |

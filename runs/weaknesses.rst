@@ -86,10 +86,13 @@ its own checks on the design files of b753512 (*Power recovery respin*):
   (worst -7.9 ps at SS against the 10 ps rule). The stage reads the arrivals on the
   router's extraction, which read within 1.3 ps of sign-off's at SS and up to 2.1 ps
   below it at FF on one layout; those differences were not measured on others.
-- Four respin wires, where the router came down to M5 under an M6 pin on the east
-  edge, reach into the blockages of release 1.2's top wires. The router's check of
-  the saved layout does not count them, since the blockages are taken out before it;
-  the top's sign-off with the respin (routing, LVS and DRC on sampled windows) passes.
+- The respin's blockages stand for release 1.2's top wires, while the top that
+  takes it is the one with the mended ``CFG_MATCH``, whose ECO moved some edge wires
+  (177 rectangles against 166 once grown). ``make lp-edge-spacing`` finds every respin
+  shape within 0.2 um of those wires at or above the layer's spacing from the
+  technology LEF (809 places), and the top's sign-off judges the rest. The edge
+  spacing check reads only the LEF's spacing and, for wide metal, its spacing table,
+  not the end-of-line or cut rules of the DRC deck.
 - The abstract's obstructions differ from the released one's (3,400 shapes differ,
   against 3,000 released): an open item (``lp_lef_obstructions``).
 - The respin's netlist was compared with the late change's RTL by the equivalence
@@ -101,3 +104,44 @@ its own checks on the design files of b753512 (*Power recovery respin*):
   up to 15 ps slower than sign-off's timer on some paths, and the last setup repair
   reads them so: it sizes up cells that sign-off's timer would not need.
 - DRC of both levels is judged on sampled windows (58 of the partition's 286).
+
+Weaknesses of release 1.4, the tops with the mended ``CFG_MATCH``, from their sign-off
+runs, the bench run ``cfg_match`` and the respin's checks:
+
+- The frozen and the changed top of releases 1.0 and 1.1 keep the ``CFG_MATCH``
+  fault: their RTL is release 1.0's tree, which stays as it was, and they were not
+  rebuilt with the mend. The ``cfg_match`` run was not made on them.
+- ``CFG_MATCH`` rose within 10 ``pclk`` cycles of the last write in every try (bench
+  figure ``bench_cfg_match_pclk_cycles``). The figure is measured over 10 ``pclk``
+  phases at the bench's clock ratio, not derived, so a phase outside the sweep could
+  give one cycle more.
+- With the mend, 4 or 5 tries of each case read ``CFG_MATCH`` = 1 at the first read.
+  In those the intermediate value very likely never left the APB side, so they test
+  less than the others. The bench does not look inside the design to tell.
+- ``CFG_MATCH`` after ``presetn`` or ``rst_n`` is not tested by ``cfg_match``. The status
+  copy from before a core reset keeps ``CFG_MATCH`` at 1 while the core is held in
+  reset and up to 16 ``pclk`` cycles after the release, as the interface allows for
+  its copies, while sections and vectors wait for the first configuration.
+- The weight checks of ``cfg_match`` take antennas with zero samples as adding 0,
+  which holds in the two-state simulator of the bench; the run was not made in the
+  four-state simulator.
+- The surviving control mutant of both mended tops is the reset of ``status_ack`` in
+  ``cfg_sync`` (stuck at 1): with it the first copy after ``presetn`` may be an old
+  one, which the interface allows. The settled count that ``CFG_MATCH`` now needs is
+  cleared by ``presetn`` and does not depend on that reset.
+- The top with per-layer scaling has +3.2 ps of setup at SS (against +11.0 ps in
+  release 1.2), on a path from ``malformed_count`` into a scan lockup latch, and flat
+  timing reads 0.0 ps at that latch, which borrows.
+- The derivative top's ``lyr_*`` port registers meet the 30 ps rule through one SLVT
+  leaf buffer that its hold ECO stage chose after routing (``clkbuf_leaf_59_clk``).
+- Three M5 landings of the respin under M6 pins (``psum_out_data[4]``,
+  ``smp_out_data[124]`` and ``[126]``) lie within 0.3 um of the end of a blockage
+  piece, where the abstract's merged obstructions could cover the end of a top
+  wire. A placement that keeps those ends blocked was tried (DEF a3aef092c612, setup
+  +3.1 ps, hold +2.3 ps, the clock rules met) and not taken, since the respin was
+  signed off on the layout without it.
+- Respin placement repeats the blockages' inward reach (0.3 um) instead of reading
+  it from ``flow/lp/top_edge.tcl``, so a new reach in ``make lp-edge-reference``
+  needs a change there as well.
+- The partition gate fails on any router marker and does not read
+  ``signoff/pending``, so a marker cannot be listed there and let through.
