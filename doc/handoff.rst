@@ -119,43 +119,46 @@ the same files as ``changed/ulcomb_part``. Ports, clocks, modes, budgets,
 supplies and the bump plan are those of release 1.0. What software sees is in
 the *Interface of the uplink combiner*, section Per-layer output scaling: the
 registers at 0x020 to 0x02C, ``STATUS.LSHIFT_HELD``, ``SCALE`` as a write
-alias and ``ID`` revision 0x02.
+alias and ``ID`` revision 0x02. ``CFG_MATCH`` is the mended one of release 1.4, as
+are those of the derivative and the respin's top.
 
 The top is an ECO on the late change's routed top, so an integrator who has
 placed that block keeps its outline, pins, pin order and the places of the
-partitions and memories. Of the 16,694 standard cells of that layout, 16,537
-(99.06%) are where they were, 79 buffers and gates beside the new logic moved
-by at most 5.3 um and 78 cells are gone; 2,899 cells are new, among them 567 scan flops
+partitions and memories. Of the 16,694 standard cells of that layout, 16,531
+(99.02%) are where they were, 91 cells beside the new logic moved
+by at most 5.9 um and 72 cells are gone; 2,913 cells are new, among them 569 scan flops
 and 10 lockup latches. The top's own segment of each scan chain grows from 106
-to 133 flops to 143 to 144, so chain ``k`` is 1,627 to 1,631 flops long in all,
+to 133 flops to 144, so chain ``k`` is 1,628 to 1,632 flops long in all,
 and the order of the partitions in each chain is unchanged. The run record
 *Per-layer output scaling on the routed top* (runs/) gives the stage.
 
 The power recovery respin
 -------------------------
 
-The views under ``lp`` are those of release 1.3: the respun partition
-(``lp/ulcomb_part``) and release 1.2's top with it in its four places
-(``lp/ulcomb_top``). The partition has the late change's function, ports,
+The views under ``lp`` are those of release 1.4: the respun partition
+(``lp/ulcomb_part``) and the top with per-layer scaling with it in its four
+places (``lp/ulcomb_top``). The partition has the late change's function, ports,
 pins and pin order, outline, supply pins, routing layers, clocks, modes and
 budgets; its clock gates, clock tree, placement and cells are new, and it
 carries 37 spare clusters (*Plan of the uplink combiner*, section Power
-recovery respin of the partition). The top's DEF is release 1.2's byte for
+recovery respin of the partition). The top's DEF is that of ``scale`` byte for
 byte and its GDS is that layout with the respun partition's GDS merged in; its
-netlist and SPEF are release 1.2's, and its Liberty models are written again
+netlist and SPEF are those of ``scale``, and its Liberty models are written again
 with the respun partition's views. An integrator who has placed release 1.2's
 block keeps its outline, pins, grid and bump plan.
 
 Three things differ at the partition's boundary. Its abstract's shapes in the
 1 um edge band are the respin's own: the respin keeps clear of release 1.2's
 top wires that reach into that band, and its obstructions differ from the
-released abstract's (an open item, ``signoff/pending``). The scan chains are
-stitched anew, so their lengths differ: 375 to 377 flops in each of the
-partition's chains, 1,643 to 1,652 in each chain of the top (scan shift of
-the layout of b753512). And the views' port timing is the respin's own, which
-the flow kept within half the top's slack of the released partition's at each
-port. The port registers' clocks stay within 10 ps of their released arrivals
-(worst -7.9 ps at SS, -7.5 ps at FF, *Power recovery respin* record).
+released abstract's (an open item, ``signoff/pending``). The mended top's own
+wires in that band were measured against the respin (*CFG_MATCH mend on the
+delivered tops*, runs/). The scan chains are stitched anew, so their lengths
+differ: 375 to 377 flops in each of the partition's chains, 1,644 to 1,652 in
+each chain of the top (scan shift of the layout of 19a4f94). And the views'
+port timing is the respin's own, which the flow kept within half of release
+1.2's top slack of the released partition's at each port. The port registers'
+clocks stay within 10 ps of their released arrivals (worst -8.1 ps at SS,
+-7.6 ps at FF, on the sign-off outputs of 19a4f94).
 
 Limits of the views
 -------------------

@@ -211,3 +211,8 @@ the new one, against the rule of 0.024 um.
    * - Worst port register against its released arrival
      - -8.9 ps
      - -9.0 ps
+
+The pictures ``ulcomb_top_scale-strip.png`` (the mended ECO's new cells marked),
+``ulcomb_top_lanes4-route.png`` and ``ulcomb_part_lp-route.png`` beside this record
+now show the layouts of release 1.4 (DEFs fb519510bfe0, 9cf2d26b5d03 and
+fbabe7993ed7); those of earlier releases are in the history of the repository.
