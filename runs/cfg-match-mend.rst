@@ -132,7 +132,11 @@ register beyond 25 ps from the mean, to the size and flavour that brings its por
 registers nearest with the sinks' slew within 60 ps (``TOP_PORT_CLOCK_LIMIT``, which
 only the derivative sets). The leaf went from LVT to SLVT ``BUFx12f`` (26.7 ps by the
 stage's estimate), and the routed top kept func setup +35.2 ps at SS and hold +13.2 ps
-at FF on the open extractor. Final DEF ``9cf2d26b5d03``.
+at FF on the open extractor. Final DEF ``9cf2d26b5d03``. Signed off again on the
+design files of db729ef, with the same verdict and figures to 0.1 ps, its port
+registers came within 26.6 ps of the mean at SS (``make lanes4-checks``, every check
+passing: flat timing +17.5 / +10.1 ps, chip SLVT 11.0%, scan shift through every
+chain, four-state runs, floorplan).
 
 The respin under the mended top
 -------------------------------

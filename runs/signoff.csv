@@ -89,7 +89,7 @@ ulcomb_top_eco,wire_length_um,260227
 ulcomb_top_lanes4,bench_cfg_match_pclk_cycles,10
 ulcomb_top_lanes4,bench_lanes,4
 ulcomb_top_lanes4,bench_vector_cycles,32
-ulcomb_top_lanes4,cell_area_um2,1545.2
+ulcomb_top_lanes4,cell_area_um2,1545
 ulcomb_top_lanes4,core_area_um2,47682.4
 ulcomb_top_lanes4,die_area_um2,155347
 ulcomb_top_lanes4,excepted_endpoints,856
@@ -97,13 +97,13 @@ ulcomb_top_lanes4,exceptions,16
 ulcomb_top_lanes4,hold_slack_ns,0.013201
 ulcomb_top_lanes4,max_delays_ns,10.678
 ulcomb_top_lanes4,period_ns,0.678168
-ulcomb_top_lanes4,power_mw,340.085
-ulcomb_top_lanes4,setup_slack_ns,0.035223
+ulcomb_top_lanes4,power_mw,340.087
+ulcomb_top_lanes4,setup_slack_ns,0.035207
 ulcomb_top_lanes4,synth_cells,6635
 ulcomb_top_lanes4,throughput_mvectors_per_s,46.08
 ulcomb_top_lanes4,timed_endpoints,10242
 ulcomb_top_lanes4,vector_cycles_times_lanes,128
-ulcomb_top_lanes4,wire_length_um,250838
+ulcomb_top_lanes4,wire_length_um,250836
 ulcomb_top_lp,bench_lanes,8
 ulcomb_top_lp,bench_vector_cycles,16
 ulcomb_top_lp,cell_area_um2,1958.47
