@@ -264,3 +264,12 @@ after.
      - 0
      - 1 router marker with the blockages in place
      - 12 port registers beyond 10 ps of their released clock arrival (worst +13.1 ps); the respin went back to release 1.2's references
+   * - cfg-match-mend
+     - 19a4f94 (respin on release 1.2's references, under the mended top)
+     - whole sign-off of ``ulcomb_part_lp`` (SIGNOFF PASS, 29 checks) and ``ulcomb_top_lp`` (SIGNOFF FAIL on routing alone), own checks
+     - +3.1 (partition), +3.2 (top), +0.0 (flat)
+     - 0
+     - +3.4 (partition), +13.6 (top), +7.9 (flat, FF)
+     - 0
+     - 2 M5 shorts of the top's routing check against the respin's abstract
+     - logic power 27.65 mW (-11.9%); top 388.38 mW; clock rules met (worst -8.1 / -7.6 ps)

@@ -220,3 +220,48 @@ The pictures ``ulcomb_top_scale-strip.png`` (the mended ECO's new cells marked),
 ``ulcomb_top_lanes4-route.png`` and ``ulcomb_part_lp-route.png`` beside this record
 now show the layouts of release 1.4 (DEFs fb519510bfe0, 9cf2d26b5d03 and
 fbabe7993ed7); those of earlier releases are in the history of the repository.
+
+Releases rebuilt without change
+-------------------------------
+
+The build folder of this work was empty at its start. The layouts that release 1.4
+takes unchanged came out with their recorded checksums: the frozen partition's GDS
+(af3af117996f), the frozen top's DEF and GDS (52ac5fbbb855, 11cec2d43a21), the
+changed partition's and changed top's GDS (99727dba45c5, 18dcddbbdc3d), and the
+derivative partition's DEF and GDS (9e27a8a996e6, fe8c6155a0f4). The sign-off runs of
+``ulcomb_part_eco`` and ``ulcomb_part_lanes4`` in this build gave SIGNOFF PASS with
+their recorded figures (setup +5.5 ps and +0.4 ps), and the changed top's frozen check
+(``--only frozen``) stopped as before on its tool item.
+
+Sign-off of the respin and its top
+----------------------------------
+
+On the design files of 19a4f94, the respin first, then the top with its GDS and views::
+
+    SIGNOFF PASS ulcomb_part_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=89.158 ... setup_slack_ns=0.003065 hold_slack_ns=0.003416 ... logic_power_mw=27.65
+
+    SIGNOFF FAIL ulcomb_top_lp (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  routing  rules/Short/M5: 2 in .../routing/violations.txt: _0932_ and inst:u_part3 at 907.884 127.316 um, _0932_ and inst:u_part3 at 907.884 127.364 um
+    PASS  ir       drop/VDD: 1.3673 % (at most 2); drop/VSS: 1.5544 % (at most 2)
+    figures: ... power_mw=388.38 ... setup_slack_ns=0.003189 hold_slack_ns=0.013551 ...
+
+The top net ``_0932_`` is a wire that the mended ECO routed on M5 down into
+``u_part3``'s north edge band, 0.072 um beside the pin ``scan_out[15]``. Release
+1.2's top had no wire there, so the respin, laid out against release 1.2's wires,
+has its abstract blocked there, and the routing check, which reads the partition as
+its abstract, sees a short. The respin's own shapes keep 0.072 um from the wire
+(edge spacing, rule 0.024 um); the top's DRC on sampled windows passed. The own
+checks of the respin and its top all pass: clock rules (worst port register -8.1 ps
+at SS, -7.6 ps at FF), flat timing +0.0 / +7.9 ps, port clocks 29.1 ps at the top,
+chip SLVT 6.1%, scan shift (top chains 1,644 to 1,652 flops), four-state runs, spare
+reach, floorplan, the abstract's pins and supply pins, and the top's DEF equal to
+the top with per-layer scaling.
+
+A respin laid out against the mended top's wires, with the edge references reaching
+to the edge at the wires' own width near pins and the blockage kept at the ends of
+its pieces (not merged; release 1.2's port slack kept), routed with no marker (setup
++2.5 ps, hold +2.0 ps on the router's extraction), but its clock rules on the open
+extractor failed at FF: ``write_group[0]`` 11.5 ps late against the 10 ps rule (SS
+passes, worst -8.7 ps). Its sign-off was not run. The item stays open as
+``ulcomb_top_lp:routing``.

@@ -104,23 +104,24 @@ ulcomb_top_lanes4,throughput_mvectors_per_s,46.08
 ulcomb_top_lanes4,timed_endpoints,10242
 ulcomb_top_lanes4,vector_cycles_times_lanes,128
 ulcomb_top_lanes4,wire_length_um,250836
+ulcomb_top_lp,bench_cfg_match_pclk_cycles,10
 ulcomb_top_lp,bench_lanes,8
 ulcomb_top_lp,bench_vector_cycles,16
-ulcomb_top_lp,cell_area_um2,1958.47
+ulcomb_top_lp,cell_area_um2,1962.76
 ulcomb_top_lp,core_area_um2,49898.6
 ulcomb_top_lp,die_area_um2,171552
-ulcomb_top_lp,excepted_endpoints,1724
+ulcomb_top_lp,excepted_endpoints,1728
 ulcomb_top_lp,exceptions,16
-ulcomb_top_lp,hold_slack_ns,0.014641
+ulcomb_top_lp,hold_slack_ns,0.013551
 ulcomb_top_lp,max_delays_ns,10.678
 ulcomb_top_lp,period_ns,0.678168
-ulcomb_top_lp,power_mw,388.451
-ulcomb_top_lp,setup_slack_ns,0.006648
-ulcomb_top_lp,synth_cells,8345
+ulcomb_top_lp,power_mw,388.381
+ulcomb_top_lp,setup_slack_ns,0.003189
+ulcomb_top_lp,synth_cells,8398
 ulcomb_top_lp,throughput_mvectors_per_s,92.16
-ulcomb_top_lp,timed_endpoints,12524
+ulcomb_top_lp,timed_endpoints,12532
 ulcomb_top_lp,vector_cycles_times_lanes,128
-ulcomb_top_lp,wire_length_um,306345
+ulcomb_top_lp,wire_length_um,308133
 ulcomb_top_scale,bench_cfg_match_pclk_cycles,10
 ulcomb_top_scale,bench_lanes,8
 ulcomb_top_scale,bench_vector_cycles,16

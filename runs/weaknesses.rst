@@ -145,3 +145,7 @@ runs, the bench run ``cfg_match`` and the respin's checks:
   needs a change there as well.
 - The partition gate fails on any router marker and does not read
   ``signoff/pending``, so a marker cannot be listed there and let through.
+- The respin's top fails sign-off's routing check on 2 M5 shorts between the mended
+  top's wire ``_0932_`` and ``u_part3``'s abstract (open item
+  ``ulcomb_top_lp:routing``). The real shapes keep 0.072 um, but a layout tool that
+  reads the abstract will see the short.
