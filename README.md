@@ -67,7 +67,7 @@ estimates. The tables of releases 1.0 to 1.3 are in *Release history* (`runs/`).
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
 | 1.3 (commit 2b16c26) | 356dbfd | releases 1.0 to 1.2 rebuilt to the same layouts with every recorded figure; power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (30 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass; hand-off views; CI on 34fa08e; clean-clone `make signoff` at 356dbfd (2 h 11 min, exit 0) | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the same tool item |
-| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again, the respin routed with no marker and `ulcomb_part_lp` SIGNOFF PASS (logic power 27.65 mW), `ulcomb_top_lp` SIGNOFF FAIL on its routing check alone (28 checks pass); the respin measured against the mended top's edge wires (`make lp-edge-spacing`); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef | `ulcomb_top_lp` routing: 2 M5 shorts between the mended top's wire `_0932_` and the respin's abstract at `u_part3`'s north edge (`ulcomb_top_lp:routing`); the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; the same tool item |
+| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again, the respin routed with no marker and `ulcomb_part_lp` SIGNOFF PASS (logic power 27.65 mW), `ulcomb_top_lp` SIGNOFF FAIL on its routing check alone (28 checks pass); the respin measured against the mended top's edge wires (`make lp-edge-spacing`); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef | `ulcomb_top_lp` routing: 2 M5 shorts between the mended top's wire `_0932_` and the respin's abstract at `u_part3`'s north edge (`ulcomb_top_lp:routing`); the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; hand-off views of 1.4 not written (`make handoff` needs the sign-off of all nine levels in one build, and those of the frozen design, the late change's top and the scaling top on the late change's partition alone were not run here), so `runs/handoff-manifest.csv` is release 1.3's; the same tool item |
 
 The tree now builds the top with per-layer scaling, the respin's top and the
 derivative's top with the mend, so the layouts of releases 1.1 to 1.3 of those tops
