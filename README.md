@@ -82,7 +82,7 @@ Open items with their figures are in `signoff/pending`:
   top-eco-unchanged` stands in (a byte comparison of the two DEFs, with a bad
   case that fails) and passes in `make signoff`. Tried again with the command
   at 1.6d on commits 0345da9, fd87b0b, 68826fb, e9e8f8a, 5c3cde5, b6c819c,
-  b753512 and a70e702: the same stop.
+  b753512, a70e702 and 35760fc: the same stop.
 - `ulcomb_top_lp:routing`: the sign-off of the respin's top fails its
   routing check on 2 M5 shorts at (907.884, 127.316) and (907.884, 127.364) um,
   between the top net `_0932_` and `u_part3`. The mended top's ECO routed that
