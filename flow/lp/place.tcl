@@ -43,7 +43,9 @@ puts "place: $blocked routing blockages where the top's wires enter the outline"
 # every M6 signal pin on the east and west edges the M5 blockage gives up its inward
 # reach, the 0.3 um that make lp-edge-reference adds beyond the top's wire that each
 # piece stands for. The opening spans the pin and 0.15 um beside it: a via stack onto the
-# pin runs up to 0.06 um past it, and a wide blockage keeps 0.072 um spacing.
+# pin runs up to 0.06 um past it, and a wide blockage keeps 0.072 um spacing. Within the
+# reach of a piece's ends the blockage stays, since the abstract merges shapes closer
+# than that and would cover the end of the top's wire.
 set die [$block getDieArea]
 set reach [um 0.3]
 set beside [um 0.15]
@@ -80,8 +82,9 @@ foreach obstruction [$block getObstructions] {
     foreach span [lsort -integer -index 0 [dict get $landings $side]] {
         lassign $span low high
         if {$high <= $y0 || $low >= $y1} continue
-        set low [expr {max($low, $y0)}]
-        set high [expr {min($high, $y1)}]
+        set low [expr {max($low, $y0 + $reach)}]
+        set high [expr {min($high, $y1 - $reach)}]
+        if {$high <= $low} continue
         if {[llength $cuts] && $low <= [lindex $cuts end 1]} {
             lset cuts end 1 [expr {max($high, [lindex $cuts end 1])}]
         } else {
