@@ -73,6 +73,33 @@ if size is None:
     raise RuntimeError("top_edge: no abstract of %s among the LEF files" % macro)
 outline = pya.Box(0, 0, int(round(size[0] / dbu)), int(round(size[1] / dbu)))
 
+# The partition's abstract covers each layer from its inside out to its outermost shape,
+# so a respin wire between a top wire and the edge would cover the top wire in the
+# abstract: each piece reaches out to its nearest edge.
+# A piece in a corner reaches out to both edges: a wire along the north edge that ends
+# on the east edge reached only east, and the abstract covered it. Each piece also
+# reaches inward by a further distance, since the abstract merges the respin's shapes
+# that lie closer than about that, and merged shapes just inside a top wire's end
+# covered it (2 shorts at the west edge).
+def reach(pieces):
+    boxes = pya.Region()
+    for polygon in pieces.each():
+        box = polygon.bbox()
+        gaps = [box.left - outline.left, outline.right - box.right, box.bottom - outline.bottom, outline.top - box.top]
+        sides = [side for side, value in enumerate(gaps) if value < band] or [gaps.index(min(gaps))]
+        x0, y0, x1, y1 = box.left, box.bottom, box.right, box.top
+        if 0 in sides:
+            x0, x1 = outline.left, x1 + deeper
+        if 1 in sides:
+            x0, x1 = x0 - deeper, outline.right
+        if 2 in sides:
+            y0, y1 = outline.bottom, y1 + deeper
+        if 3 in sides:
+            y0, y1 = y0 - deeper, outline.top
+        boxes.insert(pya.Box(x0, y0, x1, y1))
+    return boxes
+
+
 rows = []
 total = 0
 for name in layers.split():
@@ -102,31 +129,11 @@ for name in layers.split():
     # piece beside a pin broke them against the pin. Near the pins the pieces keep their
     # size, as the top's router laid them beside the released pins.
     near_pins = pin_boxes.get(name, pya.Region()).sized(4 * clear)
+    original = inside & pya.Region(outline)
     inside = ((inside.sized(margin) - near_pins) + (inside & near_pins)) & pya.Region(outline)
-    # The partition's abstract covers each layer from its inside out to its outermost
-    # shape, so a respin wire between a top wire and the edge would cover the top wire in
-    # the abstract: each piece reaches out to its nearest edge.
-    # A piece in a corner reaches out to both edges: a wire along the north edge that
-    # ends on the east edge reached only east, and the abstract covered it. Each piece
-    # also reaches inward by a further distance, since the abstract merges the respin's
-    # shapes that lie closer than about that, and merged shapes just inside a top wire's
-    # end covered it (2 shorts at the west edge).
-    reaching = pya.Region()
-    for polygon in inside.each():
-        box = polygon.bbox()
-        gaps = [box.left - outline.left, outline.right - box.right, box.bottom - outline.bottom, outline.top - box.top]
-        sides = [side for side, value in enumerate(gaps) if value < band] or [gaps.index(min(gaps))]
-        x0, y0, x1, y1 = box.left, box.bottom, box.right, box.top
-        if 0 in sides:
-            x0, x1 = outline.left, x1 + deeper
-        if 1 in sides:
-            x0, x1 = x0 - deeper, outline.right
-        if 2 in sides:
-            y0, y1 = outline.bottom, y1 + deeper
-        if 3 in sides:
-            y0, y1 = y0 - deeper, outline.top
-        reaching.insert(pya.Box(x0, y0, x1, y1))
-    inside = reaching
+    # Near the pins the wires also reach out at their own width: a grown piece's reach
+    # beside a pin is wide metal, whose spacing the pin need not keep.
+    inside = (reach(inside) - near_pins) + (reach(original) & near_pins)
     if name in pin_boxes:
         inside -= pin_boxes[name].sized(clear)
     inside.merge()
