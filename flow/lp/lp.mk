@@ -50,10 +50,12 @@ lp-part-%: lp-source
 
 # The views are written on the partition's own constraints. A view's minimum period
 # counts the port paths against their budgets, and on the flow's tighter ones the
-# respin's read 678.69 ps, over the period of 678.168 ps, where the top checks it.
+# respin's read 678.69 ps, over the period of 678.168 ps, where the top checks it. Only
+# the views take them: a stage that the views find out of date is laid out again on the
+# flow's budgets.
 .PHONY: lp-part-abstract
 lp-part-abstract: lp-source
-	$(MAKE) part-abstract $(LP_PART_VARS) PART_SDC_FUNC=constraints/ulcomb_part_func.sdc
+	$(MAKE) part-abstract $(LP_PART_VARS) PART_VIEW_SDC=constraints/ulcomb_part_func.sdc
 
 # The top that takes the respin: the top with per-layer scaling as it is, its GDS merged with
 # the respun partition's, and its benches on RTL with the respin's partition
@@ -128,10 +130,14 @@ lp-lef-compare-selftest:
 	@grep -q "^FAIL lef_compare supply pins" $(LP_CHECK_DIR)/moved_strap.log && echo "selftest moved strap: fails as expected"
 
 ## lp-edge-reference the top's signal wires inside the partition's outline, from the top DEF with per-layer scaling, into flow/lp/top_edge.tcl
-# The committed references (top_edge.tcl and ulcomb_part_lp_top_slack.tcl) were written
-# from release 1.2's top, which the respin was laid out against. The top with the
-# mended CFG_MATCH moved some of its edge wires, and lp-edge-spacing measures the respin
-# against those as they now stand.
+# The committed edge reference (top_edge.tcl) is written from the top with per-layer
+# scaling as it now stands, with the mended CFG_MATCH. The committed port budgets
+# (ulcomb_part_lp_top_slack.tcl) were written by lp-port-reference at commit 1e7cb8b from
+# release 1.2's top: at every one of the 476 partition pins, the allowance that they give
+# (half the top's slack less 4 ps) stays at least 4 ps below the mended top's slack, as
+# lp-port-reference wrote it at commit 405f89e, so a respin that meets them leaves the
+# mended top 4 ps at each pin on the router's extraction. Budgets written from the mended
+# top are tighter at 198 pins.
 .PHONY: lp-edge-reference
 lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -90,9 +90,12 @@ set recover_view_setup_margin 2
 # buffer of its own, and the offset within which the buffer must bring its registers at
 # both corners. The rule is 10 ps on the check's arrivals, which read up to 1.3 ps below
 # the stage's at SS and up to 2.1 ps above them at FF. One buffer serves registers whose
-# SS offsets lie within the spread; the cells are the tree's LVT and RVT buffers, and a
-# leaf buffer may take any size of them, with its sinks' slew at SS within the bound (ps):
-# sign-off allows 60 ps at TT, where slews are smaller.
+# SS offsets lie within the spread; the cells are the tree's LVT and RVT buffers. A leaf
+# buffer may take any size of them, with its sinks' slew at SS within the bound (ps):
+# sign-off allows 60 ps at TT, where slews are smaller; where none of them brings its port
+# registers within the threshold, it may take an SLVT buffer. Where no size of a leaf's
+# buffer brings its port registers within the threshold, the buffer above it takes the
+# size and flavour of these that brings the port registers of all its leaves nearest.
 set port_clock_reference tests/cases_lp
 set port_clock_threshold 8.0
 set port_clock_aim 7.0
@@ -106,3 +109,5 @@ set port_clock_leaf_cells {}
 foreach flavour {L R} {
     foreach size {4 4f 5 6f 8 10 12f 16f} { lappend port_clock_leaf_cells BUFx${size}_ASAP7_75t_$flavour }
 }
+set port_clock_leaf_fast_cells {}
+foreach size {4 4f 5 6f 8 10 12f 16f} { lappend port_clock_leaf_fast_cells BUFx${size}_ASAP7_75t_SL }

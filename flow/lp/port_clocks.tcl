@@ -96,8 +96,10 @@ proc respin_port_registers {released} {
 
 # The leaf buffer's size and flavour for the port registers of one leaf: of the cells, the
 # one that leaves them nearest their released arrivals, while the leaf's slew stays within
-# the bound. Returns the cell, or nothing where no cell does better by a picosecond.
-proc port_clock_leaf_size {net cells max_slew released_ss released_ff} {
+# the bound; the fast cells are tried only where none of the others brings them within
+# the threshold, since a faster leaf takes setup from the paths into its registers.
+# Returns the cell, or nothing where no cell does better by a picosecond.
+proc port_clock_leaf_size {net cells fast_cells threshold max_slew released_ss released_ff} {
     set members {}
     foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
         if {[dict exists $released_ss [get_full_name $pin]]} { lappend members [get_full_name $pin] }
@@ -108,15 +110,18 @@ proc port_clock_leaf_size {net cells max_slew released_ss released_ff} {
     set sinks [get_pins -of_objects [get_nets $net] -filter "direction == input"]
     set before [worst_port_clock_offset [port_clock_offsets $members $released_ss $released_ff]]
     set best [list $master $before]
-    foreach cell $cells {
-        if {$cell eq $master} continue
-        begin_try
-        replace_cell $driver $cell
-        set worst [worst_port_clock_offset [port_clock_offsets $members $released_ss $released_ff]]
-        set slew 0.0
-        foreach pin $sinks { set slew [expr {max($slew, [get_property $pin slew_max])}] }
-        undo_try
-        if {$slew <= $max_slew && abs($worst) < abs([lindex $best 1]) - 1.0} { set best [list $cell $worst] }
+    foreach tier [list $cells $fast_cells] {
+        if {abs([lindex $best 1]) <= $threshold} break
+        foreach cell $tier {
+            if {$cell eq $master} continue
+            begin_try
+            replace_cell $driver $cell
+            set worst [worst_port_clock_offset [port_clock_offsets $members $released_ss $released_ff]]
+            set slew 0.0
+            foreach pin $sinks { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+            undo_try
+            if {$slew <= $max_slew && abs($worst) < abs([lindex $best 1]) - 1.0} { set best [list $cell $worst] }
+        }
     }
     lassign $best cell worst
     if {$cell eq $master} { return "" }
@@ -162,13 +167,63 @@ proc port_clock_buffer {members cells aim offsets released_ss released_ff} {
     return $cell
 }
 
+# The size and flavour of the buffer above a leaf whose registers its own size leaves
+# beyond the threshold, for the port registers of every leaf that it feeds, chosen as a
+# leaf's, with the slew at the leaves' inputs and registers within the bound. A leaf that
+# the tree builder spread over tens of microns can arrive late at its far registers, where
+# no size of its buffer helps. Returns the cell, or nothing where no cell does better by
+# half a picosecond.
+proc port_clock_parent_size {net cells fast_cells threshold max_slew released_ss released_ff} {
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    if {![string match clkbuf_leaf_* [get_full_name $leaf]]} { return "" }
+    set feed [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $feed -filter "direction == output"]]
+    if {$driver eq "" || ![string match clkbuf_* [get_full_name $driver]]} { return "" }
+    set members {}
+    set sinks [get_pins -of_objects $feed -filter "direction == input"]
+    foreach pin [get_pins -of_objects $feed -filter "direction == input"] {
+        if {[dict exists $released_ss [get_full_name $pin]]} { lappend members [get_full_name $pin] }
+        set cell [get_cells -of_objects $pin]
+        if {![string match clkbuf_leaf_* [get_full_name $cell]]} continue
+        set below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        foreach sink [get_pins -of_objects $below -filter "direction == input"] {
+            lappend sinks $sink
+            if {[dict exists $released_ss [get_full_name $sink]]} { lappend members [get_full_name $sink] }
+        }
+    }
+    set master [get_property $driver ref_name]
+    set before [worst_port_clock_offset [port_clock_offsets $members $released_ss $released_ff]]
+    set best [list $master $before]
+    foreach tier [list $cells $fast_cells] {
+        if {abs([lindex $best 1]) <= $threshold} break
+        foreach cell $tier {
+            if {$cell eq $master} continue
+            begin_try
+            replace_cell $driver $cell
+            set worst [worst_port_clock_offset [port_clock_offsets $members $released_ss $released_ff]]
+            set slew 0.0
+            foreach pin $sinks { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+            undo_try
+            if {$slew <= $max_slew && abs($worst) < abs([lindex $best 1]) - 0.5} { set best [list $cell $worst] }
+        }
+    }
+    lassign $best cell worst
+    if {$cell eq $master} { return "" }
+    replace_cell $driver $cell
+    puts [format "port clocks: %s above %s from %s to %s, %d port registers, worst offset %.1f ps, was %.1f ps" \
+        [get_full_name $driver] [get_full_name $leaf] $master $cell [llength $members] $worst $before]
+    return $cell
+}
+
 # Moves the early port registers onto buffers. threshold: the offset (ps, at either
 # corner) below which a register is moved; aim: the offset (ps) that each register of a
 # moved group must stay within at both corners; spread: the widest spread of SS offsets
-# (ps) that one buffer serves. cells: the buffers' cells; leaf_cells: the cells that a
-# leaf buffer may take; max_slew: the slew bound at a leaf's sinks (ps).
-# Returns the count of buffers.
-proc align_port_clocks {reference_dir cells leaf_cells max_slew threshold aim spread} {
+# (ps) that one buffer serves. cells: the buffers' cells; leaf_cells and leaf_fast_cells:
+# the cells that a leaf buffer and the buffer above it may take, the fast ones where the
+# others leave a register beyond the threshold; max_slew: the slew bound at a leaf's sinks
+# (ps).
+# Returns the count of leaf buffers and buffers above them resized and buffers added.
+proc align_port_clocks {reference_dir cells leaf_cells leaf_fast_cells max_slew threshold aim spread} {
     set released_ss [released_port_clocks $reference_dir/released_clocks_ss.txt]
     set released_ff [released_port_clocks $reference_dir/released_clocks_ff.txt]
     set names [respin_port_registers $released_ss]
@@ -187,9 +242,23 @@ proc align_port_clocks {reference_dir cells leaf_cells max_slew threshold aim sp
     }
     set resized 0
     foreach net [dict keys $leaves] {
-        if {[port_clock_leaf_size $net $leaf_cells $max_slew $released_ss $released_ff] ne ""} { incr resized }
+        if {[port_clock_leaf_size $net $leaf_cells $leaf_fast_cells $threshold $max_slew $released_ss $released_ff] ne ""} { incr resized }
     }
     puts "port clocks: $resized of [dict size $leaves] leaf buffers of early or late port registers resized"
+
+    # The buffers above the leaves whose registers are still beyond the threshold
+    set offsets [port_clock_offsets $names $released_ss $released_ff]
+    set leaves {}
+    dict for {name pair} $offsets {
+        lassign $pair ss ff
+        if {max(abs($ss), abs($ff)) <= $threshold} continue
+        dict set leaves [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+    set parents 0
+    foreach net [dict keys $leaves] {
+        if {[port_clock_parent_size $net $leaf_cells $leaf_fast_cells $threshold $max_slew $released_ss $released_ff] ne ""} { incr parents }
+    }
+    puts "port clocks: $parents buffers above [dict size $leaves] leaves of early or late port registers resized"
     set offsets [port_clock_offsets $names $released_ss $released_ff]
     set groups {}
     dict for {name pair} $offsets {
@@ -238,10 +307,11 @@ proc align_port_clocks {reference_dir cells leaf_cells max_slew threshold aim sp
     if {[llength $left]} {
         puts "port clocks: no cell brought [llength $left] early port registers within $aim ps: [join $left {, }]"
     }
-    return $added
+    return [expr {$resized + $parents + $added}]
 }
 
-# The offsets once the buffers are routed, for the stage's log
+# The offsets once the buffers are routed, for the stage's log. Returns the count of port
+# registers beyond the threshold.
 proc report_port_clocks {reference_dir threshold} {
     set released_ss [released_port_clocks $reference_dir/released_clocks_ss.txt]
     set released_ff [released_port_clocks $reference_dir/released_clocks_ff.txt]
@@ -253,4 +323,5 @@ proc report_port_clocks {reference_dir threshold} {
     }
     puts [format "port clocks: %d port registers, worst %.1f ps from the released arrival, %d beyond %.1f ps" \
         [llength $names] [worst_port_clock_offset $offsets] $beyond $threshold]
+    return $beyond
 }

@@ -37,10 +37,18 @@ report_recovery before
 
 # Early port registers onto buffers of their own (the drop-in rule on port clocks), first,
 # so that the recovery and the repairs see their clocks as they stay
-begin_edits
-align_port_clocks $port_clock_reference $port_clock_cells $port_clock_leaf_cells $port_clock_max_slew $port_clock_threshold $port_clock_aim $port_clock_spread
-puts "recover: routed [finish_edits]"
-report_port_clocks $port_clock_reference $port_clock_threshold
+# A round chooses the leaf sizes before the changed nets are routed again, and routing
+# them moves the wires of the nets above, and with them the arrivals of other leaves: one
+# round left the registers of a leaf that it had not touched 12 ps late at FF. The rounds
+# go on, on the routed layout, while a port register lies beyond the threshold and the
+# last round changed something, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+    begin_edits
+    set changed [align_port_clocks $port_clock_reference $port_clock_cells $port_clock_leaf_cells $port_clock_leaf_fast_cells $port_clock_max_slew $port_clock_threshold $port_clock_aim $port_clock_spread]
+    puts "recover: port clocks round $round, $changed changes, routed [finish_edits]"
+    set beyond [report_port_clocks $port_clock_reference $port_clock_threshold]
+    if {!$beyond || !$changed} break
+}
 report_recovery port_clocks
 
 # Cells on the clock tree, the spares, the port buffers and the hold and delay cells stay

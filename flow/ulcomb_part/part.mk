@@ -8,6 +8,9 @@ PART_INC = $(call design_includes,$(PART_JSON))
 PART_SDC_FUNC := constraints/$(PART)_func.sdc
 PART_SDC_SHIFT := constraints/$(PART)_shift.sdc
 PART_SDC_ALL := $(PART_SDC_FUNC) $(PART_SDC_SHIFT) constraints/$(PART)_io.sdc
+# The constraints that the views are written on; a flow whose stages run on budgets of
+# their own names the partition's here, and the stages that the views need keep theirs.
+PART_VIEW_SDC = $(PART_SDC_FUNC)
 
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SIGNOFF := signoff/$(PART).toml
@@ -102,7 +105,7 @@ $(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/$(PART)_SS.lib
 
 $(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb flow/ulcomb_part/abstract.tcl tools/layout_hooks.tcl $(PART_SDC_ALL)
 	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
-	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_SDC_FUNC) PART_VIEW_CORNER=$*)
+	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_VIEW_SDC) PART_VIEW_CORNER=$*)
 
 # The router's checks of the last stage that the routed gate judges
 PART_DRC_REPORTS ?= $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART_FINAL_STAGE).drc.rpt
