@@ -22,9 +22,15 @@ proc repair_after_route {rules} {
 
 # The partition's LEF keeps its pins and the shapes near its edges open and closes the
 # rest of each busy layer, so the top can reach the pins without shorts. Blocking whole
-# layers gave about 450 shorts at the partitions' pins in the top's routing.
-proc write_block_lef {path} {
-    write_abstract_lef -edge_detail 1.0 $path
+# layers gave about 450 shorts at the partitions' pins in the top's routing. Near the
+# edges the shapes grow by the tool's default bloat factor to merge, or by the factor
+# given.
+proc write_block_lef {path {bloat ""}} {
+    if {$bloat eq ""} {
+        write_abstract_lef -edge_detail 1.0 $path
+    } else {
+        write_abstract_lef -edge_detail 1.0 -bloat_factor $bloat $path
+    }
 }
 
 # The router's extraction of a routed database, with its timing model of the rules
