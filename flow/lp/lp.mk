@@ -41,7 +41,8 @@ LP_PART_VARS = PART_DIR=$(LP_PART_DIR) PART_JSON=designs/ulcomb_part_lp.json PAR
     PART_PLACE_TCL=flow/lp/place.tcl PART_CLOCK_TCL=flow/lp/clock.tcl PART_RECOVER_TCL=flow/lp/recover.tcl PART_FINAL_STAGE=recover \
     PART_RECOVER_INPUTS="$(LP_RECOVER_INPUTS)" \
     PART_DRC_REPORTS="$(LP_PART_DIR)/recover/recover.drc.rpt $(LP_PART_DIR)/recover/recover.saved.drc.rpt" \
-    PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml
+    PART_VIEW_STAGE=recover PART_SIGNOFF=signoff/ulcomb_part_lp.toml \
+    PART_ABSTRACT_SETTINGS=flow/lp/abstract_settings.tcl PART_ABSTRACT_INPUTS="flow/lp/top_edge.tcl flow/lp/abstract_corridors.py"
 
 ## lp-part-STEP     a step of the partition flow for the respin (lp-part-final, lp-part-recover, ...)
 .PHONY: lp-part-%
@@ -134,10 +135,11 @@ lp-lef-compare-selftest:
 # scaling as it now stands, with the mended CFG_MATCH. The committed port budgets
 # (ulcomb_part_lp_top_slack.tcl) were written by lp-port-reference at commit 1e7cb8b from
 # release 1.2's top: at every one of the 476 partition pins, the allowance that they give
-# (half the top's slack less 4 ps) stays at least 4 ps below the mended top's slack, as
-# lp-port-reference wrote it at commit 405f89e, so a respin that meets them leaves the
-# mended top 4 ps at each pin on the router's extraction. Budgets written from the mended
-# top are tighter at 198 pins.
+# (half the top's slack less 4 ps) stays at least 7.7 ps below the mended top's slack
+# there, as lp-port-reference wrote it at commit 405f89e (least at psum_out_layer[0]:
+# 12.2 ps against 19.9 ps), so a respin that meets them leaves the mended top at least
+# that much at each pin on the router's extraction. Budgets written from the mended top
+# are tighter at 198 pins.
 .PHONY: lp-edge-reference
 lp-edge-reference: $(LP_TOP_START)/ulcomb_top.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(LP_TOP_START)/ulcomb_top.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \

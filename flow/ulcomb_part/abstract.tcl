@@ -26,7 +26,19 @@ if {$stage in {route recover}} {
 write_timing_model -library_name ${part_top}_$corner -cell_name $part_top $out/${part_top}_$corner.lib
 if {$corner eq "SS"} {
     load_layout_hooks
-    if {[info commands write_block_lef] ne ""} {
+    if {[info exists ::env(PART_ABSTRACT_SETTINGS)] && $::env(PART_ABSTRACT_SETTINGS) ne ""} {
+        source $::env(PART_ABSTRACT_SETTINGS)
+    }
+    if {[info exists part_abstract_corridors]} {
+        # A flow that keeps corridors for the top's wires in its edge band names a finer
+        # abstract for them and the script that takes its shapes there.
+        dict with part_abstract_corridors {
+            write_block_lef $out/${part_top}_coarse.lef
+            write_block_lef $out/${part_top}_fine.lef $fine_bloat
+            exec python3 $script $out/${part_top}_coarse.lef $out/${part_top}_fine.lef $edges $halo $pin_keep \
+                $out/$part_top.lef >@ stdout
+        }
+    } elseif {[info commands write_block_lef] ne ""} {
         write_block_lef $out/$part_top.lef
     } else {
         write_abstract_lef -bloat_occupied_layers $out/$part_top.lef

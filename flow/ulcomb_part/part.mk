@@ -103,9 +103,14 @@ part-abstract: $(PART_DIR)/abstract/$(PART).lef $(PART_DIR)/abstract/$(PART)_TT.
 
 $(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/$(PART)_SS.lib
 
-$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb flow/ulcomb_part/abstract.tcl tools/layout_hooks.tcl $(PART_SDC_ALL)
+# a flow's settings for its abstract, and files that they name
+PART_ABSTRACT_SETTINGS ?=
+PART_ABSTRACT_INPUTS ?=
+$(PART_DIR)/abstract/$(PART)_%.lib: $(PART_DIR)/$(PART_VIEW_STAGE)/$(PART).odb flow/ulcomb_part/abstract.tcl tools/layout_hooks.tcl $(PART_SDC_ALL) \
+    $(PART_ABSTRACT_SETTINGS) $(PART_ABSTRACT_INPUTS)
 	$(call run_layout,flow/ulcomb_part/abstract.tcl,$(@D)/abstract_$*.log,\
-	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_VIEW_SDC) PART_VIEW_CORNER=$*)
+	    VIEW_ODB=$< VIEW_STAGE=$(PART_VIEW_STAGE) STAGE_DIR=$(@D) PART_SDC=$(PART_VIEW_SDC) PART_VIEW_CORNER=$* \
+	    PART_ABSTRACT_SETTINGS=$(PART_ABSTRACT_SETTINGS))
 
 # The router's checks of the last stage that the routed gate judges
 PART_DRC_REPORTS ?= $(PART_DIR)/$(PART_FINAL_STAGE)/$(PART_FINAL_STAGE).drc.rpt
