@@ -148,17 +148,21 @@ with the respun partition's views. An integrator who has placed release 1.2's
 block keeps its outline, pins, grid and bump plan.
 
 Three things differ at the partition's boundary. Its abstract's shapes in the
-1 um edge band are the respin's own: the respin keeps clear of release 1.2's
-top wires that reach into that band, and its obstructions differ from the
-released abstract's (an open item, ``signoff/pending``). The mended top's own
+1 um edge band are the respin's own: the respin keeps clear of the mended top's
+wires that reach into that band, its abstract keeps a corridor open around each
+of those wires (with a finer abstract's shapes within 0.1 um of them and none
+within 0.1 um of the 10 pins beside them), and its obstructions differ from the
+released abstract's (an open item, ``signoff/pending``). A top that routes new
+wires into the band must check them against the respin's own layout, since the
+abstract near those pins shows less metal than the respin has. The mended top's
 wires in that band were measured against the respin (*CFG_MATCH mend on the
 delivered tops*, runs/). The scan chains are stitched anew, so their lengths
-differ: 375 to 377 flops in each of the partition's chains, 1,644 to 1,652 in
-each chain of the top (scan shift of the layout of 19a4f94). And the views'
+differ: 375 to 376 flops in each of the partition's chains, 1,644 to 1,648 in
+each chain of the top (scan shift of the layout of 56390b8). And the views'
 port timing is the respin's own, which the flow kept within half of release
 1.2's top slack of the released partition's at each port. The port registers'
-clocks stay within 10 ps of their released arrivals (worst -8.1 ps at SS,
--7.6 ps at FF, on the sign-off outputs of 19a4f94).
+clocks stay within 10 ps of their released arrivals (worst -9.2 ps at SS,
++8.2 ps at FF, on the sign-off outputs of 56390b8).
 
 Limits of the views
 -------------------

@@ -867,20 +867,25 @@ Two things that the abstract does not hold bind the respin as well. The top's
 router reached into each partition's 1 um edge band, where the released
 abstract shows the partition's own shapes, to meet the pins: the top's
 signal wiring on M3 to M6 inside the outline, apart from the pins, makes 166
-rectangles once grown and merged. They stay where they are, so the respin's placement stage puts a
+rectangles once grown and merged, and 181 in the top with the mended ``CFG_MATCH``.
+They stay where they are, so the respin's placement stage puts a
 routing blockage on each, reaching out to the nearest edge and cut back from
 the pins (``flow/lp/top_edge.tcl``, written by ``make lp-edge-reference``
-from release 1.2's top DEF), and the recovery stage takes the blockages out
+from the top's DEF), and the recovery stage takes the blockages out
 before it writes the layout. An M6 pin on the east or west edge is reached
 along M6 or by a via from M5, and where M6 was closed beside the pin the M5
 blockage below closed the via too. So placement opens each M5 blockage under
 an M6 signal pin by its inward reach of 0.3 um, which stops where the grown top
 wire may begin. The router's check with the blockages in place is the one
 that the partition's gate judges, and the check of the saved layout follows;
-both have no marker. The top with the mended ``CFG_MATCH`` moved some of its
-edge wires, and the respin keeps the references of release 1.2's top, so
-``make lp-edge-spacing`` measures every respin shape within 0.2 um of a top
-wire in the four partitions of the final top against the layer's spacing.
+both have no marker. ``make lp-edge-spacing`` measures every respin shape
+within 0.2 um of a top wire in the four partitions of the final top against the
+layer's spacing. The abstract's shapes near the edges grow to merge, and would
+close a corridor that the respin leaves for a top wire where respin wires run on
+both sides of it; so the respin's abstract takes a finer abstract's shapes
+within 0.1 um of each corridor, and none within 0.1 um of a pin beside one,
+where the finer shapes would meet the end of a top wire on the pin
+(``flow/lp/abstract_settings.tcl``).
 The reach to the edge is for the abstract, which
 covers each layer from the inside out to the partition's outermost shape: a
 respin wire between a top wire and the edge would cover the top wire there. The respin's own shapes in the
@@ -894,7 +899,8 @@ budget to the released partition's timing at that port plus half of the
 top's slack through that pin less 4 ps (half, since a path between two
 partitions passes two of them), never more than the partition's own budget,
 from the released layout's slack on the router's extraction and release
-1.2's top (``make lp-port-reference``); sign-off judges the respin on the partition's own
+1.2's top (``make lp-port-reference``); at every pin that allowance stays at least 7.7 ps
+below the slack of the top with the mended ``CFG_MATCH``. Sign-off judges the respin on the partition's own
 budgets, and the views are written on them, since a view's minimum period
 counts the port paths against their budgets.
 

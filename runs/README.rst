@@ -273,3 +273,21 @@ after.
      - 0
      - 2 M5 shorts of the top's routing check against the respin's abstract
      - logic power 27.65 mW (-11.9%); top 388.38 mW; clock rules met (worst -8.1 / -7.6 ps)
+   * - cfg-match-mend
+     - 56390b8 (respin against the mended top's edge wires, port clocks in rounds)
+     - respin to GDS; whole sign-off of ``ulcomb_part_lp`` (SIGNOFF PASS, 30 checks)
+     - +2.0 (partition)
+     - 0
+     - +2.1 (partition)
+     - 0
+     - 0 router markers with the blockages in place and as saved
+     - logic power 27.97 mW (-10.9%); clock rules met (worst -9.2 ps at SS, +8.2 ps at FF); edge spacing 781 places at or above the rule
+   * - cfg-match-mend
+     - 56390b8, abstracts of five kinds
+     - the top's sign-off routing check alone (``--only routing``) on the respin's abstract with bloat factors 10, 4, 2 and 0 and three combined abstracts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - default: 2 M5 shorts, 1 M3 short, 1 M3 spacing; factor 2: 1,195 end-of-line keepouts at pins; combined with no obstruction within 0.1 um of 10 pins: none
+     - the combined abstract taken (``flow/lp/abstract_settings.tcl``)

@@ -258,10 +258,88 @@ chip SLVT 6.1%, scan shift (top chains 1,644 to 1,652 flops), four-state runs, s
 reach, floorplan, the abstract's pins and supply pins, and the top's DEF equal to
 the top with per-layer scaling.
 
-A respin laid out against the mended top's wires, with the edge references reaching
-to the edge at the wires' own width near pins and the blockage kept at the ends of
-its pieces (not merged; release 1.2's port slack kept), routed with no marker (setup
-+2.5 ps, hold +2.0 ps on the router's extraction), but its clock rules on the open
-extractor failed at FF: ``write_group[0]`` 11.5 ps late against the 10 ps rule (SS
-passes, worst -8.7 ps). Its sign-off was not run. The item stays open as
-``ulcomb_top_lp:routing``.
+The respin against the mended top's wires
+-----------------------------------------
+
+The respin was then laid out again against the mended top's edge wires, on the design
+files of 56390b8 (merged as 6b356d3):
+
+- ``flow/lp/top_edge.tcl`` is written from the mended top's DEF (fb519510bfe0, 181
+  rectangles), with the reach to the edge at the wires' own width near the pins and
+  the M5 blockage kept within 0.3 um of each piece's ends where placement opens it
+  under an M6 pin (52 openings).
+- The port budgets stay those written from release 1.2's top. At each of the 476
+  partition pins the allowance that they give (half the top's slack less 4 ps) stays
+  at least 7.7 ps below the mended top's slack as ``make lp-port-reference`` wrote it
+  at 405f89e (least at ``psum_out_layer[0]``: 12.2 ps against 19.9 ps), so a respin
+  that meets them leaves the mended top that much at each pin. Budgets written from
+  the mended top are tighter at 198 pins and left the route stage 24 ps short.
+- The port-clock step of the recovery stage repeats on the routed layout while a
+  port register lies more than 8 ps from its released arrival. On the first layout
+  with these references a single round left ``write_group[0]`` 12.0 ps late at FF by
+  the stage's reading (11.5 ps on the open extractor): its leaf had not been beyond
+  the threshold before the round, and routing the resized leaves moved it. Its leaf
+  (``clkbuf_leaf_61_clk``) spreads over 34 um, and ``write_group[0]`` sits 6 ps later
+  against its released arrival than ``write_group[1]`` beside it, since the released
+  tree clocked them apart; no LVT or RVT size of the leaf buffer helped by a
+  picosecond. A leaf buffer may now take an SLVT cell where no LVT or RVT size brings
+  its port registers within the threshold, and where no size of the leaf does, the
+  buffer above it takes the size that brings the port registers of all its leaves
+  nearest: ``clkbuf_6_6__f_clk`` went from BUFx16f LVT to BUFx12f SLVT, and
+  ``write_group[0]`` from +10.8 to +8.6 ps. Moving the register to another leaf
+  within 30 um (best +8.3 ps) and a buffer of its own fed from above the leaf (best
+  +11.2 ps) were tried and not taken.
+- ``make lp-part-abstract`` passed the partition's constraints to every stage that
+  it found out of date, so a run that reached the layout through it laid the respin
+  out without its budgets. The views' constraints are now a variable of their own.
+
+The respin (DEF 29023fcfbf0a, GDS 6eef30409c4f) routed with no router marker with the
+blockages in place and none as saved, setup +2.4 ps and hold +2.0 ps on the router's
+extraction. Its sign-off, run in a second checkout of 56390b8 and copied into this
+build, whose DEF and GDS are byte-equal::
+
+    SIGNOFF PASS ulcomb_part_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    figures: ... power_mw=89.478 ... setup_slack_ns=0.001975 hold_slack_ns=0.002056 ... logic_power_mw=27.97
+
+Logic power is 27.97 mW against the bound of 28.26 mW (-10.9% of 31.40 mW); the tree
+of this layout costs 0.23 mW more clock power than the last one's. Clock rules on
+sign-off's outputs: worst port register -9.2 ps at SS (``write_weight[22]``, on the
+leaf whose upper buffer was resized) and +8.2 ps at FF (``write_group[0]``), means
++1.0 and +2.4 ps. Edge spacing: 781 places within 0.2 um of the mended top's wires,
+each at or above its layer's spacing.
+
+The abstract
+~~~~~~~~~~~~
+
+The top's sign-off with that respin still failed its routing check, now on 2 M5
+shorts with ``_0932_`` at ``u_part3`` and an M3 short and an M3 spacing marker with
+two top wires at ``u_part0``'s north-west corner. None of them is between real
+shapes: the abstract's shapes near the edges grow by the layout tool's default factor
+to merge, and close a corridor that the respin left for a top wire wherever respin
+wires run on both sides of it. The top's sign-off routing check was run alone
+(``--only routing``) on abstracts written with smaller factors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Markers that the check counts
+   * - default factor (10)
+     - 2 M5 shorts, 1 M3 short, 1 M3 spacing
+   * - factor 4
+     - 1 M3 short, 34 end-of-line keepouts at pins
+   * - factor 2
+     - 1,195 end-of-line keepouts, all on pins
+   * - factor 0
+     - 2,265 end-of-line keepouts at pins
+
+With a smaller factor the shapes reach the pins, and a top wire that ends on a pin
+breaks the end-of-line keepout against the respin's own wiring of that pin, which
+the abstract cannot tell from other metal. The abstract is therefore now combined
+(``flow/lp/abstract_corridors.py``, settings in ``flow/lp/abstract_settings.tcl``):
+the default one, with the factor-2 one's shapes within 0.1 um of each corridor,
+and no obstruction within 0.1 um of a pin that such a halo reaches (10 pins). With
+the halo alone, the factor-2 shapes at the pins gave 32 keepout markers; keeping the
+default shapes within 0.1 um of the pins left a sliver over ``_0932_``, which runs
+0.07 um beside ``scan_out[15]``; and clearing only the halo cut a default shape
+0.004 um short of an M4 pin on the west edge (4 spacing markers, one in each partition).

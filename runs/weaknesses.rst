@@ -134,18 +134,27 @@ runs, the bench run ``cfg_match`` and the respin's checks:
   timing reads 0.0 ps at that latch, which borrows.
 - The derivative top's ``lyr_*`` port registers meet the 30 ps rule through one SLVT
   leaf buffer that its hold ECO stage chose after routing (``clkbuf_leaf_59_clk``).
-- Three M5 landings of the respin under M6 pins (``psum_out_data[4]``,
-  ``smp_out_data[124]`` and ``[126]``) lie within 0.3 um of the end of a blockage
-  piece, where the abstract's merged obstructions could cover the end of a top
-  wire. A placement that keeps those ends blocked was tried (DEF a3aef092c612, setup
-  +3.1 ps, hold +2.3 ps, the clock rules met) and not taken, since the respin was
-  signed off on the layout without it.
 - Respin placement repeats the blockages' inward reach (0.3 um) instead of reading
   it from ``flow/lp/top_edge.tcl``, so a new reach in ``make lp-edge-reference``
   needs a change there as well.
 - The partition gate fails on any router marker and does not read
   ``signoff/pending``, so a marker cannot be listed there and let through.
-- The respin's top fails sign-off's routing check on 2 M5 shorts between the mended
-  top's wire ``_0932_`` and ``u_part3``'s abstract (open item
-  ``ulcomb_top_lp:routing``). The real shapes keep 0.072 um, but a layout tool that
-  reads the abstract will see the short.
+- The respin's abstract is the layout tool's default one with a finer one's shapes
+  within 0.1 um of each corridor of the top's wires and no obstruction within 0.1 um
+  of the 10 pins beside them (``flow/lp/abstract_settings.tcl``). Near those pins it
+  shows less metal than the respin has, so a top that routes new wires there must be
+  checked against the respin's own layout. The halo and the distance were chosen by
+  running the top's sign-off routing check on five abstracts (record *CFG_MATCH mend
+  on the delivered tops*), not derived from the rules.
+- The respin's port registers meet the 10 ps clock rule with little to spare:
+  ``write_weight[22]`` is 9.2 ps early at SS and ``write_group[0]`` 8.2 ps late at FF
+  (sign-off's outputs of 56390b8). They share a leaf that the tree builder spread
+  over 34 um, and the released tree clocked ``write_group[0]`` 6 ps before
+  ``write_group[1]`` beside it. The buffer above that leaf and the leaves of 23 port
+  registers are SLVT cells chosen after routing.
+- Logic power of the respin is 27.97 mW against its bound of 28.26 mW (-10.9% of the
+  baseline): 0.29 mW to spare, and this layout's tree costs 0.23 mW more clock
+  power than that of the respin of 19a4f94.
+- The respin's sign-off run on the design files of 56390b8 was made in a second
+  checkout of that commit and its output copied into this build; its DEF and GDS
+  are byte-equal to those that the build made here.
