@@ -343,3 +343,21 @@ the halo alone, the factor-2 shapes at the pins gave 32 keepout markers; keeping
 default shapes within 0.1 um of the pins left a sliver over ``_0932_``, which runs
 0.07 um beside ``scan_out[15]``; and clearing only the halo cut a default shape
 0.004 um short of an M4 pin on the west edge (4 spacing markers, one in each partition).
+
+With that abstract, on the design files of 7727e60 (the top's DEF fb519510bfe0 as
+before, its merged GDS 88507528c127)::
+
+    SIGNOFF PASS ulcomb_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  routing  6 of 6 items passed
+    PASS  ir       drop/VDD: 1.3674 % (at most 2); drop/VSS: 1.56 % (at most 2)
+    figures: ... power_mw=389.65 ... setup_slack_ns=0.003189 hold_slack_ns=0.013551 ...
+
+The run was made with ``--record``, so its figures stand in ``runs/signoff.csv``. The
+own checks on its outputs pass: flat timing setup 0.0 ps at SS (at a scan lockup
+latch, which borrows) and hold +9.6 ps at FF, port registers of the top within 29.1 ps
+of the mean at SS (``clk``), chip SLVT 5.9% (partition 5.5%), scan shift through
+every chain (partition chains 375 to 376 flops, top chains 1,644 to 1,648), four-state
+runs, floorplan, spare reach (farthest 27.5 um), the abstract's outline, pins and
+supply pins, and the top's DEF equal to the top with per-layer scaling. The open item
+``ulcomb_top_lp:routing`` is closed.
+

@@ -115,7 +115,7 @@ ulcomb_top_lp,exceptions,16
 ulcomb_top_lp,hold_slack_ns,0.013551
 ulcomb_top_lp,max_delays_ns,10.678
 ulcomb_top_lp,period_ns,0.678168
-ulcomb_top_lp,power_mw,388.381
+ulcomb_top_lp,power_mw,389.655
 ulcomb_top_lp,setup_slack_ns,0.003189
 ulcomb_top_lp,synth_cells,8398
 ulcomb_top_lp,throughput_mvectors_per_s,92.16

@@ -23,11 +23,13 @@ Release 1.4 holds the designs that are delivered: the top with per-layer scaling
 on the late change's partition, the same top with the power recovery respin's
 partition, and the derivative for one 50 MHz carrier, each top with the mended
 `CFG_MATCH` (record *CFG_MATCH mend on the delivered tops* in `runs/`). Their
-figures are from the whole sign-off runs of each level (`runs/signoff.csv`), made
-between commits 8507472 and da47cc5, whose design files for each level are those of
-commit db729ef, and from the project's own checks on their outputs. No clean-clone
-`make signoff` of release 1.4 has been run. The respin's top is not signed off: its sign-off fails
-the routing check alone (open item `ulcomb_top_lp:routing` below). The first
+figures are from the whole sign-off runs of each level (`runs/signoff.csv`) and from
+the project's own checks on their outputs: for the derivative and the top with
+per-layer scaling, runs made between commits 8507472 and da47cc5 on the design files
+of commit db729ef; for the respin and its top, runs on the design files of commit
+7727e60 (the respin laid out against the mended top's wires, its abstract with the
+corridors of those wires). No clean-clone `make signoff` of release 1.4 has been
+run. The first
 column is release 1.1's 100 MHz design after the late change, whose top does not
 carry the mend; its figures were repeated by the clean-clone `make signoff` of
 commit 356dbfd (record *Clean-clone sign-off at 356dbfd (release 1.3)*). The
@@ -43,21 +45,21 @@ estimates. The tables of releases 1.0 to 1.3 are in *Release history* (`runs/`).
 | SRAMs | 72 | 72 | 72 | 72 | 72 |
 | Partition outline | about 1.7:1, 62% | 215.73 x 126.90 um, 62.2% routed | 206.982 x 117.18 um (1.77:1), 62.2% | the late change's | the late change's; 62.1% routed |
 | Top die, channels | at most 175,000 um2, at most 12 um | 171,552 um2, 11.07 um | 155,347 um2, 9.018 um | 171,552 um2, 11.07 um | the top with per-layer scaling, unchanged |
-| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +3.1 / +3.4 ps |
+| Partition setup / hold | closed | +5.5 / +9.9 ps | +0.4 / +10.1 ps | the late change's | +2.0 / +2.1 ps |
 | Top setup / hold | closed | +33.7 / +5.3 ps | +35.2 / +13.2 ps | +3.2 / +13.6 ps | +3.2 / +13.6 ps |
-| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +0.0 / +9.9 ps (0.0 at a scan lockup latch, which borrows) | +0.0 / +7.9 ps (0.0 at a scan lockup latch, which borrows) |
+| Flat setup / hold, both levels | closed at SS and FF | +22.9 / +9.9 ps | +17.5 / +10.1 ps | +0.0 / +9.9 ps (0.0 at a scan lockup latch, which borrows) | +0.0 / +9.6 ps (0.0 at a scan lockup latch, which borrows) |
 | Port register clocks, top, SS | within 30 ps of the mean | 22.0 ps (frozen design) | 26.6 ps (a leaf buffer resized by the hold ECO stage) | 29.1 ps | 29.1 ps |
-| Respin's port registers against their released clock arrival, SS / FF | within 10 ps | n/a | n/a | n/a | -8.1 / -7.6 ps (mean -1.2 / -2.3 ps, limit 3 ps) |
-| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.0% | 20.4% | 6.1% (partition 5.7%) |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.55% (VDD 1.52%) | 0.33% / 1.62% (VDD 1.37%) | 0.41% / 1.55% (VDD 1.37%) |
+| Respin's port registers against their released clock arrival, SS / FF | within 10 ps | n/a | n/a | n/a | -9.2 / +8.2 ps (mean +1.0 / +2.4 ps, limit 3 ps) |
+| SLVT share of the chip | at most 25% | 20.4% (frozen design; not run on the late change, which adds 46 cells) | 11.0% | 20.4% | 5.9% (partition 5.5%) |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.33% / 1.62% | 0.41% / 1.55% (VDD 1.52%) | 0.33% / 1.62% (VDD 1.37%) | 0.40% / 1.56% (VDD 1.37%) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% (top) | 100% / 100% |
 | Mutants caught, partition / top | 85% of all, 70% of control | 29/30, 20/20 / 27/30, 19/20 | 30/30, 20/20 / 28/30, 19/20 | top 28/30, 19/20 | 29/30, 20/20 / 29/30, 19/20 |
-| Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 144 flops | shifted through every chain; partition chains 375 to 377 flops, top chains 1,644 to 1,652 |
+| Scan | 16 chains a level | shifted through every chain | shifted through every chain | shifted through every chain; top's segment 144 flops | shifted through every chain; partition chains 375 to 376 flops, top chains 1,644 to 1,648 |
 | `CFG_MATCH` after the last write (top bench `cfg_match`) | the core holds the values shown, and no transfer with others is on its way | not mended | 0 wrong of 80 tries, within 10 pclk cycles | 0 wrong of 120 tries, within 10 pclk cycles | 0 wrong of 120 tries, within 10 pclk cycles |
 | ECO | at least 95% of cells unmoved | 99.24% (late change) | n/a (built whole) | 99.02% of the top's cells | n/a (partition laid out anew, top's DEF unchanged) |
-| Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.65 mW (-11.9%) |
-| Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.16 mW |
-| Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.09 mW | 403.42 mW | 388.38 mW |
+| Partition logic power, `workload` run | at most 90% of the released 31.40 mW (28.26 mW) | 31.40 mW | not run | 31.40 mW (the late change's partition) | 27.97 mW (-10.9%) |
+| Partition power, banks at 3 mW each added | none | 92.92 mW | not run | 92.92 mW | 89.48 mW |
+| Top power, `workload` run, banks at 3 mW each | none | 402.45 mW | 340.09 mW | 403.42 mW | 389.65 mW |
 
 ## Status
 
@@ -67,7 +69,7 @@ estimates. The tables of releases 1.0 to 1.3 are in *Release history* (`runs/`).
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
 | 1.3 (commit 2b16c26) | 356dbfd | releases 1.0 to 1.2 rebuilt to the same layouts with every recorded figure; power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (30 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass; hand-off views; CI on 34fa08e; clean-clone `make signoff` at 356dbfd (2 h 11 min, exit 0) | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the same tool item |
-| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again, the respin routed with no marker and `ulcomb_part_lp` SIGNOFF PASS (logic power 27.65 mW), `ulcomb_top_lp` SIGNOFF FAIL on its routing check alone (28 checks pass); the respin measured against the mended top's edge wires (`make lp-edge-spacing`); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef | `ulcomb_top_lp` routing: 2 M5 shorts between the mended top's wire `_0932_` and the respin's abstract at `u_part3`'s north edge (`ulcomb_top_lp:routing`); the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; hand-off views of 1.4 not written (`make handoff` needs the sign-off of all nine levels in one build, and those of the frozen design, the late change's top and the scaling top on the late change's partition alone were not run here), so `runs/handoff-manifest.csv` is release 1.3's; the same tool item |
+| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again; the respin laid out against the mended top's edge wires on the design files of 56390b8, its port clocks brought back in rounds (an SLVT leaf or the buffer above it where no other size serves), routed with no marker, `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.97 mW); its abstract keeps the corridors of the top's wires open, and `ulcomb_top_lp` SIGNOFF PASS (29 checks) on the design files of 7727e60; the respin measured against the mended top's edge wires (`make lp-edge-spacing`, 781 places); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef | the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; hand-off views of 1.4 not written (`make handoff` needs the sign-off of all nine levels in one build, and those of the frozen design, the late change's top and the scaling top on the late change's partition alone were not run here), so `runs/handoff-manifest.csv` is release 1.3's; the same tool item |
 
 The tree now builds the top with per-layer scaling, the respin's top and the
 derivative's top with the mend, so the layouts of releases 1.1 to 1.3 of those tops
@@ -83,21 +85,12 @@ Open items with their figures are in `signoff/pending`:
   case that fails) and passes in `make signoff`. Tried again with the command
   at 1.6d on commits 0345da9, fd87b0b, 68826fb, e9e8f8a, 5c3cde5, b6c819c,
   b753512, a70e702 and 35760fc: the same stop.
-- `ulcomb_top_lp:routing`: the sign-off of the respin's top fails its
-  routing check on 2 M5 shorts at (907.884, 127.316) and (907.884, 127.364) um,
-  between the top net `_0932_` and `u_part3`. The mended top's ECO routed that
-  wire 0.07 um beside the partition pin `scan_out[15]`, into the edge band,
-  where the respin's abstract, made against release 1.2's top wires, is
-  blocked. The respin's own shapes keep 0.072 um from the wire (`make
-  lp-edge-spacing`, rule 0.024 um), so the short is between the wire and the
-  abstract's obstruction. A respin laid out against the mended top's wires
-  routes clean there but puts one port register 11.5 ps late at FF against the
-  10 ps clock rule (record *CFG_MATCH mend on the delivered tops*).
 - `lp_lef_obstructions`: the respun partition's abstract differs from the
-  released one in its obstructions (3,387 shapes differ, against 3,000
-  released, on the design files of 19a4f94), since the respin keeps clear of
-  release 1.2's top wires in the edge band; outline, signal pins and supply
-  pins are equal, and the top with it passes sign-off.
+  released one in its obstructions (3,984 shapes differ, against 3,000
+  released, on the design files of 7727e60), since the respin keeps clear of
+  the top's wires in the edge band and its abstract keeps corridors open
+  around them; outline, signal pins and supply pins are equal, and the top
+  with it passes sign-off.
 - `top_place_slack`: the placed top of release 1.0, on estimated wires, is
   under 0.05 ps short at SS in func; the routed top meets timing.
 
