@@ -301,7 +301,9 @@ build, whose DEF and GDS are byte-equal::
     SIGNOFF PASS ulcomb_part_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     figures: ... power_mw=89.478 ... setup_slack_ns=0.001975 hold_slack_ns=0.002056 ... logic_power_mw=27.97
 
-Logic power is 27.97 mW against the bound of 28.26 mW (-10.9% of 31.40 mW); the tree
+The run was repeated in this build with ``--record`` on 00d0353 (the respin's design
+files and layout unchanged) and gave the same verdict and figures, which stand in
+``runs/signoff.csv``. Logic power is 27.97 mW against the bound of 28.26 mW (-10.9% of 31.40 mW); the tree
 of this layout costs 0.23 mW more clock power than the last one's. Clock rules on
 sign-off's outputs: worst port register -9.2 ps at SS (``write_weight[22]``, on the
 leaf whose upper buffer was resized) and +8.2 ps at FF (``write_group[0]``), means

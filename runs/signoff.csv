@@ -39,19 +39,19 @@ ulcomb_part_lanes4,synth_cells,19070
 ulcomb_part_lanes4,timed_endpoints,25919
 ulcomb_part_lanes4,wire_length_um,219187
 ulcomb_part_lp,bench_vector_cycles,16
-ulcomb_part_lp,cell_area_um2,5634
+ulcomb_part_lp,cell_area_um2,5616.35
 ulcomb_part_lp,core_area_um2,27376.1
 ulcomb_part_lp,die_area_um2,27376.1
 ulcomb_part_lp,excepted_endpoints,0
 ulcomb_part_lp,exceptions,1
-ulcomb_part_lp,hold_slack_ns,0.003416
-ulcomb_part_lp,logic_power_mw,27.6502
+ulcomb_part_lp,hold_slack_ns,0.002056
+ulcomb_part_lp,logic_power_mw,27.97
 ulcomb_part_lp,period_ns,0.678168
-ulcomb_part_lp,power_mw,89.1581
-ulcomb_part_lp,setup_slack_ns,0.003065
+ulcomb_part_lp,power_mw,89.4776
+ulcomb_part_lp,setup_slack_ns,0.001975
 ulcomb_part_lp,synth_cells,33377
-ulcomb_part_lp,timed_endpoints,32685
-ulcomb_part_lp,wire_length_um,267139
+ulcomb_part_lp,timed_endpoints,32679
+ulcomb_part_lp,wire_length_um,267194
 ulcomb_top,bench_lanes,8
 ulcomb_top,bench_vector_cycles,16
 ulcomb_top,cell_area_um2,1560.83

@@ -155,6 +155,3 @@ runs, the bench run ``cfg_match`` and the respin's checks:
 - Logic power of the respin is 27.97 mW against its bound of 28.26 mW (-10.9% of the
   baseline): 0.29 mW to spare, and this layout's tree costs 0.23 mW more clock
   power than that of the respin of 19a4f94.
-- The respin's sign-off run on the design files of 56390b8 was made in a second
-  checkout of that commit and its output copied into this build; its DEF and GDS
-  are byte-equal to those that the build made here.
