@@ -69,7 +69,7 @@ estimates. The tables of releases 1.0 to 1.3 are in *Release history* (`runs/`).
 | 1.1 (commit a3803c2) | 68826fb | release 1.0 rebuilt with the same figures; derivative SIGNOFF PASS at both levels, own checks; clean-clone `make signoff` at 68826fb | the same tool item |
 | 1.2 (the commit that first names it here) | 5c3cde5 | release 1.1 unchanged, rebuilt to the same layouts with every recorded figure; per-layer output scaling: interface, plan and review sections (S1 to S7), RTL, model and bench patches, the ECO stage on the routed top, SIGNOFF PASS of `ulcomb_top_scale` (30 checks) with its frozen check run and passing, own checks, equivalence of the ECO, hand-off views; clean-clone `make signoff` at 5c3cde5 (1 h 28 min, exit 0) | the same tool item |
 | 1.3 (commit 2b16c26) | 356dbfd | releases 1.0 to 1.2 rebuilt to the same layouts with every recorded figure; power recovery respin: baseline, plan and review sections (P1 to P4), RTL patch with lane and layer-sum clock gates, respin flow with the port registers' leaf buffers resized after routing; `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.66 mW against 31.40 mW, -11.9%) and `ulcomb_top_lp` SIGNOFF PASS (30 checks) with release 1.2's top DEF unchanged; the clock rules (P3), flat timing, port clocks, SLVT share, scan shift, four-state runs, floorplan, spare reach and the abstract's pins and supply pins pass; hand-off views; CI on 34fa08e; clean-clone `make signoff` at 356dbfd (2 h 11 min, exit 0) | the abstract's obstructions differ from the released ones (`lp_lef_obstructions`); the equivalence tool's comparison with the late change's RTL is inconclusive; the same tool item |
-| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again; the respin laid out against the mended top's edge wires on the design files of 56390b8, its port clocks brought back in rounds (an SLVT leaf or the buffer above it where no other size serves), routed with no marker, `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.97 mW); its abstract keeps the corridors of the top's wires open, and `ulcomb_top_lp` SIGNOFF PASS (29 checks) on the design files of 7727e60; the respin measured against the mended top's edge wires (`make lp-edge-spacing`, 781 places); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef | the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; hand-off views of 1.4 not written (`make handoff` needs the sign-off of all nine levels in one build, and those of the frozen design, the late change's top and the scaling top on the late change's partition alone were not run here), so `runs/handoff-manifest.csv` is release 1.3's; the same tool item |
+| 1.4 (the commit that first names it here) | db729ef | releases 1.0 and 1.1 rebuilt to the recorded layouts (checksums); `CFG_MATCH` mended in the top with per-layer scaling and in the derivative's top (RTL patches), bench run `cfg_match` that fails before the mend (must-fail targets in CI); the scaling ECO stage run again with the mend (99.02% unmoved) and `ulcomb_top_scale` SIGNOFF PASS (30 checks); the derivative's top rebuilt, its port-clock leaf resized by its hold ECO stage, `ulcomb_top_lanes4` SIGNOFF PASS (29 checks); the respin's routing gate judges the router's check with the top's edge blockages in place again; the respin laid out against the mended top's edge wires on the design files of 56390b8, its port clocks brought back in rounds (an SLVT leaf or the buffer above it where no other size serves), routed with no marker, `ulcomb_part_lp` SIGNOFF PASS (30 checks, logic power 27.97 mW); its abstract keeps the corridors of the top's wires open, and `ulcomb_top_lp` SIGNOFF PASS (29 checks) on the design files of 7727e60; the respin measured against the mended top's edge wires (`make lp-edge-spacing`, 781 places); own checks of the three designs pass; interface and integration notes at the ports; CI on db729ef and 00d0353 | the abstract's obstructions (`lp_lef_obstructions`); the frozen and changed tops of releases 1.0 and 1.1 keep the `CFG_MATCH` fault; no clean-clone `make signoff` of 1.4; hand-off views of 1.4 not written (`make handoff` needs the sign-off of all nine levels in one build, and those of the frozen design, the late change's top and the scaling top on the late change's partition alone were not run here), so `runs/handoff-manifest.csv` is release 1.3's; the same tool item |
 
 The tree now builds the top with per-layer scaling, the respin's top and the
 derivative's top with the mend, so the layouts of releases 1.1 to 1.3 of those tops
@@ -108,7 +108,12 @@ shared the machine, so its time alone against the 30 minutes that CI aims at
 was not measured): the scaling ECO gave the signed-off top DEF (fb519510bfe0),
 the respin's flow gave its signed-off DEF (fbabe7993ed7) with no router marker
 with the top's edge blockages in place, the edge spacing check passed, and the
-`cfg_match` run failed on both unmended tops as it must.
+`cfg_match` run failed on both unmended tops as it must. With the respin laid
+out against the mended top's wires it passed on commit 00d0353 (42 of 42 steps,
+48 min 38 s, beside a partition sign-off run, so again not a time alone): the
+respin's flow gave its signed-off DEF (29023fcfbf0a), the scaling ECO its
+signed-off top DEF (fb519510bfe0), and the clock rules, abstract comparison and
+edge spacing checks passed.
 
 ## Building
 
